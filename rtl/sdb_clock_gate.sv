@@ -1,0 +1,17 @@
+// Clock gate on the kit's integrated cell
+
+module sdb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .CLK  (clk)
+  );
+
+endmodule
