@@ -3,6 +3,7 @@ import random
 import pytest
 
 import closed_form
+import gen_cases
 import sdb_model as model
 from sdb_model import CUT_NE, CUT_NW, CUT_SE, CUT_SW, SHAPE_RECTANGLE, SHAPE_TRAPEZOID, SHAPE_TRIANGLE
 
@@ -298,3 +299,18 @@ def test_window_words_hit_eight_banks():
                      for row in range(origin_row, origin_row + 4)}
             banks = [model.bank_location(4 * word_column, row)[0] for word_column, row in words]
             assert len(banks) == len(set(banks))
+
+
+# Generated cases
+
+def test_generated_cases_are_current(tmp_path):
+    gen_cases.main(["--out", str(tmp_path)])
+    for name in ("model_shots.hex", "model_beats.hex", "model_counters.hex"):
+        assert (tmp_path / name).read_text() == (gen_cases.CASES / name).read_text(), name
+
+
+def test_generated_saturation_boundary():
+    binner = counters_after(gen_cases.stimulus())
+    assert len(binner.tiles) == 4
+    assert [binner.tiles[2][40][column] for column in (40, 41, 42)] == [65535, 65535, 65534]
+    assert len(gen_cases.stimulus()) < 2000
