@@ -79,20 +79,23 @@ def directed_shots():
     return slots
 
 
+# One slot of every kind that the screen drops on its own
+MALFORMED_SLOTS = [
+    model.encode_slot(3, 0, 0, 3000, 5000, 300, 200),
+    model.encode_slot(1, 3, 0, 3000, 5000, 300, 200),
+    model.encode_slot(1, 0, 0, 3000, 5000, 0, 200),
+    model.encode_slot(1, 1, 1, 3000, 5000, 769, 200),
+    model.encode_slot(1, 0, 2, 3000, 5000, 1023, 200),
+    model.encode_slot(1, 1, 3, 3000, 5000, 300, 0),
+    model.encode_slot(1, 2, 0, 3000, 5000, 300, 769),
+    model.encode_slot(1, 2, 1, 3000, 5000, 300, 301),
+]
+
+
 def malformed_beats():
     legal = shot(SHAPE_RECTANGLE, 0, 3000, 5000, 300, 200)
-    bad_slots = [
-        model.encode_slot(3, 0, 0, 3000, 5000, 300, 200),
-        model.encode_slot(1, 3, 0, 3000, 5000, 300, 200),
-        model.encode_slot(1, 0, 0, 3000, 5000, 0, 200),
-        model.encode_slot(1, 1, 1, 3000, 5000, 769, 200),
-        model.encode_slot(1, 0, 2, 3000, 5000, 1023, 200),
-        model.encode_slot(1, 1, 3, 3000, 5000, 300, 0),
-        model.encode_slot(1, 2, 0, 3000, 5000, 300, 769),
-        model.encode_slot(1, 2, 1, 3000, 5000, 300, 301),
-    ]
     beats = []
-    for bad in bad_slots:
+    for bad in MALFORMED_SLOTS:
         beats.append(model.encode_beat(bad, legal))
         beats.append(model.encode_beat(legal, bad))
         beats.append(model.encode_beat(bad, EMPTY))
@@ -101,9 +104,9 @@ def malformed_beats():
         model.encode_beat(legal, marker),
         model.encode_beat(EMPTY, marker),
         model.encode_beat(marker, legal),
-        model.encode_beat(marker, bad_slots[0]),
+        model.encode_beat(marker, MALFORMED_SLOTS[0]),
         model.encode_beat(marker, marker),
-        model.encode_beat(marker, bad_slots[2]),
+        model.encode_beat(marker, MALFORMED_SLOTS[2]),
         model.encode_beat(EMPTY, EMPTY),
     ]
     return beats

@@ -200,15 +200,7 @@ def counters_after(beats):
     return binner
 
 
-@pytest.mark.parametrize("slot", [
-    model.encode_slot(3, 0, 0, 100, 100, 10, 10),
-    model.encode_slot(1, 3, 0, 100, 100, 10, 10),
-    model.encode_slot(1, 0, 0, 100, 100, 0, 10),
-    model.encode_slot(1, 0, 0, 100, 100, 769, 10),
-    model.encode_slot(1, 0, 0, 100, 100, 10, 0),
-    model.encode_slot(1, 1, 2, 100, 100, 10, 1023),
-    model.encode_slot(1, 2, 1, 100, 100, 10, 11),
-])
+@pytest.mark.parametrize("slot", gen_cases.MALFORMED_SLOTS)
 @pytest.mark.parametrize("position", [0, 1])
 def test_malformed_slot_dropped(slot, position):
     beat = model.encode_beat(slot, 0) if position == 0 else model.encode_beat(0, slot)
