@@ -21,7 +21,7 @@ module fakeregfile_64x64 (
   integer    plus_addr;
   integer    plus_bit;
   integer    plus_field;
-  reg [7:0]  plus_char;
+  integer    plus_char;
   reg [8*32-1:0] plus_text;
 
   // planted stuck-at-1 bit, shared by every instance of this size
@@ -36,7 +36,7 @@ module fakeregfile_64x64 (
       plus_bit = 0;
       plus_field = 0;
       for (i = 31; i >= 0; i = i - 1) begin
-        plus_char = plus_text[8*i +: 8];
+        plus_char = {24'd0, plus_text[8*i +: 8]};
         if (plus_char == ":") begin
           plus_field = plus_field + 1;
         end else if (plus_char >= "0" && plus_char <= "9" && plus_field == 0) begin
@@ -48,8 +48,7 @@ module fakeregfile_64x64 (
         end
       end
       if (plus_field != 1 || plus_addr >= 64 || plus_bit >= 64) begin
-        $display("fakeregfile_64x64: cannot use +ram_fault_64=%0s", plus_text);
-        $finish;
+        $fatal(1, "fakeregfile_64x64: cannot use +ram_fault_64=%0s", plus_text);
       end
       fault_on = 1'b1;
       fault_addr = plus_addr[5:0];
