@@ -1,0 +1,664 @@
+Magway-SDB specification
+========================
+
+Magway-SDB is the shot density binner of the mask writer's data-path ASIC, one of four on the chip, one per stripe
+channel. It takes two shots a beat from the decompressor, finds the area that each shot covers in every cell of a 4x4-cell
+window, and adds those areas into a 64x64-cell tile held in double-buffered SRAM. When an end-of-tile marker arrives the
+tile closes, the two buffers change roles, and the finished tile leaves on the east edge for the proximity-correction
+convolver while the following tile accumulates. The block is one flat level, top module ``sdb``, in ASAP7 at 1.35 GHz.
+
+The ports, the slot format, the screen, the register map and every outcome visible from outside are given in the
+interface specification (Magway-SDB interface). This document covers how the block is built and why its sizes are what
+they are.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - core clock ``clk_core``
+     - 740.7 ps (1.35 GHz) at SS, 0.63 V, 100 C with OCV
+   * - APB clock ``clk_apb``
+     - 10 ns, asynchronous to ``clk_core``
+   * - shot pipes, parameter ``PIPES``
+     - 2 (1 accepted)
+   * - instances
+     - about 85,000 at ``PIPES=2``, about 55,000 at ``PIPES=1`` (estimates until the first synthesis)
+   * - memory macros
+     - 16 ``fakeregfile_128x64`` (banks), 2 ``fakeregfile_64x64`` (shot FIFO)
+   * - outline
+     - 210 x 131 um, 62% starting utilization
+   * - marker to first output beat
+     - 16 cycles planned, 22 allowed
+   * - sustained rate
+     - at least 0.75 shots a cycle per pipe
+
+Data flow
+---------
+
+.. code-block:: text
+
+   shot_data -> sdb_shot_in -> pipe 0: sdb_decode -> sdb_area -> sdb_pack -> sdb_issue --+
+   (128 bit)    input reg,     pipe 1: sdb_decode -> sdb_area -> sdb_pack -> sdb_issue --+
+                screen, FIFO                                                             |
+                                                                          sdb_xbar (2 x 8 buses)
+                                                                                          |
+                              dens_data <- sdb_drain <- 8 x sdb_bank (2 x 128x64 each) <-+
+                              (256 bit)                   sdb_tile_ctrl (swap, clear, BIST idle)
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - unit
+     - count
+     - contents
+   * - ``sdb_shot_in``
+     - 1
+     - input register, screen, shot FIFO of 64 beats in two 64x64 macros (slot 0 and slot 1), a read pointer and a
+       three-entry output queue per pipe, registered ``shot_ready``
+   * - ``sdb_decode``
+     - per pipe
+     - field decode, window origin, local coordinates, mirroring to NE, K
+   * - ``sdb_area``
+     - per pipe
+     - clip per column and row, d per cell, four squares per cell, 2A and rounding for 16 cells, four stages
+   * - ``sdb_pack``
+     - per pipe
+     - 16 cells into up to 8 words, zero words suppressed, bank address per word, 8-bit bank mask
+   * - ``sdb_issue``
+     - per pipe
+     - credits for the pipe's 8 bank queues, all-or-nothing issue, marker barrier with the other pipe
+   * - ``sdb_xbar``
+     - 1
+     - wiring of the 2 x 8 update buses to the banks
+   * - ``sdb_bank``
+     - 8
+     - a three-entry queue per pipe, round-robin arbiter, read-modify-write with forwarding, two 128x64 macros, drain
+       read and clear ports
+   * - ``sdb_tile_ctrl``
+     - 1
+     - tile barrier over the banks, buffer swap, post-reset clear, BIST idle handshake
+   * - ``sdb_drain``
+     - 1
+     - beat sequencer, read collection, 256-bit output register, two-entry skid buffer
+   * - ``sdb_mbist``
+     - 1
+     - March C- engine for all 18 macros
+   * - ``sdb_core_regs``, ``sdb_apb_regs``
+     - 1 each
+     - counters and BIST command in the core, APB slave and local registers on ``clk_apb``, joined by a toggle crossing
+   * - wrappers
+     -
+     - ``sdb_ram_128x64`` and ``sdb_ram_64x64`` (macro, BIST mux, comparator), ``sdb_clock_gate``, ``sdb_sync``,
+       ``sdb_reset_sync``
+
+Shots and geometry
+------------------
+
+A slot carries a rectangle, or a trapezoid or triangle with one 45-degree edge at one of four corners, with position and
+size in 1/256 of a cell and sides of at most three cells. The screen in ``sdb_shot_in`` judges every slot of the registered
+input beat and writes the FIFO entry with a decoded marker flag (bit 63) and a shot-valid flag (bit 62) above the shot
+fields (bits 53:2). No later stage looks at a raw opcode, so a stray opcode 2 in slot 1 can never act as a marker in one
+pipe only. A beat with nothing to store is not written.
+
+At ``PIPES=2`` a marker beat writes the marker into both FIFO halves, and pipe p reads half p. With a single pipe
+(``PIPES=1``) the screen stores the marker in slot 0 alone, and the pipe takes slot 0 and then slot 1 of every entry, so
+it meets each marker once.
+
+The decoder places the shot in the window whose south-west cell is (x >> 8, y >> 8) and works in window-local
+coordinates from 0 to 1024. The shot's far edge u0 + w is at most 255 + 768 = 1023, so the shot never leaves its window.
+The decoder mirrors the shot so that the cut corner becomes the north-east one, with u' = 1024 - u. A mirrored edge on a
+cell line lands on 1024, which is why local coordinates need 11 bits. A rectangle needs no mirroring, and the area unit
+takes its cells as full products.
+
+Area arithmetic
+~~~~~~~~~~~~~~~
+
+In the mirrored frame the shot is the box [U0, U1] x [V0, V1] less the points with u + v > K, K = U1 + V1 - c and
+c = min(w, h). For each of the four columns the area unit clips the box to the column, giving a0 and ow = a1 - a0, and the
+same for the rows, giving b0 and oh. For each cell it forms d = clamp(K - a0 - b0, 0, ow + oh), the leg of the
+right triangle that the line u + v = K cuts from the corner (a0, b0) of the cell box, and
+
+   2A = d\ :sup:`2` - max(d - ow, 0)\ :sup:`2` - max(d - oh, 0)\ :sup:`2` + max(d - ow - oh, 0)\ :sup:`2`
+
+which is the right triangle of legs d less the parts that stick out of the box. The value sent to the banks is
+(2A + 2) >> 2, the area in 2\ :sup:`-15` cell rounded half up. Rectangles take d = ow + oh, which gives 2 ow oh.
+
+.. list-table:: Word widths in the area unit
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - quantity
+     - range
+     - width
+   * - local coordinate, a0, b0
+     - 0 to 1024
+     - 11 bits
+   * - K
+     - up to 2047
+     - 11 bits
+   * - K - a0 - b0
+     - -2048 to 2047
+     - 12 bits signed
+   * - ow, oh
+     - 0 to 256
+     - 9 bits
+   * - d
+     - 0 to 512
+     - 10 bits
+   * - each square
+     - up to 262,144
+     - 19 bits
+   * - 2A
+     - up to 131,072
+     - 18 bits
+   * - cell value
+     - up to 32,768
+     - 16 bits
+
+The four stages of the area unit are the clips per column and row, d for each cell, the four squares, and the sum with
+rounding. Each pipe computes 64 squares a cycle, which is why a pipe takes about a third of the block.
+
+Example, a trapezoid with cut NE at x = 128, y = 64, w = 384, h = 256. No mirroring is needed and K = 512 + 320 - 256 =
+576. Cell (1, 0) has a0 = 256, ow = 256, b0 = 64 and oh = 192, so d = 576 - 256 - 64 = 256 and
+2A = 65536 - 0 - 64\ :sup:`2` + 0 = 61440, value 15360. The cut takes a triangle of legs 64 from the corner of the cell
+box.
+
+Example, a triangle with cut NE at x = 320, y = 160, w = h = 320, in the window at cell (1, 0) with u0 = 64 and v0 = 160.
+K = 384 + 480 - 320 = 544. Cell (2, 1), window cell (1, 1), has a0 = 256, ow = 128, b0 = 256 and oh = 224, so d = 32 and
+only the first term remains: 2A = 1024, value 256.
+
+The reference model (``model/``) computes the same values another way. It clips the shot polygon to each cell square and
+sums over the clipped boundary in the area form of Eq. (10) in Section 2.2 of "Critical area computation for real defects
+and arbitrary conductor shapes", in doubled integer area, and then rounds as above. Its tests compare the two forms on
+6,000 random shots as well as hand-worked cells. The model also gives each tile's final cells, the beat order and the
+counters for a stream of beats.
+
+Bank mapping
+------------
+
+A word holds four horizontally adjacent cells whose first column is a multiple of 4, cell c of the word at bits
+16c + 15 to 16c. Word column wx = X >> 2 of row Y lives in bank (Y mod 4) x 2 + (wx mod 2) at address
+(Y >> 2) x 8 + (wx >> 1), so each bank holds 128 words of a tile in each buffer.
+
+A window spans four rows, which differ in Y mod 4, and at most two word columns, which differ in parity. Its words
+therefore always land in distinct banks: 4 words when the window starts on a word column and 8 otherwise. The pack stage
+rotates the words into bank order, so each (pipe, bank) pair has a fixed bus and a bank only chooses between two pipes.
+Cells with X or Y of 64 or more are dropped in pack and flagged for CLIPPED_SHOTS.
+
+Issue, credits and rate
+-----------------------
+
+A pipe issues a shot in one cycle when every bank in its mask has a credit, and sends all its words at once. A shot with
+an empty mask issues at once. Each (pipe, bank) queue is three entries deep, and its credit counter starts at 3.
+
+The credit loop is three cycles long. An update issued in cycle t sits in the queue in cycle t + 1 and may be popped
+there, the pop comes back as a registered credit in t + 2, and the counter can hand the credit out again in t + 3. A pipe that keeps hitting one
+bank can therefore issue queue depth / loop length = 3 / 3 = 1 shot a cycle, against 2 / 3 with two entries. Any
+register inserted in that loop, for example a repeater stage in the crossbar, stretches it to four cycles, and the queues
+then need four entries.
+
+.. list-table:: Rate budget
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - case
+     - figure
+     - source
+   * - sustained workload, shots a cycle per pipe
+     - 0.90 (limit 0.75)
+     - cycle model, estimate until the ``sustained`` run
+   * - virus, shots a cycle per pipe
+     - 1.00
+     - credit loop above
+   * - bank words a cycle, virus
+     - 8 of 8
+     - 2 shots x 4 words, one word per bank
+   * - bank words a cycle, sustained
+     - about 6.3 of 8
+     - 2 x 0.90 shots x 3.5 words
+   * - drain cycles against tile cycles, sustained
+     - 256 against about 1,140
+     - 2,048 shots a tile at 1.8 a cycle
+
+A bank pops an update and reads its word from the accumulate buffer in cycle R, adds in R + 1 and writes in R + 2, so
+the new word is in the macro after the edge that ends R + 2. When either of the two updates ahead of it went to the same
+word, the add uses that update's result instead of the read data. The compare covers the buffer as well as the address,
+so a swap can never forward a word from one tile into the next. Each 16-bit lane of the adder saturates at 65535. A read
+at the edge that writes the same word gives X in the macro model, and the forwarding covers every such case, so no
+result comes from that read.
+
+Marker and buffer swap
+----------------------
+
+A pipe that reaches a marker stops issuing. When both pipes have a marker at their pack output and all their credits are
+non-zero, each sends a marker token into all eight of its queues. At ``PIPES=1`` the other pipe's term is tied true.
+Every pipe keeps a tile bit, toggled by each marker it sends and carried by every update, so assertions can check that
+no update crosses a tile boundary.
+
+A bank whose two queue heads are both markers has served every update of the tile. It waits for its last write to land
+and then reports closed, holding later updates. When all eight banks are closed and the drain has finished the previous
+tile, ``sdb_tile_ctrl`` pulses swap for one cycle: the accumulate buffer toggles, the banks pop their markers and go on
+with the next tile, and the drain starts on the old buffer. If the drain is still busy, that is contention, and the input
+slows through the credits and the FIFO until the swap.
+
+Drain
+-----
+
+The drain sends beat k = 0 to 255 of the closed tile: word column k mod 16 of rows 4(k div 16) to 4(k div 16) + 3. The
+four words come from banks r x 2 + (k mod 2) for r = 0 to 3, at address (k div 16) x 8 + ((k mod 16) >> 1), so every
+bank is read every other cycle. A bank returns the word the cycle after the read and writes zero to it in that cycle, so
+the buffer is clear when the tile is done. The drain reads and clears the idle buffer, whose macros have their
+own ports, so draining never competes with accumulation.
+
+``dens_ready`` goes from its pin to the load enables of the output register and the skid buffer, using 388 ps of budget.
+The sequencer works from registered state only and issues a read only while the output register and the two-entry skid
+buffer have room for it and for the read already in flight. When ``dens_ready`` falls, the beats in flight go into the
+skid buffer, so none is repeated or lost.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Marker at the input register (cycle 0) to the first beat at the output register
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - stage
+   * - 0
+     - input register and screen
+   * - 1
+     - FIFO write
+   * - 2
+     - FIFO read
+   * - 3
+     - FIFO output register
+   * - 4
+     - decode
+   * - 5 to 8
+     - clip, d, squares, sum and round
+   * - 9
+     - pack
+   * - 10
+     - issue and crossbar into the bank queue
+   * - 11 to 13
+     - arbitrate and read, add, write
+   * - 14
+     - all banks closed, swap
+   * - 15
+     - drain read
+   * - 16
+     - output register, ``dens_valid``
+
+The first beat is in the output register at cycle 16. With a bound of 22, six cycles remain for registers that timing
+closure may ask for, for example a second squarer stage, a crossbar repeater or a drain collection stage. Any added stage updates this
+table, the bench's latency check, and for the credit loop the queue depth.
+
+Post-reset clear
+----------------
+
+The macros power up with unknown contents, and a core reset in mid-tile leaves partial sums. After the core reset is
+released, ``sdb_tile_ctrl`` writes zero to addresses 0 to 127 of both buffers of every bank, one address a cycle, which
+takes 128 cycles (95 ns). Only then does core_ready rise and ``shot_ready`` follow. The FIFO needs no clear, because its
+pointers are reset and no entry is read before it is written.
+
+Clock gating
+------------
+
+Each pipe, each bank and the drain has its own ``sdb_clock_gate`` (11 gates at ``PIPES=2``), enabled while that unit
+holds or receives work. A pipe's gate is open when it advances with work in any stage, a bank's when an update arrives
+or its queues, read-modify-write pipeline, drain read or clear are active, and the drain's while a tile drains.
+
+A reset, the post-reset clear and BIST each force every gate open for as long as they last. The functional flops are reset
+synchronously, since the ASAP7 scan flops have no asynchronous reset pin, and a synchronous reset acts only on a flop
+whose clock runs. An idle pipe at power-up would otherwise keep its credit counters at their power-up values. ``test_mode``
+drives each gate's test enable, so every gate is open in scan.
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released through an ``sdb_reset_sync`` in each domain
+that uses it. The core domain's logic takes a synchronous active-high reset from its synchronizer, and each domain also
+takes the other's reset through its own synchronizer to clear its end of every toggle pair. ``shot_ready``,
+``dens_valid`` and ``apb_pready`` are each ANDed, after their flop, with the synchronizer output of their own domain, so
+they drop in the same cycle as the reset and the far side never counts a transfer that the block discards. A reset of one domain alone therefore leaves both ends of every toggle pair
+equal, which means that no request is replayed and no stale acknowledge completes an access.
+
+A core reset alone loses the open tile, the FIFO contents, the pipes and any drain, clears the counters and BIST state,
+runs the clear and raises ``shot_ready``. An APB reset alone clears SCRATCH and abandons an access in progress, and the
+core runs on.
+
+.. list-table:: Minimum reset length, 40 ns (four clk_apb periods) for either reset
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - what the reset must clear
+     - edges needed
+     - time
+   * - core flops behind clock gates (gate enable latched in the low phase, then one edge)
+     - 2 ``clk_core``
+     - 1.5 ns
+   * - far end of the toggle pair: clear the toggle, then flush the two-flop synchronizer of the other side's toggle
+     - 3 ``clk_apb``
+     - 30 ns
+   * - core end of the toggle pair, same steps
+     - 3 ``clk_core``
+     - 2.2 ns
+
+The APB side is the slowest thing a reset must clear: one edge to clear its toggle and two more to pass the other side's
+cleared toggle through its synchronizer. With the synchronizers in use, each domain holds its reset for the pulse plus two
+edges of its own clock after release, so a 40 ns pulse gives the APB side at least six edges against three needed. In
+``test_mode`` the synchronizers are bypassed and the pin drives the resets directly, so the pulse itself must contain the
+three ``clk_apb`` edges, and 40 ns holds at least four in any phase. Both clocks must run during a reset.
+
+BIST
+----
+
+A BIST start from APB sets the input block, so ``shot_ready`` falls. ``sdb_tile_ctrl`` waits until the FIFO, pipes,
+queues, bank pipelines and drain are all idle and the post-reset clear has finished, then starts ``sdb_mbist``. If a shot
+was accepted since the last marker, that tile is lost and tile_lost is set. The engine runs March C- on all 18 macros in
+parallel through the wrappers: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). A macro reads address
+a in one cycle and writes it in the next, one idle cycle separates the elements, and the 64-word FIFO macros follow on
+addresses 0 to 63. The run takes about 800 core cycles (six passes of 128 addresses plus the idle cycles) and leaves every
+word at zero, so the banks need no new clear. Each wrapper compares its read data with the expected bit and keeps a fail
+flag, which gives the 18-bit BIST_FAIL map.
+
+In the ``bist`` mode the BIST paths are timed at the functional clocks, with the select of each wrapper's mux set by case
+analysis. A bench run plants a stuck bit through the macro model and checks that BIST reports it in that macro's bit.
+
+Scan
+----
+
+Every functional flop is a scan flop. Only the reset synchronizers, whose flops have an asynchronous clear, stay out of
+the chains. There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk_core`` flops, balanced within 2% of each
+other, and chain 15 holds the ``clk_apb`` flops, so no chain crosses a clock domain. The first flop of a synchronizer is
+never the last flop of a chain. Chains are stitched in placement order after the first global placement. Both clocks shift at 100 MHz with
+``test_mode`` and ``scan_en`` high, and every port is budgeted at 3 ns in that mode.
+
+With about 19,000 flops (estimate), the core chains hold about 1,250 flops each, and the 2% band allows about 25 flops
+between the longest and the shortest. A pattern load takes about 1,250 shifts, 12.5 us at 10 ns.
+
+Clocking and constraints
+------------------------
+
+``clk_core`` clocks everything except the APB slave and its crossing end, which run on ``clk_apb``. Both clock pins are
+on the south edge. The core tree feeds the 11 clock gates and the ungated flops. Clock buffers are kept out of the strip
+x 85 to 115 um where the tree allows, because the virus current and the routing both gather there.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - core register to register
+     - 740.7 - 22 = 718.7 ps
+   * - ``shot_*`` pin to input register
+     - 740.7 - 300 - 22 = 418.7 ps
+   * - output register to ``dens_*`` pin
+     - 740.7 - 330 - 22 = 388.7 ps (also ``dens_ready`` to the output load enables)
+   * - ``apb_*``
+     - 10,000 - 5,000 - 22 = 4,978 ps
+   * - every port in ``shift``
+     - 10,000 - 3,000 - 22 = 6,978 ps
+   * - bank add (worst internal path)
+     - SRAM clock to output 218 ps plus 10% derate, forward mux and 16-bit saturating add, about 575 ps (estimate)
+   * - clock-domain crossings and asynchronous inputs
+     - set_max_delay 0.74 ns, hold false path
+   * - hold uncertainty
+     - 8 ps, checked at the fast corner as well
+
+A register sits next to every port, input or output, so each port budget is spent on a single short path. The constraints are
+kept per mode: ``func``, ``shift`` (both clocks 10 ns, ``test_mode`` and ``scan_en`` at 1) and ``bist``.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   y 131 +--------+-------------------+----------------------------------------------+
+         |        |                   | B0 pair  | B1 pair  | B2 pair  | B3 pair      |  north macro row
+   y  97 |  shot  |  pipe 0           +----------------------------------------------+
+         |  pins  | F  decode area    |  bank queues, BIST muxes, crossbar landing,  |
+         |  and   | I  pack issue --> |  drain collection           --> out register | dens pins
+         |  input | F  pack issue --> |                                              | (east)
+         |  reg   | O  pipe 1         +----------------------------------------------+
+   y  34 |        |                   | B4 pair  | B5 pair  | B6 pair  | B7 pair      |  south macro row
+   y   0 +--------+-------------------+----------------------------------------------+
+         x 0     x 12                x 103                                        x 210
+                  APB, clocks, resets and test pins on the south edge, x 20 to 110
+
+Outline
+~~~~~~~
+
+.. list-table:: Core area
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - area
+   * - 16 x ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 4,494 um2
+   * - 2 x ``fakeregfile_64x64``, 8.36 x 28.0 um
+     - 468 um2
+   * - standard cells: 19,000 flops at 0.29 um2 and 66,000 other cells at about 0.1 um2
+     - about 12,000 um2 (estimate)
+   * - total at 62% utilization
+     - 16,962 / 0.62 = 27,360 um2
+   * - at 1.6 : 1
+     - 209.2 x 130.8 um, taken as 210 x 131 um (27,510 um2, 61.7%)
+
+The outline is fixed from the first synthesis area at RTL freeze.
+
+Bank field and channel width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is a pair of 128x64 macros with a channel between them: buffer 0 on the left, mirrored (MY), and
+buffer 1 on the right (R0), so the 210 signal pins of each macro, on its west edge in M4 at a 0.144 um pitch, all face
+the channel. The channel holds the bank's read-modify-write datapath only. The queues, the wrappers' BIST muxes and
+comparators and the clear muxes sit at the channel mouth in the middle band. Banks 0 to 3 make up the north row against
+the top edge (y 97.4 to 131), and banks 4 to 7 the south row against the bottom edge (y 0 to 33.6).
+
+The channel is 10 um wide. It holds a 64-bit forward mux, four 16-bit saturating adders and the registers of the
+read-modify-write steps, roughly 1,000 cells or 140 um2 of its 336 um2 (estimate), and it receives 420 macro pins. A pair
+is then 2 x 8.36 + 10 = 26.72 um, four pairs need 106.9 um, and the field is placed against the east edge from x 103.1.
+Area and aspect are fixed, so each micrometre of extra channel width costs the west region 4 um of width, about
+520 um2.
+
+.. list-table:: Bank pair x positions, um
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - pair
+     - buffer 0 (MY)
+     - channel
+     - buffer 1 (R0)
+     - banks
+   * - 0
+     - 103.12 to 111.48
+     - 111.48 to 121.48
+     - 121.48 to 129.84
+     - B0 north, B4 south
+   * - 1
+     - 129.84 to 138.20
+     - 138.20 to 148.20
+     - 148.20 to 156.56
+     - B1, B5
+   * - 2
+     - 156.56 to 164.92
+     - 164.92 to 174.92
+     - 174.92 to 183.28
+     - B2, B6
+   * - 3
+     - 183.28 to 191.64
+     - 191.64 to 201.64
+     - 201.64 to 210.00
+     - B3, B7
+
+Banks 0 to 3 serve block rows 0 and 1 of every drain beat, which leave on ``dens_data[127:0]``, and banks 4 to 7 serve
+rows 2 and 3 on ``dens_data[255:128]``.
+
+.. list-table:: Utilization by region (estimate from the unit counts at 0.14 um2 a cell)
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - region
+     - area
+     - contents
+     - utilization
+   * - west, x 0 to 103.1
+     - 13,510 um2
+     - FIFO macros, input, 2 pipes, APB: 468 + 8,470 um2
+     - 66%
+   * - bank field, x 103.1 to 210
+     - 14,000 um2
+     - 16 macros, banks, queues, drain, BIST: 4,494 + 3,460 um2
+     - 57%
+   * - eight channels
+     - 2,690 um2
+     - read-modify-write datapath
+     - set at the first placement
+
+The crossbar and drain buses run east and west in the middle band (y 33.6 to 97.4, 63.8 um), between the two macro
+rows, so they do not compete with the grid over the macros. The crossbar has 2 x 8 buses of 74 wires (64 data, 7 address, valid, marker, tile), 1,184 wires, and the
+drain 256 more. The band offers 1,329 M4 tracks (0.048 um pitch) and 996 M6 tracks (0.064 um pitch), so these buses take
+about 62% of its horizontal tracks where they all run side by side, and less further east, where buses end at their
+banks (estimate before routing). The first placement's utilization by region and congestion map confirm the channel.
+
+FIFO and pins
+~~~~~~~~~~~~~
+
+The two FIFO macros stand about 12 um in from the west edge at mid-height, the slot 0 half north (next to pipe 0) and
+the slot 1 half south, mirrored so that their pins face east towards the pipes. The input register and screen sit in the
+strip between the pins and the macros, within the 418 ps input budget.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - edge
+     - pins
+     - count
+     - placement
+   * - west
+     - ``shot_data[127:0]``, ``shot_valid``, ``shot_ready``
+     - 130
+     - y 20 to 111, bit 0 at the north end and ascending southwards, so slot 0 faces its FIFO half
+   * - east
+     - ``dens_data[255:0]``, ``dens_valid``, ``dens_last``, ``dens_ready``
+     - 259
+     - y 34 to 97 (the middle band), bit 0 at the north end, next to the banks of block rows 0 and 1
+   * - south
+     - APB (81), ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 119
+     - x 20 to 110
+   * - north
+     - none
+     - 0
+     -
+
+Along each edge the pins are in bit order. The east pin span offers 1,312 M4 tracks for 259 pins.
+
+Power grid and IR
+-----------------
+
+Power comes down from bumps above the block through wide M8 and M9 straps, then M7, M6 and M5 straps, to the M2 and M1
+rails. Each macro gets M5 straps over its M4 supply pins. Signals use M1 to M7. Between x 85 and 115 um, where the pipes meet the bank field, the
+virus current is highest and routing is most crowded, so the M5 to M7 straps are placed at half pitch there.
+
+Each rail has its own array of 16 um pads at a 50 um pitch. The two arrays are placed about the die centre (105, 65.5) and
+offset by (25, 25) um: VDD at (92.5 + 50i, 53 + 50j) and VSS at (117.5 + 50i, 78 + 50j). A pad is kept when it lies
+entirely on the die. That gives 8 pads a rail on 210 x 131 um, and turning one array by 180 degrees about the centre
+gives the other, so neither rail is short of pads near any edge.
+
+.. list-table:: Bump pads (centres, um)
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - rail
+     - x
+     - y
+   * - VDD
+     - 42.5, 92.5, 142.5, 192.5
+     - 53, 103
+   * - VSS
+     - 17.5, 67.5, 117.5, 167.5
+     - 28, 78
+
+Sign-off feeds each rail at the M9 strap points under its pads. The block is one level, so the whole limit applies
+between those points and the cell and macro supply pins.
+
+.. list-table:: IR budget per rail, typical corner (0.70 V)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - limit, at 1.25 x virus power
+     - 3%
+   * - limit at virus power (static drop scales with current)
+     - 3 / 1.25 = 2.4%, 16.8 mV on VDD and 16.8 mV on VSS
+   * - design aim on the worse rail
+     - 2.2%, 15.4 mV
+   * - virus power
+     - about 95 mW (estimate), 136 mA on each rail, 17 mA a pad
+   * - of which macros (fixed for IR)
+     - 16 x 1.8 + 2 x 1.0 = 30.8 mW, 44 mA, in the two macro rows
+
+Each rail's drop is reported separately, and the grid is sized for whichever is larger. An early estimate of each rail is made
+at placement, before the grid is routed, and the sign-off IR check on the routed block gives the final figure.
+
+Flops and clock buffers use RVT cells and logic uses LVT. SLVT is used only on paths that need it, and never for more
+than 28% of the cells.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - item
+     - plan
+     - status
+   * - cells at ``PIPES=2``
+     - about 85,000: pipes 2 x 28,000, queues 7,500, banks 12,000, drain 2,000, input and FIFO control 1,500, BIST and
+       wrappers 3,000, APB and crossings 2,500
+     - estimate, first synthesis gives the count
+   * - cells at ``PIPES=1``
+     - about 55,000
+     - estimate
+   * - flops
+     - about 19,000, 15 chains of about 1,250 on ``clk_core``, one on ``clk_apb``
+     - estimate
+   * - critical path
+     - bank add, about 575 ps of 718.7
+     - estimate
+   * - port paths
+     - 418.7 ps in, 388.7 ps out
+     - derived
+   * - IR
+     - 2.4% per rail at virus power, aim 2.2%
+     - limit
+   * - latency
+     - 16 cycles, limit 22
+     - planned
+   * - rate
+     - 0.90 shots a cycle per pipe, limit 0.75
+     - modelled
+
+Workloads
+---------
+
+The sustained workload has the rate model's mix: 50% rectangles, 25% trapezoids and 25% triangles, with sides drawn
+from 16 to 768 and positions drawn uniformly, in full beats, 2,048 shots to a tile, while ``dens_ready`` stays high. The
+rate per pipe is measured once the pipeline is in steady state.
+
+The virus is built to load every bank and both pipes at once. Each shot is a rectangle three cells wide and high with a
+non-zero fraction, placed so that its window starts on a word column and covers 16 cells. Slot 0 takes even word
+columns and slot 1 odd ones, so the two pipes between them write all eight banks every cycle. A marker every 272 beats
+keeps a drain running for 256 of every 272 cycles. The power and IR analysis of sign-off runs on the virus, and the
+sustained workload's power is computed in the same way to compare.
