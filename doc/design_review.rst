@@ -1,0 +1,101 @@
+Magway-SDB design review
+========================
+
+The plan was reviewed before design work by readers who had taken no part in it and were given only the requirements
+and the plan. Each finding came with a concrete case that breaks the plan. The table keeps the case, its severity, the
+change made to the plan and the test or run that covers it. Later changes to the architecture go through the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Beat 0 reaches the output register in cycle 16, and the convolver holds ``dens_ready`` high in cycles 16 and 17
+       and drops it in 18. With ``dens_ready`` seen only through a flop, the block either sends beat 0 twice (257 beats,
+       ``dens_last`` on the wrong beat) or overwrites beat 2 after its word has been cleared.
+     - serious
+     - ``dens_ready`` drives the load enables of the output register and skid buffer straight from the pin (388 ps of
+       budget). The sequencer uses a registered copy, and the skid buffer holds every beat in flight.
+     - bench run ``+test=ready_stress``: ``dens_ready`` dropped and raised in every phase of a drain, each beat checked
+       once against the model
+   * - R2
+     - With two-entry queues and a registered credit return, a credit spent in cycle 10 is free again in cycle 13, so
+       a pipe that keeps hitting one bank issues two shots in three cycles: 0.73 shots a cycle on the sustained
+       workload and 0.67 on the virus, against 0.75 and full rate.
+     - serious
+     - The credit loop is stated as three cycles and the queues hold three entries (0.90 sustained, virus at full
+       rate). Any register added to the loop deepens the queues with it.
+     - ``+test=sustained`` (rate goal, ``pipe_rate_permille``) and ``+test=virus`` (assertion that the pipes never
+       stall)
+   * - R3
+     - An NW trapezoid at x = 512, y = 300, w = 600, h = 400 has no x fraction, so its mirrored east edge is at 1024.
+       In 10 bits that wraps to 0 and the shot adds nothing. Mirroring with 1023 - u moves every cell edge by one unit
+       instead, and cell (2, 1) gives 15794 instead of 15900.
+     - serious
+     - Window-local coordinates are 11 bits, mirroring is 1024 - u, K reaches 2047 and K - a0 - b0 is signed.
+     - ``+test=random`` with its directed shots on cell lines in all four orientations, compared with the model, and
+       ``model/test_sdb_model.py``
+   * - R4
+     - On the 210 x 131 um die the first bump rule gave VDD 12 pads and VSS 8, with no VSS pad within 50 um of the
+       south or west edge. At about 95 mW of virus power the VSS drop came out near twice the VDD drop.
+     - serious
+     - Both 50 um arrays are centred on the die and offset from each other by (25, 25) um, 8 pads each. IR is reported
+       per rail, and the grid is sized for the worse rail with an aim of 2.2%.
+     - per-rail IR estimate at placement (flow stage ``pdn_estimate``), then the sign-off IR check on each supply net
+   * - R5
+     - A bank pair is 16.72 um of macro plus its channel. Four pairs in x 100 to 210 leave at most 10.8 um of channel,
+       while the plan allowed 10 to 14 um and also put the bank wrappers in the channel.
+     - serious
+     - The channel is 10 um and holds only the read-modify-write datapath. Wrapper muxes, comparators and queues move
+       to the channel mouth in the middle band. A wider channel takes its width from the west region.
+     - the first placement's utilization by region and congestion map, kept in ``runs/``
+   * - R6
+     - An APB write starting BIST completes, leaving both toggles at 1. A four-cycle ``rst_apb_n`` pulse clears the
+       APB toggle while the core's copy stays at 1, and the core serves a request that nobody made. With
+       ``rst_core_n`` alone the core replays the last request, and the next APB access completes at once with stale
+       data.
+     - serious
+     - Either reset clears both ends of every toggle pair, each domain taking the other's reset through its own
+       synchronizer. The APB side ends a pending core access with ``apb_pslverr`` and ignores a late acknowledge.
+     - ``+test=resets``: each reset alone in each cycle of a crossing transfer, then an access in the first cycle
+       after the reset ends
+   * - R7
+     - Pipe 1 holds no work at power-up, so its clock gate stays closed for the whole reset and its credit counters
+       keep their power-up values. The four-state simulation shows X, and in silicon a counter at 0 stops pipe 1 for
+       good.
+     - serious
+     - The core reset, the post-reset clear and BIST are ORed into the enable of every clock gate.
+     - the four-state reset simulation (``scripts/four_state_reset``) and the reset runs from a random start state
+   * - R8
+     - With ``shot_valid`` and ``shot_ready`` high, ``rst_core_n`` falls just after an edge. ``shot_ready`` has a
+       synchronous reset and stays high until the next edge, where the source retires a beat that the reset throws
+       away. ``apb_pready`` behaves the same way.
+     - serious
+     - ``shot_ready``, ``apb_pready`` and ``dens_valid`` are ANDed after their flops with their own domain's
+       synchronizer output.
+     - ``+test=resets``: a reset asserted in every phase of a transfer, with the bench counting every beat the source
+       retired
+   * - R9
+     - A beat with a shot in slot 0 and opcode 2 in slot 1 passes the screen. Pipe 1 stops at a marker that pipe 0
+       never sees, the tile closes without pipe 1's shots, and every later tile is off by one.
+     - serious
+     - Opcode 2 in slot 1 is dropped and counted, and the FIFO carries a decoded marker flag.
+     - ``+test=malformed``, with the model's tiles compared after the malformed slots
+   * - R10
+     - At ``PIPES=1`` the marker sat in both FIFO halves, so the one pipe met it twice, and the barrier waited for a
+       second pipe that does not exist.
+     - minor
+     - At ``PIPES=1`` the marker is stored in slot 0 only and the barrier's other term is tied off.
+     - the ``PIPES=1`` bench (``make bench-pipes1``)
+   * - R11
+     - The unit cell counts added up to 82,000 rather than the stated 85,000, and the flop line gave 16 chains on
+       ``clk_core``.
+     - minor
+     - The counts and the chain line (15 on ``clk_core``, one on ``clk_apb``) were corrected in the plan.
+     - the first synthesis counts, recorded in ``runs/``
