@@ -13,8 +13,8 @@ module tb;
   // clocks and resets
   logic clk_core = 1'b0;
   logic clk_apb = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_apb_n = 1'b1;
   logic core_rst_n;
   logic rst;
 
@@ -543,7 +543,11 @@ module tb;
 
     read_fault_plusargs();
 
-    // both resets from power-up
+    // Both resets fall just after time zero, because the synchronizers clear
+    // on the falling edge of their reset input.
+    #1;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
     #RESET_LENGTH;
     rst_apb_n = 1'b1;
     #3000;
