@@ -51,14 +51,17 @@ module sdb_bank #(
   logic [PIPES-1:0][6:0] head_addr;
   logic [PIPES-1:0][63:0] head_data;
   logic [PIPES-1:0]      head_tile;
+  logic [PIPES-1:0]      head_hits_s2;
+  logic [PIPES-1:0]      head_hits_s3;
 
   // read-modify-write state
   logic        s1_valid;
   logic        s1_buf;
   logic [6:0]  s1_addr;
   logic [63:0] s1_data;
-  logic        s1_forward_s2;
-  logic        s1_forward_s3;
+  logic [3:0]  pick_forward;
+  logic [3:0]  pick_s2;
+  logic [15:0] pick_buffer;
   logic        s2_valid;
   logic        s2_buf;
   logic [6:0]  s2_addr;
@@ -69,6 +72,24 @@ module sdb_bank #(
   logic        drain_clear;
   logic        drain_buf;
   logic [6:0]  drain_clear_addr;
+
+  // Local copy of the buffer select, one flop per macro, loaded with the value acc_buf takes at the
+  // same edge. acc_buf itself fans out to every bank and would be late at the macro ports.
+  logic [1:0] accumulating;
+  logic       buffer;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      accumulating <= 2'b01;
+    end else begin
+      accumulating[0] <= !(acc_buf ^ swap);
+      accumulating[1] <= acc_buf ^ swap;
+    end
+  end
+
+  assign buffer = accumulating[1];
+
+  buffer_copy: assert property (@(posedge clk) disable iff (rst) accumulating == {acc_buf, !acc_buf});
 
   // clock gate
   assign gate_enable = rst
@@ -89,56 +110,65 @@ module sdb_bank #(
     .gclk      (gclk)
   );
 
-  // update queues, head at entry 0
+  // Update queues as three-entry rings. A push writes only the tail entry, so the late update valid
+  // from the issue stage never meets the arbiter's pop on the entry registers.
   for (genvar p = 0; p < PIPES; p++) begin : g_queue
     logic [2:0]       entry_marker;
     logic [2:0]       entry_tile;
     logic [2:0][6:0]  entry_addr;
     logic [2:0][63:0] entry_data;
     logic [1:0]       count;
-    logic [1:0]       push_slot;
-
-    assign push_slot = count - {1'b0, pop[p]};
+    logic [1:0]       head;
+    logic [1:0]       tail;
 
     always_ff @(posedge gclk) begin
       if (rst) begin
         count <= '0;
+        head <= '0;
+        tail <= '0;
       end else begin
         count <= count + {1'b0, upd_valid[p]} - {1'b0, pop[p]};
+        if (pop[p]) begin
+          head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+        end
+        if (upd_valid[p]) begin
+          tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+        end
       end
     end
 
-    always_ff @(posedge gclk) begin
-      for (int i = 0; i < 3; i++) begin
-        if (upd_valid[p] && push_slot == 2'(i)) begin
+    for (genvar i = 0; i < 3; i++) begin : g_entry
+      always_ff @(posedge gclk) begin
+        if (upd_valid[p] && tail == 2'(i)) begin
           entry_marker[i] <= upd_marker[p];
           entry_tile[i] <= upd_tile[p];
           entry_addr[i] <= upd_addr[p];
           entry_data[i] <= upd_data[p];
-        end else if (pop[p] && i < 2) begin
-          entry_marker[i] <= entry_marker[i+1];
-          entry_tile[i] <= entry_tile[i+1];
-          entry_addr[i] <= entry_addr[i+1];
-          entry_data[i] <= entry_data[i+1];
         end
       end
     end
 
     assign queue_busy[p] = count != 2'd0;
-    assign head_update[p] = queue_busy[p] & !entry_marker[0];
-    assign head_marker[p] = queue_busy[p] & entry_marker[0];
-    assign head_addr[p] = entry_addr[0];
-    assign head_data[p] = entry_data[0];
-    assign head_tile[p] = entry_tile[0];
+    assign head_update[p] = queue_busy[p] & !entry_marker[head];
+    assign head_marker[p] = queue_busy[p] & entry_marker[head];
+    assign head_addr[p] = entry_addr[head];
+    assign head_data[p] = entry_data[head];
+    assign head_tile[p] = entry_tile[head];
     assign pop[p] = grant[p] | (swap & head_marker[p]);
+
+    // Forwarding compares per queue head, so the grant only picks a result.
+    assign head_hits_s2[p] = s1_valid & (s1_addr == head_addr[p]) & (s1_buf == buffer);
+    assign head_hits_s3[p] = s2_valid & (s2_addr == head_addr[p]) & (s2_buf == buffer);
 
     queue_bound: assert property (@(posedge clk) disable iff (rst) !(count == 2'd3 && upd_valid[p] && !pop[p]));
   end
 
   // round-robin arbiter
-  logic       read;
-  logic [6:0] read_addr;
+  logic        read;
+  logic [6:0]  read_addr;
   logic [63:0] read_data;
+  logic        forward_s2;
+  logic        forward_s3;
 
   if (PIPES == 2) begin : g_arbiter_two
     logic priority_second;
@@ -158,16 +188,20 @@ module sdb_bank #(
 
     assign read_addr = grant[1] ? head_addr[1] : head_addr[0];
     assign read_data = grant[1] ? head_data[1] : head_data[0];
+    assign forward_s2 = grant[1] ? head_hits_s2[1] : head_hits_s2[0];
+    assign forward_s3 = grant[1] ? head_hits_s3[1] : head_hits_s3[0];
   end else begin : g_arbiter_one
     assign grant = head_update;
     assign read_addr = head_addr[0];
     assign read_data = head_data[0];
+    assign forward_s2 = head_hits_s2[0];
+    assign forward_s3 = head_hits_s3[0];
   end
 
   assign read = |grant;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_tile_check
-    tile_match: assert property (@(posedge clk) disable iff (rst) grant[p] |-> head_tile[p] == acc_buf);
+    tile_match: assert property (@(posedge clk) disable iff (rst) grant[p] |-> head_tile[p] == buffer);
   end
 
   // read stage
@@ -179,25 +213,58 @@ module sdb_bank #(
     end
   end
 
+  // The operand selects are kept once per lane, and the buffer select, which comes just before the
+  // adders on the macro's path, once per four bits, so that none drives all 64 bits.
   always_ff @(posedge gclk) begin
-    s1_buf <= acc_buf;
+    s1_buf <= buffer;
     s1_addr <= read_addr;
     s1_data <= read_data;
-    s1_forward_s2 <= s1_valid & (s1_addr == read_addr) & (s1_buf == acc_buf);
-    s1_forward_s3 <= s2_valid & (s2_addr == read_addr) & (s2_buf == acc_buf);
+    for (int c = 0; c < 4; c++) begin
+      pick_forward[c] <= forward_s2 | forward_s3;
+      pick_s2[c] <= forward_s2;
+    end
+    pick_buffer <= {16{buffer}};
   end
 
-  // add stage, forwarded operand first
-  logic [63:0] operand;
+  // Add stage. The sum with a forwarded value comes from registers alone, so the macro's late read
+  // data only passes the buffer select, one adder and the final select. The adders are written as
+  // Kogge-Stone prefix trees, because synthesis left the plain sum as a carry chain too slow for the
+  // cycle behind the macro's access time.
+  function automatic logic [15:0] saturating_add(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] half_sum;
+
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    half_sum = propagate_bits;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      for (int i = 15; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+    end
+    return (half_sum ^ {generate_bits[14:0], 1'b0}) | {16{generate_bits[15]}};
+  endfunction
+
   logic [63:0] sum;
 
-  assign operand = s1_forward_s2 ? s2_data : (s1_forward_s3 ? s3_data : mem_rd_data[s1_buf]);
-
   for (genvar c = 0; c < 4; c++) begin : g_lane
-    logic [16:0] lane_sum;
+    logic [15:0] forward_operand;
+    logic [15:0] memory_operand;
+    logic [15:0] forward_result;
+    logic [15:0] memory_result;
 
-    assign lane_sum = {1'b0, operand[16*c +: 16]} + {1'b0, s1_data[16*c +: 16]};
-    assign sum[16*c +: 16] = lane_sum[16] ? 16'hffff : lane_sum[15:0];
+    assign forward_operand = pick_s2[c] ? s2_data[16*c +: 16] : s3_data[16*c +: 16];
+    assign forward_result = saturating_add(forward_operand, s1_data[16*c +: 16]);
+
+    for (genvar n = 0; n < 4; n++) begin : g_nibble
+      assign memory_operand[4*n +: 4] = pick_buffer[4*c+n] ? mem_rd_data[1][16*c+4*n +: 4] : mem_rd_data[0][16*c+4*n +: 4];
+    end
+
+    assign memory_result = saturating_add(memory_operand, s1_data[16*c +: 16]);
+
+    assign sum[16*c +: 16] = pick_forward[c] ? forward_result : memory_result;
   end
 
   always_ff @(posedge gclk) begin
@@ -237,7 +304,7 @@ module sdb_bank #(
 
   always_ff @(posedge gclk) begin
     if (drain_rd_en) begin
-      drain_buf <= !acc_buf;
+      drain_buf <= !buffer;
       drain_clear_addr <= drain_addr;
     end
   end
@@ -246,16 +313,14 @@ module sdb_bank #(
 
   // macro ports
   for (genvar k = 0; k < 2; k++) begin : g_port
-    logic accumulating;
     logic rmw_write;
     logic clear_write;
 
-    assign accumulating = acc_buf == k;
     assign rmw_write = s2_valid & (s2_buf == k);
     assign clear_write = drain_clear & (drain_buf == k);
 
-    assign mem_rd_en[k] = accumulating ? read : drain_rd_en;
-    assign mem_rd_addr[k] = accumulating ? read_addr : drain_addr;
+    assign mem_rd_en[k] = accumulating[k] ? read : drain_rd_en;
+    assign mem_rd_addr[k] = accumulating[k] ? read_addr : drain_addr;
     assign mem_wr_en[k] = clear_en | rmw_write | clear_write;
     assign mem_wr_addr[k] = clear_en ? clear_addr : (rmw_write ? s2_addr : drain_clear_addr);
     assign mem_wr_data[k] = rmw_write ? s2_data : 64'd0;
