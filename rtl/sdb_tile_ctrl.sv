@@ -117,7 +117,8 @@ module sdb_tile_ctrl (
 
   assign bist_go = (bist_state == BIST_WAIT) & all_idle;
   assign bist_busy = bist_state != BIST_IDLE;
-  assign input_block = bist_busy;
+  // The request itself blocks, so that shot_ready falls at the edge where the wait begins.
+  assign input_block = bist_busy | bist_request;
   assign force_clock = rst | clear_en | bist_busy;
 
 endmodule

@@ -64,6 +64,19 @@ module sdb_core_tb #(
     cycle <= cycle + 1;
   end
 
+  // swap held back by a drain still reading
+  int contention_cycles = 0;
+  int bist_ready_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if ((&dut.bank_closed) && dut.drain_busy) begin
+      contention_cycles++;
+    end
+    if (dut.u_tile_ctrl.bist_state != 0 && shot_ready) begin
+      bist_ready_cycles++;
+    end
+  end
+
   // beat monitor
   int           taken_beats = 0;
   int           first_valid_cycle = -1;
@@ -88,7 +101,7 @@ module sdb_core_tb #(
           fail($sformatf("model beat %0d: got %h expected %h", model_index, dens_data, model_beats[model_index]));
         end
         model_index++;
-      end else if (dens_data !== ((taken_beats == 256) ? FULL_BEAT_0 : '0)) begin
+      end else if (dens_data !== ((taken_beats == 256) ? FULL_BEAT_0 : 256'd0)) begin
         fail($sformatf("directed tile beat %0d: got %h", taken_beats, dens_data));
       end
       taken_beats++;
@@ -114,6 +127,26 @@ module sdb_core_tb #(
     @(negedge clk_apb);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge clk_apb);
+    apb_paddr = address;
+    apb_pwrite = 1'b1;
+    apb_pwdata = data;
+    apb_psel = 1'b1;
+    @(negedge clk_apb);
+    apb_penable = 1'b1;
+    do begin
+      @(negedge clk_apb);
+    end while (!apb_pready);
+    if (apb_pslverr) begin
+      fail($sformatf("pslverr writing %h", address));
+    end
+    @(negedge clk_apb);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
   endtask
 
   // One beat on the shot port, entered just after a falling edge and held until taken. The accept
@@ -222,6 +255,26 @@ module sdb_core_tb #(
     if (word !== model_counters[3] + 2) fail($sformatf("TILES_DONE %0d expected %0d", word, model_counters[3] + 2));
     apb_read(12'h010, word);
     if (word[0] !== 1'b1 || word[5] !== 1'b0) fail($sformatf("STATUS %h", word));
+    $display("%0d cycles with every bank closed and the drain busy", contention_cycles);
+
+    // BIST with an open tile: the tile is lost, and the next tile drains as zeros
+    expect_model = 1'b0;
+    @(negedge clk_core);
+    send_beat({FULL_SHOT, FULL_SHOT}, accept_cycle);
+    apb_write(12'h014, 32'h1);
+    do begin
+      apb_read(12'h010, word);
+    end while (word[1] || !word[2]);
+    if (word[3] !== 1'b0 || word[4] !== 1'b1) fail($sformatf("STATUS after BIST with an open tile %h", word));
+    if (bist_ready_cycles != 0) fail($sformatf("shot_ready high in %0d cycles of the BIST block", bist_ready_cycles));
+    @(negedge clk_core);
+    send_beat(MARKER_BEAT, accept_cycle);
+    wait (taken_beats == 256 * 7);
+    apb_write(12'h014, 32'h1);
+    do begin
+      apb_read(12'h010, word);
+    end while (word[1] || !word[2]);
+    if (word[4] !== 1'b0) fail($sformatf("STATUS after BIST with every tile closed %h", word));
 
     $display("%0d beats taken, %0d model beats checked, %0d errors", taken_beats, model_index, errors);
     if (errors == 0) begin
