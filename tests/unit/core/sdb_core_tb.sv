@@ -110,43 +110,37 @@ module sdb_core_tb #(
   end
 
   // APB access, driven and sampled at the falling edge
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data);
     @(negedge clk_apb);
     apb_paddr = address;
-    apb_pwrite = 1'b0;
+    apb_pwrite = write;
+    apb_pwdata = write_data;
     apb_psel = 1'b1;
     @(negedge clk_apb);
     apb_penable = 1'b1;
     do begin
       @(negedge clk_apb);
     end while (!apb_pready);
-    data = apb_prdata;
+    read_data = apb_prdata;
     if (apb_pslverr) begin
-      fail($sformatf("pslverr reading %h", address));
+      fail($sformatf("pslverr at %h", address));
     end
     @(negedge clk_apb);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    @(negedge clk_apb);
-    apb_paddr = address;
-    apb_pwrite = 1'b1;
-    apb_pwdata = data;
-    apb_psel = 1'b1;
-    @(negedge clk_apb);
-    apb_penable = 1'b1;
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, 32'd0, data);
+  endtask
+
+  // BIST start, then STATUS polled until done
+  task automatic run_bist(output logic [31:0] status);
+    apb_access(1'b1, 12'h014, 32'h1, status);
     do begin
-      @(negedge clk_apb);
-    end while (!apb_pready);
-    if (apb_pslverr) begin
-      fail($sformatf("pslverr writing %h", address));
-    end
-    @(negedge clk_apb);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+      apb_read(12'h010, status);
+    end while (status[1] || !status[2]);
   endtask
 
   // One beat on the shot port, entered just after a falling edge and held until taken. The accept
@@ -261,19 +255,13 @@ module sdb_core_tb #(
     expect_model = 1'b0;
     @(negedge clk_core);
     send_beat({FULL_SHOT, FULL_SHOT}, accept_cycle);
-    apb_write(12'h014, 32'h1);
-    do begin
-      apb_read(12'h010, word);
-    end while (word[1] || !word[2]);
+    run_bist(word);
     if (word[3] !== 1'b0 || word[4] !== 1'b1) fail($sformatf("STATUS after BIST with an open tile %h", word));
     if (bist_ready_cycles != 0) fail($sformatf("shot_ready high in %0d cycles of the BIST block", bist_ready_cycles));
     @(negedge clk_core);
     send_beat(MARKER_BEAT, accept_cycle);
     wait (taken_beats == 256 * 7);
-    apb_write(12'h014, 32'h1);
-    do begin
-      apb_read(12'h010, word);
-    end while (word[1] || !word[2]);
+    run_bist(word);
     if (word[4] !== 1'b0) fail($sformatf("STATUS after BIST with every tile closed %h", word));
 
     $display("%0d beats taken, %0d model beats checked, %0d errors", taken_beats, model_index, errors);
