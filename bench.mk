@@ -1,0 +1,34 @@
+# Testbench runs. The top Makefile includes this file.
+#
+# The four-state simulator's command line comes from the tools include:
+# SIM4_COMMAND runs a file list with +plusargs, SIM4_RANDOM_START adds a random
+# start state of the design for seed $(1).
+
+BENCH_OUT := build/bench
+BENCH_JOBS ?= 3
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RANDOM_RUNS ?= test=resets test=apb test=random test=latency
+
+.PHONY: bench bench-four-state bench-pipes1 bench-random-start
+
+# every run in Verilator, as sign-off builds the bench
+bench:
+	python3 tb/run_bench.py verilator --out $(BENCH_OUT)/verilator --jobs $(BENCH_JOBS)
+
+# the bench built with one shot pipe
+bench-pipes1:
+	python3 tb/run_bench.py verilator --out $(BENCH_OUT)/pipes1 --jobs $(BENCH_JOBS) --define SDB_PIPES=1
+
+# every run in four states
+bench-four-state:
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	python3 tb/run_bench.py "$(SIM4_COMMAND)" --out $(BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
+
+# the reset runs from random start states of the design
+bench-random-start:
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	set -e; for seed in $(BENCH_RANDOM_SEEDS); do \
+	  python3 tb/run_bench.py "$(SIM4_COMMAND) $(call SIM4_RANDOM_START,$$seed)" \
+	    --out $(BENCH_OUT)/random-start-$$seed --jobs $(BENCH_JOBS) \
+	    $(addprefix --only ,$(BENCH_RANDOM_RUNS)); \
+	done

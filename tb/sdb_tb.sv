@@ -1,0 +1,1503 @@
+// Self-checking top-level testbench of the shot density binner
+
+`timescale 1ns/1ps
+
+module sdb_tb;
+
+  import sdb_ref_pkg::*;
+
+`ifdef SDB_PIPES
+  localparam int PIPES = `SDB_PIPES;
+`else
+  localparam int PIPES = 2;
+`endif
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_BIST_CTRL = 12'h014;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h018;
+  localparam logic [11:0] ADDR_SHOTS_IN = 12'h020;
+  localparam logic [11:0] ADDR_SHOTS_DROPPED = 12'h024;
+  localparam logic [11:0] ADDR_CLIPPED_SHOTS = 12'h028;
+  localparam logic [11:0] ADDR_TILES_DONE = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h5344_4201;
+
+  localparam int STATUS_CORE_READY = 0;
+  localparam int STATUS_BIST_BUSY = 1;
+  localparam int STATUS_BIST_DONE = 2;
+  localparam int STATUS_BIST_FAIL = 3;
+  localparam int STATUS_TILE_LOST = 4;
+  localparam int STATUS_DRAINING = 5;
+
+  localparam int CLEAR_CYCLES = 128;
+  localparam int LATENCY_LIMIT = 22;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real RESET_MIN_NS = 4 * APB_PERIOD_NS;
+
+  // Ports
+
+  logic         clk_core = 1'b0;
+  logic         clk_apb = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_apb_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic [127:0] shot_data = '0;
+  logic         shot_valid = 1'b0;
+  logic         shot_ready;
+  logic [255:0] dens_data;
+  logic         dens_valid;
+  logic         dens_last;
+  logic         dens_ready = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+`ifdef SDB_PIPES
+  sdb #(.PIPES(`SDB_PIPES)) dut (.*);
+`else
+  sdb dut (.*);
+`endif
+
+  // Reporting
+
+  string test_name = "random";
+  int    seed = 1;
+  int    errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %0.3f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("note: %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Clocks
+
+  real core_period_ns = 0.7407;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The APB clock starts off the core clock's grid, as the two are asynchronous.
+  initial begin
+    #3.3;
+    forever #(APB_PERIOD_NS / 2.0) clk_apb = ~clk_apb;
+  end
+
+  // Source and sink
+
+  longint      cycle = 0;
+  beat_t       source_q [$];
+  int          source_gap_permille = 0;
+  int          source_withdraw_permille = 0;
+  bit          source_hold = 1'b0;
+  longint      beats_retired = 0;
+  longint      accept_cycles [$];
+  int          accept_shots [$];
+  bit          stall_forbidden = 1'b0;
+  longint      stall_cycles = 0;
+
+  int          ready_permille = 1000;
+  int          drop_start [$];
+  int          drop_length [$];
+  bit          draining = 1'b0;
+  int          drain_edge = 0;
+  int          out_beat = 0;
+  bit          hold_pending = 1'b0;
+  dens_t       held_data;
+  bit          held_last;
+  bit          core_reset_seen = 1'b0;
+  int          edges_since_release = 0;
+  bit          checks_armed = 1'b0;
+
+  // Reference state
+
+  int          acc [TILE_CELLS * TILE_CELLS];
+  dens_t       expected_q [$];
+  dens_t       model_q [$];
+  bit          model_active = 1'b0;
+  int unsigned ref_shots_in = 0;
+  int unsigned ref_dropped = 0;
+  int unsigned ref_clipped = 0;
+  int unsigned ref_tiles_done = 0;
+  bit          tile_open = 1'b0;
+  bit          bist_pending = 1'b0;
+
+  typedef struct {
+    longint cycle;
+    bit     free;
+  } marker_info_t;
+
+  marker_info_t marker_q [$];
+  int           latencies [$];
+
+  function automatic void ref_clear_tile();
+    foreach (acc[i]) acc[i] = 0;
+  endfunction
+
+  function automatic void ref_core_reset();
+    ref_clear_tile();
+    expected_q.delete();
+    marker_q.delete();
+    ref_shots_in = 0;
+    ref_dropped = 0;
+    ref_clipped = 0;
+    ref_tiles_done = 0;
+    tile_open = 1'b0;
+    bist_pending = 1'b0;
+  endfunction
+
+  function automatic void ref_add_shot(slot_t slot);
+    int column0;
+    int row0;
+    int value;
+    int column;
+    int row;
+    bit clipped;
+    column0 = int'(slot[19:6]) >> 8;
+    row0 = int'(slot[33:20]) >> 8;
+    clipped = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        column = column0 + i;
+        row = row0 + j;
+        value = cell_value(slot, column, row);
+        if (value != 0) begin
+          if (column < TILE_CELLS && row < TILE_CELLS) begin
+            acc[row * TILE_CELLS + column] = (acc[row * TILE_CELLS + column] + value > CELL_MAX) ?
+                                             CELL_MAX : acc[row * TILE_CELLS + column] + value;
+          end else begin
+            clipped = 1'b1;
+          end
+        end
+      end
+    end
+    ref_shots_in++;
+    if (clipped) ref_clipped++;
+    tile_open = 1'b1;
+  endfunction
+
+  function automatic dens_t tile_beat(int beat);
+    dens_t data;
+    for (int lane = 0; lane < 16; lane++) begin
+      data[16 * lane +: 16] = acc[beat_row(beat, lane) * TILE_CELLS + beat_column(beat, lane)][15:0];
+    end
+    return data;
+  endfunction
+
+  function automatic void ref_close_tile(longint marker_cycle);
+    marker_info_t info;
+    info.cycle = marker_cycle;
+    info.free = (expected_q.size() == 0) && !draining;
+    marker_q.push_back(info);
+    for (int beat = 0; beat < TILE_BEATS; beat++) expected_q.push_back(tile_beat(beat));
+    ref_clear_tile();
+    tile_open = 1'b0;
+  endfunction
+
+  // Screen of one accepted beat; returns the number of shots kept
+  function automatic int ref_accept(beat_t beat, longint accept_cycle);
+    slot_t slots [2];
+    int    kept;
+    slots[0] = beat[63:0];
+    slots[1] = beat[127:64];
+    kept = 0;
+    if (bist_pending) begin
+      ref_clear_tile();
+      tile_open = 1'b0;
+      bist_pending = 1'b0;
+    end
+    if (slots[0][1:0] == OPCODE_MARKER && slots[1][1:0] != OPCODE_EMPTY) begin
+      ref_dropped += 2;
+      return 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      case (slots[s][1:0])
+        OPCODE_SHOT: begin
+          if (shot_legal(slots[s])) begin
+            ref_add_shot(slots[s]);
+            kept++;
+          end else begin
+            ref_dropped++;
+          end
+        end
+        OPCODE_MARKER: begin
+          if (s == 1) ref_dropped++;
+        end
+        OPCODE_RESERVED: ref_dropped++;
+        default: ;
+      endcase
+    end
+    if (slots[0][1:0] == OPCODE_MARKER) ref_close_tile(accept_cycle);
+    return kept;
+  endfunction
+
+  function automatic bit ready_in_drain(int drain_cycle);
+    for (int i = 0; i < drop_start.size(); i++) begin
+      if (drain_cycle >= drop_start[i] && drain_cycle < drop_start[i] + drop_length[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit roll(int permille);
+    return $urandom_range(999, 0) < permille;
+  endfunction
+
+  function automatic void check_beat(dens_t data, logic last);
+    dens_t expected;
+    if (expected_q.size() == 0) begin
+      fail($sformatf("output beat %0d with no closed tile expected", out_beat));
+      return;
+    end
+    expected = expected_q.pop_front();
+    if (data !== expected) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (data[16 * lane +: 16] !== expected[16 * lane +: 16]) begin
+          fail($sformatf("tile %0d beat %0d cell (%0d, %0d): got %0d, expected %0d", ref_tiles_done, out_beat,
+                         beat_column(out_beat, lane), beat_row(out_beat, lane), data[16 * lane +: 16],
+                         expected[16 * lane +: 16]));
+          break;
+        end
+      end
+    end
+    if (last !== (out_beat == TILE_BEATS - 1)) begin
+      fail($sformatf("dens_last %b on beat %0d", last, out_beat));
+    end
+    if (model_active) begin
+      if (model_q.size() == 0) begin
+        fail("output beat beyond the model's expected beats");
+      end else if (model_q.pop_front() !== data) begin
+        fail($sformatf("tile %0d beat %0d differs from the model's beat", ref_tiles_done, out_beat));
+      end
+    end
+  endfunction
+
+  realtime core_reset_time = -1.0;
+  realtime apb_reset_time = -1.0;
+
+  always @(negedge rst_apb_n) apb_reset_time = $realtime;
+
+  always @(negedge rst_core_n) begin
+    core_reset_time = $realtime;
+    ref_core_reset();
+    draining = 1'b0;
+    out_beat = 0;
+    hold_pending = 1'b0;
+    core_reset_seen = 1'b1;
+    drop_start.delete();
+    drop_length.delete();
+  end
+
+  always @(posedge rst_core_n) edges_since_release = 0;
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (rst_core_n) edges_since_release++;
+
+    // port rules while the core is in reset or clearing
+    // A reset that falls at the very edge may or may not be seen there, so that edge is not judged.
+    if (checks_armed && $realtime != core_reset_time) begin
+      if (!rst_core_n && shot_ready) fail("shot_ready high while rst_core_n is asserted");
+      if (!rst_core_n && dens_valid) fail("dens_valid high while rst_core_n is asserted");
+      if (rst_core_n && shot_ready && edges_since_release < CLEAR_CYCLES) begin
+        fail($sformatf("shot_ready %0d cycles after the core reset, before the clear", edges_since_release));
+      end
+      if (stall_forbidden && shot_valid && !shot_ready) begin
+        stall_cycles++;
+        if (stall_cycles <= 3) fail("input stalled (shot_valid and not shot_ready) in the virus workload");
+      end
+    end
+
+    // input handshake
+    if (shot_valid && shot_ready) begin
+      int kept;
+      kept = ref_accept(shot_data, cycle);
+      beats_retired++;
+      accept_cycles.push_back(cycle);
+      accept_shots.push_back(kept);
+      void'(source_q.pop_front());
+    end
+
+    // source drive; a beat not yet taken may be withdrawn or replaced by the next one
+    if (source_hold) begin
+      shot_valid <= 1'b0;
+    end else if (!shot_valid || shot_ready) begin
+      if (source_q.size() != 0 && !roll(source_gap_permille)) begin
+        shot_valid <= 1'b1;
+        shot_data <= source_q[0];
+      end else begin
+        shot_valid <= 1'b0;
+      end
+    end else if (roll(source_withdraw_permille)) begin
+      if (source_q.size() > 1 && roll(500)) begin
+        beat_t swapped;
+        swapped = source_q[0];
+        source_q[0] = source_q[1];
+        source_q[1] = swapped;
+        shot_data <= source_q[0];
+      end else begin
+        shot_valid <= 1'b0;
+      end
+    end
+
+    // output beats
+    if (checks_armed && hold_pending && !core_reset_seen) begin
+      if (dens_valid !== 1'b1 || dens_data !== held_data || dens_last !== held_last) begin
+        fail($sformatf("beat %0d changed or withdrawn while dens_ready was low", out_beat));
+      end
+    end
+    hold_pending = 1'b0;
+    if (dens_valid === 1'b1) begin
+      if (!draining) begin
+        draining = 1'b1;
+        drain_edge = 0;
+        if (marker_q.size() != 0) begin
+          marker_info_t info;
+          info = marker_q.pop_front();
+          if (info.free) latencies.push_back(int'(cycle - 1 - info.cycle));
+        end
+      end
+      if (dens_ready) begin
+        check_beat(dens_data, dens_last);
+        out_beat++;
+        if (out_beat == TILE_BEATS) begin
+          out_beat = 0;
+          draining = 1'b0;
+          ref_tiles_done++;
+          drop_start.delete();
+          drop_length.delete();
+        end
+      end else begin
+        hold_pending = 1'b1;
+        held_data = dens_data;
+        held_last = dens_last;
+      end
+    end else if (draining && checks_armed && !core_reset_seen) begin
+      fail($sformatf("no beat offered in drain cycle %0d (beat %0d), one a cycle was expected", drain_edge, out_beat));
+    end
+    if (draining) drain_edge++;
+    core_reset_seen = 1'b0;
+
+    // sink drive
+    if (draining) begin
+      dens_ready <= ready_in_drain(drain_edge) && roll(ready_permille);
+    end else if (drop_start.size() != 0 && drop_start[0] == 0) begin
+      dens_ready <= 1'b0;
+    end else begin
+      dens_ready <= roll(ready_permille);
+    end
+  end
+
+  // APB master
+
+  int apb_cycle = 0;
+  bit apb_busy = 1'b0;
+  int apb_transfers = 0;
+  int apb_last_cycles = 0;
+  bit [31:0] scratch_model = '0;
+
+  always @(posedge clk_apb) begin
+    if (checks_armed && $realtime != apb_reset_time) begin
+      if (!rst_apb_n && apb_pready) fail("apb_pready high while rst_apb_n is asserted");
+    end
+    if (checks_armed && apb_pslverr === 1'b1 && apb_pready !== 1'b1) fail("apb_pslverr high without apb_pready");
+  end
+
+  // One transfer. With back_to_back the setup phase follows the last access phase at once.
+  // A transfer is abandoned when rst_apb_n is seen low, as the master shares that reset.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit completed,
+                              input bit back_to_back = 1'b0);
+    int waited;
+    rdata = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    if (!back_to_back) @(posedge clk_apb);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    apb_busy = 1'b1;
+    apb_cycle = 0;
+    @(posedge clk_apb);
+    apb_cycle = 1;
+    if (rst_apb_n) begin
+      apb_penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge clk_apb);
+        apb_cycle++;
+        if (!rst_apb_n) break;
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          completed = 1'b1;
+          apb_last_cycles = apb_cycle;
+          if ((write || error) && rdata !== '0) begin
+            fail($sformatf("apb_prdata 0x%08h on a %s", rdata, write ? "write" : "read with pslverr"));
+          end
+          break;
+        end
+        waited++;
+        if (waited > 300) begin
+          fail($sformatf("APB transfer to 0x%03h never completed", address));
+          break;
+        end
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_busy = 1'b0;
+    apb_transfers++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit completed;
+    apb_transfer(1'b0, address, '0, data, error, completed);
+    if (!completed) fail($sformatf("APB read of 0x%03h abandoned", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    apb_transfer(1'b1, address, data, unused, error, completed);
+    if (!completed) fail($sformatf("APB write of 0x%03h abandoned", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what,
+                             input logic [31:0] mask = '1, input bit expect_error = 1'b0);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error !== expect_error) fail($sformatf("%s: pslverr %b, expected %b", what, error, expect_error));
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h (mask 0x%08h)", what, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input string what,
+                              input bit expect_error = 1'b0);
+    bit error;
+    apb_write(address, data, error);
+    if (error !== expect_error) fail($sformatf("%s: pslverr %b, expected %b", what, error, expect_error));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    bit error;
+    apb_read(ADDR_STATUS, status, error);
+    if (error) fail("STATUS read gave pslverr");
+  endtask
+
+  task automatic check_counters(input string what);
+    expect_read(ADDR_SHOTS_IN, ref_shots_in, {what, ": SHOTS_IN"});
+    expect_read(ADDR_SHOTS_DROPPED, ref_dropped, {what, ": SHOTS_DROPPED"});
+    expect_read(ADDR_CLIPPED_SHOTS, ref_clipped, {what, ": CLIPPED_SHOTS"});
+    expect_read(ADDR_TILES_DONE, ref_tiles_done, {what, ": TILES_DONE"});
+  endtask
+
+  // Polls STATUS until BIST is over; with `done` also until bist_done is set
+  task automatic wait_bist_end(output logic [31:0] status, input bit done = 1'b1);
+    longint started;
+    started = cycle;
+    do begin
+      repeat (20) @(posedge clk_apb);
+      read_status(status);
+      if (cycle - started > 20000) begin
+        fail($sformatf("BIST not over after 20000 cycles: STATUS 0x%08h", status));
+        return;
+      end
+    end while (status[STATUS_BIST_BUSY] || (done && !status[STATUS_BIST_DONE]));
+  endtask
+
+  task automatic bist_and_wait(output logic [31:0] status);
+    longint started;
+    expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start");
+    started = cycle;
+    wait_bist_end(status);
+    note($sformatf("BIST done in about %0d core cycles", cycle - started));
+  endtask
+
+  // Sequences
+
+  task automatic wait_core_ready();
+    int count;
+    count = 0;
+    while (shot_ready !== 1'b1) begin
+      @(posedge clk_core);
+      count++;
+      if (count > 3000) begin
+        fail("shot_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    checks_armed = 1'b0;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    repeat (8) @(posedge clk_apb);
+    #1.7;
+    rst_apb_n = 1'b1;
+    @(posedge clk_apb);
+    #2.9;
+    rst_core_n = 1'b1;
+    checks_armed = 1'b1;
+    scratch_model = '0;
+    wait_core_ready();
+  endtask
+
+  task automatic send(beat_t beat);
+    source_q.push_back(beat);
+  endtask
+
+  task automatic send_marker();
+    source_q.push_back(marker_beat());
+  endtask
+
+  // Everything sent has been taken, every closed tile drained and the pipes have emptied.
+  task automatic wait_idle(input string what, input int limit = 40000);
+    int count;
+    count = 0;
+    while (source_q.size() != 0 || expected_q.size() != 0 || draining) begin
+      @(posedge clk_core);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles: %0d beats unsent, %0d beats undrained", what, limit,
+                       source_q.size(), expected_q.size()));
+        return;
+      end
+    end
+    repeat (64) @(posedge clk_core);
+    if (dens_valid === 1'b1) fail($sformatf("%s: dens_valid with no tile closed", what));
+  endtask
+
+  // Shot generators
+
+  function automatic logic [1:0] random_cut();
+    return 2'($urandom_range(3, 0));
+  endfunction
+
+  // The rate model: w and h uniform over 16 to 768, uniform position, half rectangles,
+  // a quarter trapezoids and a quarter triangles.
+  function automatic slot_t rate_shot();
+    int w;
+    int h;
+    int pick;
+    logic [1:0] shape;
+    w = $urandom_range(MAX_SIZE, 16);
+    h = $urandom_range(MAX_SIZE, 16);
+    pick = $urandom_range(3, 0);
+    shape = (pick < 2) ? SHAPE_RECTANGLE : ((pick == 2) ? SHAPE_TRAPEZOID : SHAPE_TRIANGLE);
+    if (shape == SHAPE_TRIANGLE) h = w;
+    return make_shot(shape, random_cut(), $urandom_range(16383, 0), $urandom_range(16383, 0), w, h);
+  endfunction
+
+  function automatic int random_size();
+    int pick;
+    pick = $urandom_range(9, 0);
+    if (pick < 4) return $urandom_range(MAX_SIZE, 1);
+    if (pick < 6) return $urandom_range(24, 1);
+    if (pick < 8) return CELL_UNITS * $urandom_range(3, 1) - $urandom_range(1, 0);
+    return $urandom_range(MAX_SIZE, 700);
+  endfunction
+
+  function automatic int random_position(int size);
+    int pick;
+    pick = $urandom_range(9, 0);
+    if (pick < 5) return $urandom_range(16383, 0);
+    if (pick < 7) return $urandom_range(16383, 16384 - MAX_SIZE - 64);
+    if (pick < 8) return CELL_UNITS * $urandom_range(63, 0);
+    if (pick < 9) return (CELL_UNITS * $urandom_range(66, 4) - size) & 16383;
+    return $urandom_range(300, 0);
+  endfunction
+
+  // Any legal shot, edges on cell lines and at the tile's far edges included
+  function automatic slot_t random_shot();
+    int w;
+    int h;
+    int pick;
+    logic [1:0] shape;
+    w = random_size();
+    h = random_size();
+    pick = $urandom_range(2, 0);
+    shape = (pick == 0) ? SHAPE_RECTANGLE : ((pick == 1) ? SHAPE_TRAPEZOID : SHAPE_TRIANGLE);
+    if (shape == SHAPE_TRIANGLE) h = w;
+    return make_shot(shape, random_cut(), random_position(w), random_position(h), w, h);
+  endfunction
+
+  // A slot that is either a shot or empty
+  function automatic slot_t random_slot(int empty_permille);
+    if (roll(empty_permille)) return make_slot(OPCODE_EMPTY, 2'($urandom), 2'($urandom), $urandom, $urandom,
+                                               $urandom, $urandom, 10'($urandom));
+    return random_shot();
+  endfunction
+
+  // A 3-cell square whose window starts on word column `word_column` with non-zero fractions
+  function automatic slot_t virus_shot(int word_column);
+    int x;
+    int y;
+    x = (4 * word_column) * CELL_UNITS + $urandom_range(255, 1);
+    y = $urandom_range(60, 0) * CELL_UNITS + $urandom_range(255, 1);
+    return make_shot(SHAPE_RECTANGLE, CUT_NE, x, y, 3 * CELL_UNITS, 3 * CELL_UNITS);
+  endfunction
+
+  function automatic beat_t virus_beat();
+    return make_beat(virus_shot(2 * $urandom_range(7, 0)), virus_shot(2 * $urandom_range(7, 0) + 1));
+  endfunction
+
+  task automatic send_random_tile(int beats, int empty_permille = 100);
+    for (int i = 0; i < beats; i++) send(make_beat(random_slot(empty_permille), random_slot(empty_permille)));
+    send_marker();
+  endtask
+
+  // Runs
+
+  task automatic run_sustained();
+    int tiles;
+    int first;
+    int last;
+    longint shots;
+    longint cycles;
+    int rate;
+    tiles = 3;
+    power_on_reset();
+    ready_permille = 1000;
+    accept_cycles.delete();
+    accept_shots.delete();
+    for (int t = 0; t < tiles; t++) begin
+      for (int b = 0; b < 1024; b++) send(make_beat(rate_shot(), rate_shot()));
+      send_marker();
+    end
+    wait_idle("sustained", 60000);
+
+    // steady window from the first marker to the last, with the FIFO full throughout
+    first = 1024;
+    last = tiles * 1025 - 1;
+    if (accept_cycles.size() != tiles * 1025) begin
+      fail($sformatf("sustained: %0d beats accepted of %0d", accept_cycles.size(), tiles * 1025));
+      return;
+    end
+    shots = 0;
+    for (int i = first + 1; i <= last; i++) shots += accept_shots[i];
+    cycles = accept_cycles[last] - accept_cycles[first];
+    rate = int'((shots * 1000) / (cycles * PIPES));
+    $display("FIGURE pipe_rate_permille %0d", rate);
+    note($sformatf("%0d shots in %0d cycles at %0d pipes", shots, cycles, PIPES));
+    if (rate < 750) fail($sformatf("sustained rate %0d per 1000 cycles per pipe, below 750", rate));
+    check_counters("sustained");
+  endtask
+
+  task automatic run_virus();
+    int tiles;
+    tiles = 6;
+    power_on_reset();
+    ready_permille = 1000;
+    for (int t = 0; t < tiles; t++) begin
+      for (int b = 0; b < 271; b++) send(virus_beat());
+      send_marker();
+    end
+    wait (beats_retired > 0);
+    if (PIPES == 2) begin
+      stall_forbidden = 1'b1;
+    end else begin
+      note("one pipe takes two shots a beat, so the input may stall");
+    end
+    wait_idle("virus", 20000);
+    stall_forbidden = 1'b0;
+    if (stall_cycles != 0) fail($sformatf("virus: the input stalled in %0d cycles", stall_cycles));
+    check_counters("virus");
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    power_on_reset();
+    ready_permille = 1000;
+    latencies.delete();
+
+    // marker alone into idle pipes
+    send_marker();
+    wait_idle("latency, empty tile");
+
+    // one shot beat straight before the marker
+    send(make_beat(random_shot(), random_shot()));
+    send_marker();
+    wait_idle("latency, one beat");
+
+    // full-rate beats without bank conflicts straight before the marker
+    for (int b = 0; b < 12; b++) send(virus_beat());
+    send_marker();
+    wait_idle("latency, twelve beats");
+
+    // random shots, then a pause, then the marker
+    for (int b = 0; b < 40; b++) send(make_beat(random_shot(), random_shot()));
+    wait_idle("latency, open tile");
+    send_marker();
+    wait_idle("latency, after a pause");
+
+    if (latencies.size() != 4) begin
+      fail($sformatf("latency: %0d tiles measured without contention, 4 expected", latencies.size()));
+      return;
+    end
+    // the bound holds for a marker with no shots ahead of it
+    worst = 0;
+    foreach (latencies[i]) begin
+      note($sformatf("tile %0d%s: first beat in the output register %0d cycles after the marker", i,
+                     (i == 1 || i == 2) ? ", shots straight ahead" : "", latencies[i]));
+      if ((i == 0 || i == 3) && latencies[i] > worst) worst = latencies[i];
+    end
+    $display("FIGURE tile_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) fail($sformatf("tile latency %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+    check_counters("latency");
+  endtask
+
+  // Every slanted orientation and the rectangle with their edges on cell lines
+  task automatic send_cell_line_shots();
+    slot_t slots [$];
+    int sizes [4] = '{256, 512, 768, 600};
+    for (int shape = 0; shape < 3; shape++) begin
+      for (int cut = 0; cut < 4; cut++) begin
+        for (int k = 0; k < 4; k++) begin
+          int w;
+          int h;
+          int x;
+          int y;
+          w = sizes[k];
+          h = (shape == SHAPE_TRIANGLE) ? w : sizes[(k + 1) % 4];
+          x = CELL_UNITS * (4 * cut + 2 + 16 * k);
+          y = CELL_UNITS * (4 * shape + 1) + 16 * k;
+          if (k == 3) begin
+            x = CELL_UNITS * (4 * cut + 18) - w;
+            y = CELL_UNITS * (4 * shape + 40) - h;
+          end
+          slots.push_back(make_shot(2'(shape), 2'(cut), x, y, w, h));
+        end
+      end
+    end
+    // the shapes again on the tile's last cells, partly outside it
+    for (int cut = 0; cut < 4; cut++) begin
+      slots.push_back(make_shot(SHAPE_TRAPEZOID, 2'(cut), 16384 - 512, 16384 - 256, 600, 400));
+      slots.push_back(make_shot(SHAPE_TRIANGLE, 2'(cut), 16384 - 256, 16384 - 768, 768, 768));
+    end
+    while (slots.size() % 2 != 0) slots.push_back('0);
+    for (int i = 0; i < slots.size(); i += 2) send(make_beat(slots[i], slots[i + 1]));
+  endtask
+
+  task automatic run_random();
+    slot_t review_shot;
+    power_on_reset();
+    ready_permille = 800;
+    source_gap_permille = 150;
+    source_withdraw_permille = 100;
+
+    // design review case: NW trapezoid with its mirrored edge on 1024
+    review_shot = make_shot(SHAPE_TRAPEZOID, CUT_NW, 512, 300, 600, 400);
+    if (cell_value(review_shot, 2, 1) != 15900) begin
+      fail($sformatf("reference gives %0d for cell (2, 1) of the review's trapezoid, 15900 expected",
+                     cell_value(review_shot, 2, 1)));
+    end
+    send(make_beat(review_shot, '0));
+    send_marker();
+
+    send_cell_line_shots();
+    send_marker();
+    send_marker();
+
+    for (int t = 0; t < 5; t++) send_random_tile($urandom_range(260, 1));
+    wait_idle("random", 60000);
+    check_counters("random");
+
+    ready_permille = 1000;
+    source_gap_permille = 0;
+    source_withdraw_permille = 0;
+    for (int t = 0; t < 2; t++) send_random_tile(300, 0);
+    wait_idle("random, full rate", 60000);
+    check_counters("random, full rate");
+  endtask
+
+  task automatic run_malformed();
+    slot_t good;
+    power_on_reset();
+    ready_permille = 900;
+    good = make_shot(SHAPE_RECTANGLE, CUT_NE, 1000, 2000, 300, 200);
+
+    // each drop rule in each slot
+    for (int s = 0; s < 2; s++) begin
+      slot_t bad [$];
+      bad.push_back(make_slot(OPCODE_RESERVED, SHAPE_RECTANGLE, CUT_NE, 100, 100, 100, 100));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_RESERVED, CUT_NE, 100, 100, 100, 100));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_RECTANGLE, CUT_NE, 100, 100, 0, 100));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRAPEZOID, CUT_SW, 100, 100, 769, 100));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRAPEZOID, CUT_SE, 100, 100, 1023, 100));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_RECTANGLE, CUT_NE, 100, 100, 100, 0));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_RECTANGLE, CUT_NW, 100, 100, 100, 769));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRAPEZOID, CUT_NE, 100, 100, 512, 1023));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRIANGLE, CUT_NE, 100, 100, 300, 301));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRIANGLE, CUT_SW, 100, 100, 0, 0));
+      bad.push_back(make_slot(OPCODE_SHOT, SHAPE_TRIANGLE, CUT_SE, 100, 100, 800, 800));
+      foreach (bad[i]) send((s == 0) ? make_beat(bad[i], good) : make_beat(good, bad[i]));
+    end
+
+    // legal limits and ignored fields
+    send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 0, 0, 1, 1), make_shot(SHAPE_TRIANGLE, CUT_SE, 16383, 16383, 768, 768)));
+    send(make_beat(make_slot(OPCODE_SHOT, SHAPE_TRAPEZOID, CUT_NW, 5000, 7000, 768, 1, 10'h3FF),
+                   make_slot(OPCODE_SHOT, SHAPE_RECTANGLE, CUT_SW, 9000, 300, 1, 768, 10'h155)));
+    send(make_beat(make_slot(OPCODE_EMPTY, SHAPE_RESERVED, CUT_SE, 1234, 4321, 0, 1000, 10'h3FF),
+                   make_slot(OPCODE_EMPTY, SHAPE_TRIANGLE, CUT_NW, 16383, 16383, 5, 6, 10'h3FF)));
+    send(make_beat('0, good));
+    send(make_beat(good, '0));
+    send('0);
+
+    // opcode 2 in slot 1 is dropped, and slot 0 stands on its own
+    send(make_beat(good, make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0)));
+    send(make_beat('0, make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0)));
+    send(make_beat(make_slot(OPCODE_RESERVED, 0, 0, 0, 0, 0, 0), make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0)));
+    send(make_beat(make_slot(OPCODE_SHOT, SHAPE_RECTANGLE, CUT_NE, 100, 100, 0, 5),
+                   make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0)));
+
+    // a marker with anything in slot 1 drops the whole beat
+    send(make_beat(make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0), good));
+    send(make_beat(make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0), make_slot(OPCODE_RESERVED, 0, 0, 0, 0, 0, 0)));
+    send(make_beat(make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0), make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0)));
+    send(make_beat(make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0),
+                   make_slot(OPCODE_SHOT, SHAPE_TRIANGLE, CUT_NE, 100, 100, 5, 6)));
+
+    // a marker with the other fields set is still a marker
+    send(make_beat(make_slot(OPCODE_MARKER, SHAPE_RESERVED, CUT_SE, 16383, 16383, 1023, 1023, 10'h3FF), '0));
+    wait_idle("malformed, directed");
+    check_counters("malformed, directed");
+
+    // random mix, so later tiles show that no marker went astray
+    for (int t = 0; t < 3; t++) begin
+      for (int b = 0; b < 80; b++) begin
+        slot_t slots [2];
+        for (int s = 0; s < 2; s++) begin
+          int pick;
+          pick = $urandom_range(9, 0);
+          if (pick < 5) slots[s] = random_shot();
+          else if (pick < 6) slots[s] = make_slot(OPCODE_RESERVED, 2'($urandom), 2'($urandom), $urandom, $urandom,
+                                                  $urandom, $urandom);
+          else if (pick < 8) slots[s] = make_slot(OPCODE_SHOT, 2'($urandom), 2'($urandom), $urandom_range(16383, 0),
+                                                  $urandom_range(16383, 0), $urandom_range(1023, 0),
+                                                  $urandom_range(1023, 0), 10'($urandom));
+          else if (pick < 9) slots[s] = make_slot(OPCODE_MARKER, 0, 0, 0, 0, 0, 0);
+          else slots[s] = '0;
+        end
+        send(make_beat(slots[0], slots[1]));
+      end
+      send_marker();
+    end
+    wait_idle("malformed, random", 60000);
+    check_counters("malformed, random");
+  endtask
+
+  // dens_ready low in windows counted from the tile's first offered beat
+  task automatic drain_with_drops(int starts [$], int lengths [$], int beats = 24);
+    drop_start = starts;
+    drop_length = lengths;
+    send_random_tile(beats);
+    wait_idle("ready_stress", 20000);
+  endtask
+
+  task automatic run_ready_stress();
+    logic [31:0] status;
+    power_on_reset();
+    ready_permille = 1000;
+
+    // a drop of 1, 2 and 3 cycles in each phase of the drain start and end
+    for (int phase = 0; phase < 20; phase++) begin
+      drain_with_drops({phase, phase + 24, phase + 60, 236 + phase}, {1, 2, 3, 1 + phase % 5});
+    end
+    // ready alternating, and low at every third cycle
+    begin
+      int starts [$];
+      int lengths [$];
+      for (int i = 0; i < 300; i += 2) begin
+        starts.push_back(i);
+        lengths.push_back(1);
+      end
+      drain_with_drops(starts, lengths);
+      starts.delete();
+      lengths.delete();
+      for (int i = 1; i < 300; i += 3) begin
+        starts.push_back(i);
+        lengths.push_back(2);
+      end
+      drain_with_drops(starts, lengths);
+    end
+
+    // random ready at several duty cycles
+    for (int duty = 0; duty < 3; duty++) begin
+      ready_permille = (duty == 0) ? 500 : ((duty == 1) ? 150 : 900);
+      send_random_tile(60);
+      wait_idle("ready_stress, random ready", 40000);
+    end
+    ready_permille = 1000;
+    check_counters("ready_stress, drops");
+
+    // contention: the next tile closes while the previous one is held in its drain,
+    // and the input then fills behind it
+    drop_start = {0};
+    drop_length = {600};
+    send_random_tile(30);
+    for (int t = 0; t < 3; t++) send_random_tile(60, 0);
+    repeat (300) @(posedge clk_core);
+    read_status(status);
+    if (!status[STATUS_DRAINING]) fail("STATUS.draining low while a drain waits on dens_ready");
+    wait_idle("ready_stress, contention", 40000);
+    read_status(status);
+    if (status[STATUS_DRAINING]) fail("STATUS.draining high with no drain left");
+    check_counters("ready_stress, contention");
+  endtask
+
+  task automatic run_apb();
+    logic [11:0] unmapped [$];
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    power_on_reset();
+    ready_permille = 1000;
+
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    if (apb_last_cycles != 3) fail($sformatf("ID read: %0d wait states, 1 expected", apb_last_cycles - 2));
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after reset");
+    if (apb_last_cycles != 3) fail($sformatf("SCRATCH read: %0d wait states, 1 expected", apb_last_cycles - 2));
+    expect_write(ADDR_SCRATCH, 32'h0, "SCRATCH write");
+    if (apb_last_cycles != 3) fail($sformatf("SCRATCH write: %0d wait states, 1 expected", apb_last_cycles - 2));
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after reset");
+    if (apb_last_cycles > 8) fail($sformatf("STATUS read: %0d wait states, at most 6 expected", apb_last_cycles - 2));
+    expect_write(ADDR_TILES_DONE, 32'h0, "write to TILES_DONE");
+    if (apb_last_cycles > 8) fail($sformatf("TILES_DONE write: %0d wait states, at most 6 expected", apb_last_cycles - 2));
+    expect_read(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL reads 0");
+    expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
+    check_counters("after reset");
+
+    // SCRATCH holds every bit both ways
+    for (int i = 0; i < 36; i++) begin
+      logic [31:0] pattern;
+      pattern = (i < 32) ? (32'h1 << i) : ((i == 32) ? 32'hFFFF_FFFF : ((i == 33) ? 32'hA5A5_5A5A :
+                ((i == 34) ? 32'h5A5A_A5A5 : 32'h0)));
+      expect_write(ADDR_SCRATCH, pattern, "SCRATCH write");
+      expect_read(ADDR_SCRATCH, pattern, "SCRATCH read back");
+    end
+
+    // back-to-back transfers without an idle cycle
+    expect_write(ADDR_SCRATCH, 32'h1357_9BDF, "SCRATCH write");
+    apb_transfer(1'b0, ADDR_ID, '0, data, error, completed, 1'b1);
+    if (!completed || error || data !== ID_VALUE) fail($sformatf("back-to-back ID read gave 0x%08h", data));
+    apb_transfer(1'b0, ADDR_SCRATCH, '0, data, error, completed, 1'b1);
+    if (!completed || error || data !== 32'h1357_9BDF) fail($sformatf("back-to-back SCRATCH read gave 0x%08h", data));
+    apb_transfer(1'b0, ADDR_STATUS, '0, data, error, completed, 1'b1);
+    if (!completed || error || data !== 32'h1) fail($sformatf("back-to-back STATUS read gave 0x%08h", data));
+    apb_transfer(1'b1, ADDR_SCRATCH, 32'h2468_ACE0, data, error, completed, 1'b1);
+    apb_transfer(1'b0, ADDR_SCRATCH, '0, data, error, completed, 1'b1);
+    if (!completed || error || data !== 32'h2468_ACE0) fail($sformatf("back-to-back SCRATCH read gave 0x%08h", data));
+
+    // unmapped addresses answer with pslverr and zero, and writes to them change nothing
+    unmapped = {12'h008, 12'h00C, 12'h01C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h100, 12'h404, 12'h800, 12'hFFC,
+                12'h001, 12'h002, 12'h003, 12'h005, 12'h013, 12'h02E};
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, $sformatf("read of unmapped 0x%03h", unmapped[i]), '1, 1'b1);
+      if (apb_last_cycles != 3) fail($sformatf("unmapped 0x%03h: %0d wait states, 1 expected", unmapped[i], apb_last_cycles - 2));
+      expect_write(unmapped[i], 32'hFFFF_FFFF, $sformatf("write to unmapped 0x%03h", unmapped[i]), 1'b1);
+      if (apb_last_cycles != 3) fail($sformatf("unmapped 0x%03h: %0d wait states, 1 expected", unmapped[i], apb_last_cycles - 2));
+    end
+    expect_read(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after unmapped writes");
+
+    // writes to read-only registers are ignored without an error
+    expect_write(ADDR_ID, 32'h0, "write to ID");
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, "write to STATUS");
+    expect_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF, "write to BIST_FAIL");
+    expect_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE, "write to BIST_CTRL without bit 0");
+    expect_write(ADDR_SHOTS_IN, 32'h1234, "write to SHOTS_IN");
+    expect_write(ADDR_SHOTS_DROPPED, 32'h1234, "write to SHOTS_DROPPED");
+    expect_write(ADDR_CLIPPED_SHOTS, 32'h1234, "write to CLIPPED_SHOTS");
+    expect_write(ADDR_TILES_DONE, 32'h1234, "write to TILES_DONE");
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after writes");
+    expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a write");
+    check_counters("after writes");
+
+    // counters follow traffic with drops and clipped shots
+    for (int t = 0; t < 2; t++) begin
+      for (int b = 0; b < 40; b++) begin
+        send(make_beat(random_shot(), make_slot(OPCODE_SHOT, SHAPE_TRIANGLE, CUT_NE, 100, 100, 20, 21)));
+      end
+      send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 16383, 16383, 768, 768), '0));
+      send_marker();
+    end
+    wait_idle("apb, traffic");
+    check_counters("apb, traffic");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS after traffic");
+    expect_read(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after traffic");
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    power_on_reset();
+    ready_permille = 1000;
+
+    // fill both buffers, then test
+    send_random_tile(100, 0);
+    send_random_tile(100, 0);
+    wait_idle("bist, before");
+    bist_and_wait(status);
+    if (status !== 32'b000101) fail($sformatf("STATUS after a clean BIST: 0x%08h", status));
+    expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a clean BIST");
+
+    // every macro zero afterwards: two empty tiles, then a full one
+    send_marker();
+    send_marker();
+    send_random_tile(100, 0);
+    wait_idle("bist, after");
+    check_counters("bist, after");
+
+    // a start while BIST runs is ignored, and done stays until the next start
+    begin
+      expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start");
+      repeat (2) @(posedge clk_apb);
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY]) fail($sformatf("STATUS.bist_busy low just after a start: 0x%08h", status));
+      if (status[STATUS_BIST_DONE]) fail($sformatf("STATUS.bist_done not cleared by a start: 0x%08h", status));
+      expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start while busy");
+      wait_bist_end(status);
+      repeat (40) @(posedge clk_apb);
+      read_status(status);
+      if (status !== 32'b000101) fail($sformatf("STATUS after a start while busy: 0x%08h", status));
+    end
+
+    // BIST during traffic: the drain of a closed tile finishes, the open tile is lost and flagged
+    ready_permille = 600;
+    send_random_tile(80, 0);
+    for (int b = 0; b < 200; b++) send(make_beat(random_shot(), random_shot()));
+    wait (beats_retired > 0 && expected_q.size() != 0);
+    repeat (150) @(posedge clk_core);
+    expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start during traffic");
+    bist_pending = 1'b1;
+    wait_bist_end(status);
+    if (status !== 32'b010101) fail($sformatf("STATUS after BIST with an open tile: 0x%08h", status));
+    send_marker();
+    wait_idle("bist, after traffic", 40000);
+    check_counters("bist, after traffic");
+
+    // the flag clears at the next start with no open tile
+    bist_and_wait(status);
+    if (status !== 32'b000101) fail($sformatf("STATUS after a BIST with no open tile: 0x%08h", status));
+    ready_permille = 1000;
+    send_random_tile(50, 0);
+    wait_idle("bist, end");
+    check_counters("bist, end");
+
+    // a start during the post-reset clear waits for the clear
+    #0.41;
+    pulse_reset(1'b1, 1'b0);
+    repeat (3) @(posedge clk_apb);
+    begin
+      bit error;
+      do begin
+        apb_write(ADDR_BIST_CTRL, 32'h1, error);
+      end while (error);
+    end
+    if (shot_ready) note("the BIST start landed after the clear");
+    wait_bist_end(status);
+    if (status !== 32'b000101) fail($sformatf("STATUS after a BIST started in the clear: 0x%08h", status));
+    send_random_tile(50, 0);
+    wait_idle("bist, after a start in the clear");
+    check_counters("bist, after a start in the clear");
+  endtask
+
+  task automatic run_bist_fault();
+    logic [31:0] status;
+    string fault;
+    if (!$value$plusargs("ram_fault_64=%s", fault)) fail("bist_fault needs +ram_fault_64=5:7");
+    power_on_reset();
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    bist_and_wait(status);
+    if (status !== 32'b001101) fail($sformatf("STATUS after BIST with a planted fault: 0x%08h", status));
+    expect_read(ADDR_BIST_FAIL, 32'h0003_0000, "BIST_FAIL with bit 7 of word 5 stuck in each FIFO macro");
+  endtask
+
+  // Resets
+
+  task automatic pulse_reset(bit core, bit apb, real length_ns = RESET_MIN_NS);
+    if (core) core_reset_time = $realtime;
+    if (apb) apb_reset_time = $realtime;
+    if (core) rst_core_n = 1'b0;
+    if (apb) rst_apb_n = 1'b0;
+    if (apb) scratch_model = '0;
+    #(length_ns);
+    if (core) rst_core_n = 1'b1;
+    if (apb) rst_apb_n = 1'b1;
+  endtask
+
+  // Waits for APB cycle `target` of the transfer just started, or for its end if it is shorter
+  task automatic wait_apb_cycle(int target);
+    int count;
+    count = apb_transfers;
+    wait (apb_busy || apb_transfers != count);
+    wait ((apb_busy && apb_cycle >= target) || apb_transfers != count);
+  endtask
+
+  // One transfer with a reset pulse `delay_ns` into its APB cycle `target`
+  task automatic transfer_with_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                     input int target, input real delay_ns, input bit core, input bit apb,
+                                     output logic [31:0] rdata, output bit error, output bit completed);
+    fork
+      apb_transfer(write, address, wdata, rdata, error, completed);
+      begin
+        wait_apb_cycle(target);
+        #(delay_ns);
+        pulse_reset(core, apb);
+      end
+    join
+  endtask
+
+  // A read of a core-backed counter right after a reset, in its first APB cycle
+  task automatic read_counter_after_reset(bit core_was_reset, input string what);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    source_hold = 1'b1;
+    apb_transfer(1'b0, ADDR_SHOTS_IN, '0, data, error, completed);
+    source_hold = 1'b0;
+    if (!completed) fail({what, ": first access abandoned"});
+    else if (error && data !== 0) fail($sformatf("%s: pslverr with prdata 0x%08h", what, data));
+    else if (!error && data !== ref_shots_in) begin
+      fail($sformatf("%s: SHOTS_IN %0d, expected %0d", what, data, ref_shots_in));
+    end else if (!core_was_reset && error) fail({what, ": pslverr though the core was not reset"});
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    bit completed;
+    int transfer_cycles;
+    power_on_reset();
+    ready_permille = 700;
+
+    // core reset alone in mid-traffic; SCRATCH survives
+    expect_write(ADDR_SCRATCH, 32'hC0DE_0001, "SCRATCH write");
+    scratch_model = 32'hC0DE_0001;
+    for (int t = 0; t < 3; t++) send_random_tile(150, 0);
+    wait (beats_retired > 250);
+    @(posedge clk_core);
+    #(0.3 * core_period_ns);
+    pulse_reset(1'b1, 1'b0);
+    read_counter_after_reset(1'b1, "core reset in traffic");
+    expect_read(ADDR_SCRATCH, scratch_model, "SCRATCH after a core reset");
+    wait_idle("core reset in traffic", 60000);
+    check_counters("core reset in traffic");
+
+    // APB reset alone in mid-traffic with an access in flight; the core runs on
+    for (int t = 0; t < 3; t++) send_random_tile(150, 0);
+    wait (beats_retired > 600);
+    transfer_with_reset(1'b0, ADDR_STATUS, '0, 2, 3.1, 1'b0, 1'b1, data, error, completed);
+    if (completed) fail("an APB transfer completed across rst_apb_n");
+    apb_transfer(1'b0, ADDR_SCRATCH, '0, data, error, completed);
+    if (!completed || error || data !== 32'h0) fail($sformatf("SCRATCH after an APB reset: 0x%08h", data));
+    wait_idle("APB reset in traffic", 60000);
+    check_counters("APB reset in traffic");
+
+    // both resets together at their minimum length, in traffic
+    expect_write(ADDR_SCRATCH, 32'hC0DE_0002, "SCRATCH write");
+    scratch_model = 32'hC0DE_0002;
+    for (int t = 0; t < 2; t++) send_random_tile(150, 0);
+    wait (beats_retired > 800);
+    #(0.55 * core_period_ns);
+    pulse_reset(1'b1, 1'b1);
+    read_counter_after_reset(1'b1, "both resets");
+    apb_transfer(1'b0, ADDR_SCRATCH, '0, data, error, completed);
+    if (!completed || error || data !== 32'h0) fail($sformatf("SCRATCH after both resets: 0x%08h", data));
+    wait_idle("both resets", 60000);
+    check_counters("both resets");
+
+    // overlapping resets of minimum length, core first and then APB first
+    expect_write(ADDR_SCRATCH, 32'hC0DE_0003, "SCRATCH write");
+    #0.77;
+    fork
+      pulse_reset(1'b1, 1'b0);
+      begin
+        #17.3;
+        pulse_reset(1'b0, 1'b1);
+      end
+    join
+    read_counter_after_reset(1'b1, "core then APB reset");
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after core then APB reset");
+    #1.9;
+    fork
+      pulse_reset(1'b0, 1'b1);
+      begin
+        #23.9;
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+    read_counter_after_reset(1'b1, "APB then core reset");
+    wait_core_ready();
+    send_random_tile(40, 0);
+    wait_idle("overlapping resets");
+    check_counters("overlapping resets");
+
+    // a reset in each cycle of a core-backed transfer, then an access in the first cycle after it
+    apb_transfer(1'b0, ADDR_SHOTS_IN, '0, data, error, completed);
+    transfer_cycles = apb_cycle;
+    note($sformatf("a core-backed read takes %0d APB cycles", transfer_cycles));
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k <= transfer_cycles + 1; k++) begin
+        int unsigned shots_before;
+        shots_before = ref_shots_in;
+        transfer_with_reset(1'b0, ADDR_SHOTS_IN, '0, k, 1.3 + 0.9 * k, kind == 0, kind == 1, data, error, completed);
+        if (completed && !error && data !== shots_before) begin
+          fail($sformatf("reset in APB cycle %0d: SHOTS_IN read %0d, expected %0d", k, data, shots_before));
+        end
+        if (completed && error && data !== 0) fail($sformatf("reset in APB cycle %0d: pslverr with data", k));
+        if (completed && error && kind == 1) fail($sformatf("APB reset in APB cycle %0d: pslverr", k));
+        read_counter_after_reset(kind == 0, $sformatf("%s reset in APB cycle %0d", (kind == 0) ? "core" : "APB", k));
+        wait_core_ready();
+        send_random_tile(4, 0);
+        wait_idle("reset in a transfer");
+        check_counters($sformatf("reset in APB cycle %0d", k));
+      end
+    end
+
+    // a completed BIST start is not replayed by a later reset of either side
+    for (int kind = 0; kind < 2; kind++) begin
+      bist_and_wait(status);
+      for (int b = 0; b < 8; b++) send(make_beat(random_shot(), random_shot()));
+      wait_idle("before the reset after BIST");
+      #0.29;
+      if (kind == 0) pulse_reset(1'b1, 1'b0);
+      else pulse_reset(1'b0, 1'b1);
+      wait_core_ready();
+      repeat (3000) @(posedge clk_core);
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] || status[STATUS_TILE_LOST]) begin
+        fail($sformatf("%s reset after a BIST started another one: STATUS 0x%08h", (kind == 0) ? "core" : "APB",
+                       status));
+      end
+      if (kind == 0 && status[STATUS_BIST_DONE]) fail("STATUS.bist_done survived a core reset");
+      if (kind == 1 && !status[STATUS_BIST_DONE]) fail("STATUS.bist_done lost by an APB reset");
+      send_marker();
+      wait_idle("after the reset after BIST");
+      check_counters("after the reset after BIST");
+    end
+
+    // a reset in each cycle of a BIST start; whatever reached the core must not run twice
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k <= transfer_cycles + 1; k++) begin
+        transfer_with_reset(1'b1, ADDR_BIST_CTRL, 32'h1, k, 2.3 + 0.7 * k, kind == 0, kind == 1, data, error,
+                            completed);
+        wait_core_ready();
+        wait_bist_end(status, 1'b0);
+        if (kind == 0 && status[STATUS_BIST_DONE]) begin
+          fail($sformatf("core reset in APB cycle %0d of a BIST start: BIST ran after the reset", k));
+        end
+        for (int b = 0; b < 4; b++) send(make_beat(random_shot(), random_shot()));
+        wait_idle("after a reset in a BIST start");
+        repeat (3000) @(posedge clk_core);
+        read_status(status);
+        if (status[STATUS_BIST_BUSY] || status[STATUS_TILE_LOST]) begin
+          fail($sformatf("reset in APB cycle %0d of a BIST start: a second BIST, STATUS 0x%08h", k, status));
+        end
+        send_marker();
+        wait_idle("after a reset in a BIST start");
+        check_counters("after a reset in a BIST start");
+      end
+    end
+
+    // a core reset at each phase of a shot transfer, flowing and stalled; every retired beat is counted
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      for (int phase = 1; phase < 10; phase += 2) begin
+        ready_permille = 1000;
+        if (stalled) begin
+          drop_start = {0};
+          drop_length = {100000};
+        end
+        for (int t = 0; t < 4; t++) send_random_tile(60, 0);
+        if (stalled) begin
+          wait (expected_q.size() > TILE_BEATS && shot_valid && !shot_ready);
+        end else begin
+          wait (beats_retired > 0 && source_q.size() < 150);
+        end
+        @(posedge clk_core);
+        #(0.1 * phase * core_period_ns);
+        pulse_reset(1'b1, 1'b0);
+        wait_core_ready();
+        wait_idle("core reset in a shot transfer", 60000);
+        check_counters($sformatf("core reset at phase %0d/10 of a %s transfer", phase, stalled ? "stalled" : "flowing"));
+      end
+    end
+
+    // an APB reset at each phase of the cycle in which pready would rise
+    for (int phase = 1; phase < 10; phase += 2) begin
+      transfer_with_reset(1'b0, ADDR_SHOTS_IN, '0, transfer_cycles - 1, phase * 1.0, 1'b0, 1'b1, data, error,
+                          completed);
+      read_counter_after_reset(1'b0, $sformatf("APB reset at %0d ns before pready", 10 - phase));
+    end
+    expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH at the end");
+  endtask
+
+  // Reads a hex file of the Python reference model: a comment line, then one value a line
+  task automatic read_hex(input string path, input int digits, ref logic [255:0] values [$], output bit found);
+    int file;
+    string line;
+    logic [255:0] value;
+    values.delete();
+    file = $fopen(path, "r");
+    found = (file != 0);
+    if (!found) return;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%h", value) == 1) values.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic run_model();
+    logic [255:0] shots [$];
+    logic [255:0] beats [$];
+    logic [255:0] counters [$];
+    bit found;
+    read_hex("tests/cases/model_shots.hex", 32, shots, found);
+    if (!found) begin
+      fail("tests/cases/model_shots.hex is missing");
+      return;
+    end
+    read_hex("tests/cases/model_beats.hex", 64, beats, found);
+    if (!found) begin
+      fail("tests/cases/model_beats.hex is missing");
+      return;
+    end
+    read_hex("tests/cases/model_counters.hex", 8, counters, found);
+    if (!found || counters.size() != 4) begin
+      fail("tests/cases/model_counters.hex is missing or does not hold four counters");
+      return;
+    end
+    if (shots.size() == 0) fail("tests/cases/model_shots.hex holds no beats");
+    note($sformatf("model: %0d input beats, %0d output beats", shots.size(), beats.size()));
+
+    power_on_reset();
+    ready_permille = 700;
+    source_gap_permille = 100;
+    foreach (beats[i]) model_q.push_back(beats[i]);
+    model_active = 1'b1;
+    foreach (shots[i]) send(shots[i][127:0]);
+    wait_idle("model", 200000);
+    if (model_q.size() != 0) fail($sformatf("model: %0d expected beats never came out", model_q.size()));
+    expect_read(ADDR_SHOTS_IN, counters[0][31:0], "model SHOTS_IN");
+    expect_read(ADDR_SHOTS_DROPPED, counters[1][31:0], "model SHOTS_DROPPED");
+    expect_read(ADDR_CLIPPED_SHOTS, counters[2][31:0], "model CLIPPED_SHOTS");
+    expect_read(ADDR_TILES_DONE, counters[3][31:0], "model TILES_DONE");
+    check_counters("model, against the bench's reference");
+  endtask
+
+  // Saturation and read-modify-write forwarding: both pipes keep hitting the same words
+  task automatic run_saturation();
+    power_on_reset();
+    ready_permille = 1000;
+
+    // the same small shot in both slots: 128 a shot, 480 shots stay under the limit
+    for (int b = 0; b < 240; b++) begin
+      send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 4096 + 16, 4096 + 16, 16, 16),
+                     make_shot(SHAPE_RECTANGLE, CUT_NE, 4096 + 16, 4096 + 16, 16, 16)));
+    end
+    send_marker();
+
+    // neighbouring cells of one word and of the next word, varied sizes, back to back
+    for (int b = 0; b < 300; b++) begin
+      send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 8192 + $urandom_range(900, 0), 2048 + $urandom_range(100, 0),
+                               $urandom_range(40, 1), $urandom_range(40, 1)),
+                     make_shot(2'($urandom_range(2, 0)), random_cut(), 8192 + $urandom_range(900, 0),
+                               2048 + $urandom_range(100, 0), 24, 24)));
+    end
+    send_marker();
+
+    // full cells past the limit: two full covers reach 65536 and stop at 65535
+    for (int b = 0; b < 3; b++) begin
+      send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 0, 0, 768, 768),
+                     make_shot(SHAPE_RECTANGLE, CUT_NE, 256, 256, 768, 768)));
+    end
+    send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 16384 - 768, 16384 - 768, 768, 768), '0));
+    send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 16384 - 768, 16384 - 768, 768, 768), '0));
+    send(make_beat(make_shot(SHAPE_TRIANGLE, CUT_SW, 32 * 256, 32 * 256, 256, 256),
+                   make_shot(SHAPE_TRIANGLE, CUT_NE, 32 * 256, 32 * 256, 256, 256)));
+    send(make_beat(make_shot(SHAPE_TRIANGLE, CUT_SW, 32 * 256, 32 * 256, 256, 256),
+                   make_shot(SHAPE_TRIANGLE, CUT_NE, 32 * 256, 32 * 256, 256, 256)));
+    send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 40 * 256, 40 * 256, 256, 256),
+                   make_shot(SHAPE_RECTANGLE, CUT_NE, 40 * 256, 40 * 256, 255, 256)));
+    send_marker();
+
+    // a long hammer on one word: saturated for most of the tile
+    for (int b = 0; b < 400; b++) begin
+      send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 12 * 256 + $urandom_range(200, 0), 12 * 256, 300, 300),
+                     make_shot(SHAPE_TRAPEZOID, random_cut(), 12 * 256 + $urandom_range(200, 0), 12 * 256, 300, 300)));
+    end
+    send_marker();
+    wait_idle("saturation", 60000);
+    check_counters("saturation");
+  endtask
+
+  // Main
+
+  int watchdog_us = 400;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    #0.1;
+    case (test_name)
+      "sustained": run_sustained();
+      "virus": run_virus();
+      "latency": run_latency();
+      "random": run_random();
+      "malformed": run_malformed();
+      "ready_stress": run_ready_stress();
+      "apb": run_apb();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "resets": run_resets();
+      "model": run_model();
+      "saturation": run_saturation();
+      default: fail($sformatf("unknown +test=%s", test_name));
+    endcase
+    if (source_q.size() != 0 || expected_q.size() != 0) begin
+      fail($sformatf("%0d beats unsent and %0d beats undrained at the end", source_q.size(), expected_q.size()));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
