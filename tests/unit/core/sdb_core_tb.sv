@@ -20,8 +20,8 @@ module sdb_core_tb #(
   // ports
   logic         clk_core = 1'b0;
   logic         clk_apb = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_apb_n = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_apb_n = 1'b1;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
@@ -65,14 +65,15 @@ module sdb_core_tb #(
   end
 
   // swap held back by a drain still reading
-  int contention_cycles = 0;
-  int bist_ready_cycles = 0;
+  int   contention_cycles = 0;
+  logic out_of_reset = 1'b0;
+  int   bist_ready_cycles = 0;
 
   always @(posedge clk_core) begin
     if ((&dut.bank_closed) && dut.drain_busy) begin
       contention_cycles++;
     end
-    if (dut.u_tile_ctrl.bist_state != 0 && shot_ready) begin
+    if (out_of_reset && dut.u_tile_ctrl.bist_state != 0 && shot_ready) begin
       bist_ready_cycles++;
     end
   end
@@ -168,11 +169,16 @@ module sdb_core_tb #(
     $readmemh({CASES, "/model_beats.hex"}, model_beats);
     $readmemh({CASES, "/model_counters.hex"}, model_counters);
 
-    // reset, then the post-reset clear
+    // Reset, then the post-reset clear. The resets fall after time zero, so that the reset
+    // synchronizers see an edge whatever state the design starts in.
+    #100;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
     repeat (6) @(posedge clk_apb);
     @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_apb_n = 1'b1;
+    out_of_reset = 1'b1;
     start_cycle = cycle;
     while (!shot_ready) begin
       @(negedge clk_core);
