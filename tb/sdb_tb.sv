@@ -584,7 +584,9 @@ module sdb_tb;
       if (count > limit) begin
         fail($sformatf("%s: not idle after %0d cycles: %0d beats unsent, %0d beats undrained", what, limit,
                        source_q.size(), expected_q.size()));
-        return;
+        // Nothing later can be judged once the block has hung.
+        $display("BENCH FAIL: %0d errors", errors);
+        $finish;
       end
     end
     repeat (64) @(posedge clk_core);
@@ -1354,6 +1356,24 @@ module sdb_tb;
       read_counter_after_reset(1'b0, $sformatf("APB reset at %0d ns before pready", 10 - phase));
     end
     expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH at the end");
+
+    // With test_mode high the reset pins reach the flops directly. Every clock gate is then open,
+    // and stalled stages do not hold, so only the reset and the registers are tried there.
+    test_mode = 1'b1;
+    #1.3;
+    pulse_reset(1'b1, 1'b1);
+    wait_core_ready();
+    expect_write(ADDR_SCRATCH, 32'h7E57_0001, "SCRATCH write in test mode");
+    expect_read(ADDR_SCRATCH, 32'h7E57_0001, "SCRATCH in test mode");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS in test mode");
+    check_counters("test mode");
+    test_mode = 1'b0;
+    #1.3;
+    pulse_reset(1'b1, 1'b1);
+    wait_core_ready();
+    send_random_tile(20, 0);
+    wait_idle("after test mode");
+    check_counters("after test mode");
   endtask
 
   // Reads a hex file of the Python reference model: a comment line, then one value a line
@@ -1460,12 +1480,12 @@ module sdb_tb;
 
   // Main
 
-  int watchdog_us = 400;
+  int watchdog_us = 0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = (test_name == "resets") ? 150 : 40;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
     $finish;
