@@ -1,0 +1,109 @@
+# Magway-SDB clocks, ports and exceptions shared by the three modes (ps, fF)
+
+# Clocks
+set core_period [expr {$sdb_mode eq "shift" ? 10000.0 : 740.7}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_apb -period 10000.0 [get_ports clk_apb]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode selection
+if {$sdb_mode eq "shift"} {
+    # Shift holds the test pins on: every clock gate open, reset pins straight to the flops, scan muxes on SI.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional and BIST modes never shift, so the scan muxes stay on D.
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$sdb_mode eq "bist"} {
+    # BIST runs with test off and the BIST engine owning every macro port, so the wrappers' muxes pass the
+    # BIST side. The select is the engine's bist_active register, which the flop's inverted output carries.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_pins -of_objects [get_cells u_mbist.bist_active*] -filter "direction == output"]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set apb_edge [at_mean_arrival clk_apb]
+
+if {$sdb_mode eq "shift"} {
+    # Tester ports, 3 ns outside each; chains 0 to 14 shift on clk_core and chain 15 on clk_apb
+    set core_inputs [get_ports {shot_data* shot_valid dens_ready}]
+    set core_outputs [get_ports {shot_ready dens_data* dens_valid dens_last}]
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend core_inputs {*}[get_ports scan_in[$chain]]
+        lappend core_outputs {*}[get_ports scan_out[$chain]]
+    }
+    set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[15]}]
+    set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[15]}]
+    foreach side {-max -min} delay {3000 0} {
+        set_input_delay {*}$core_edge $side $delay $core_inputs
+        set_output_delay {*}$core_edge $side $delay $core_outputs
+        set_input_delay {*}$apb_edge $side $delay $apb_inputs
+        set_output_delay {*}$apb_edge $side $delay $apb_outputs
+    }
+} else {
+    # Shot bus, west edge
+    set_input_delay {*}$core_edge -max 300 [get_ports {shot_data* shot_valid}]
+    set_input_delay {*}$core_edge -min 0 [get_ports {shot_data* shot_valid}]
+    set_output_delay {*}$core_edge -max 300 [get_ports shot_ready]
+    set_output_delay {*}$core_edge -min 0 [get_ports shot_ready]
+
+    # Density bus, east edge
+    set_input_delay {*}$core_edge -max 330 [get_ports dens_ready]
+    set_input_delay {*}$core_edge -min 0 [get_ports dens_ready]
+    set_output_delay {*}$core_edge -max 330 [get_ports {dens_data* dens_valid dens_last}]
+    set_output_delay {*}$core_edge -min 0 [get_ports {dens_data* dens_valid dens_last}]
+
+    # APB, south edge
+    set_input_delay {*}$apb_edge -max 5000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+    set_input_delay {*}$apb_edge -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+    set_output_delay {*}$apb_edge -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+    set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so they get twice the cells' derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# Crossings between clk_core and clk_apb
+# The two clocks are asynchronous. Every path between them ends in an sdb_sync or in a held word that a
+# synchronized toggle qualifies, so we bound each by one core period and drop its hold check.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+
+# Asynchronous inputs
+# The resets assert asynchronously into the reset synchronizers and, with test_mode set, drive the synchronous
+# resets directly; test_mode is static while the clocks run in functional operation. None has a clock, so we
+# bound each by one core period into the registers, clock gates and register files, without a hold check.
+# The same pins reach apb_pready and apb_pslverr through the reset gating alone. The 5 ns APB budget leaves
+# those port paths no room under that bound, and the APB master takes them as asynchronous, so they stay open.
+set async_inputs [get_ports {rst_core_n rst_apb_n}]
+if {$sdb_mode eq "func"} {
+    lappend async_inputs {*}[get_ports test_mode]
+}
+set async_ends [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+    if {![string match */CLK [get_full_name $pin]]} {
+        lappend async_ends $pin
+    }
+}
+set_max_delay 740 -ignore_clock_latency -from $async_inputs -to $async_ends
+set_false_path -hold -from $async_inputs
+# The core reset closes shot_ready and dens_valid within the cycle it asserts in.
+set_max_delay 740 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {shot_ready dens_valid}]
