@@ -140,6 +140,7 @@ module sdb_tb;
   int unsigned ref_tiles_done = 0;
   bit          tile_open = 1'b0;
   bit          bist_pending = 1'b0;
+  bit          bist_lost = 1'b0;
 
   typedef struct {
     longint cycle;
@@ -514,6 +515,13 @@ module sdb_tb;
     expect_read(ADDR_TILES_DONE, ref_tiles_done, {what, ": TILES_DONE"});
   endtask
 
+  // A BIST start loses the open tile; the reference drops it at the next beat taken or at the end
+  task automatic start_bist(input string what);
+    expect_write(ADDR_BIST_CTRL, 32'h1, what);
+    bist_lost = tile_open;
+    bist_pending = 1'b1;
+  endtask
+
   // Polls STATUS until BIST is over; with `done` also until bist_done is set
   task automatic wait_bist_end(output logic [31:0] status, input bit done = 1'b1);
     longint started;
@@ -526,14 +534,30 @@ module sdb_tb;
         return;
       end
     end while (status[STATUS_BIST_BUSY] || (done && !status[STATUS_BIST_DONE]));
+    if (bist_pending) begin
+      ref_clear_tile();
+      tile_open = 1'b0;
+      bist_pending = 1'b0;
+    end
   endtask
 
-  task automatic bist_and_wait(output logic [31:0] status);
+  task automatic check_bist_status(input logic [31:0] status, input bit failed, input string what);
+    logic [31:0] expected;
+    expected = '0;
+    expected[STATUS_CORE_READY] = 1'b1;
+    expected[STATUS_BIST_DONE] = 1'b1;
+    expected[STATUS_BIST_FAIL] = failed;
+    expected[STATUS_TILE_LOST] = bist_lost;
+    if (status !== expected) fail($sformatf("STATUS after %s: 0x%08h, expected 0x%08h", what, status, expected));
+  endtask
+
+  task automatic bist_and_wait(output logic [31:0] status, input bit failed = 1'b0);
     longint started;
-    expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start");
+    start_bist("BIST_CTRL start");
     started = cycle;
     wait_bist_end(status);
     note($sformatf("BIST done in about %0d core cycles", cycle - started));
+    check_bist_status(status, failed, "BIST");
   endtask
 
   // Sequences
@@ -772,36 +796,38 @@ module sdb_tb;
     check_counters("latency");
   endtask
 
-  // Every slanted orientation and the rectangle with their edges on cell lines
+  // Every shape and orientation with its edges, and the ends of its cut, on a cell line or one
+  // unit to either side, spread over several tiles so that few cells saturate
   task automatic send_cell_line_shots();
     slot_t slots [$];
-    int sizes [4] = '{256, 512, 768, 600};
+    int sizes [8] = '{1, 255, 256, 257, 511, 512, 513, 768};
+    int fractions [3] = '{0, 1, 255};
     for (int shape = 0; shape < 3; shape++) begin
       for (int cut = 0; cut < 4; cut++) begin
-        for (int k = 0; k < 4; k++) begin
-          int w;
-          int h;
-          int x;
-          int y;
-          w = sizes[k];
-          h = (shape == SHAPE_TRIANGLE) ? w : sizes[(k + 1) % 4];
-          x = CELL_UNITS * (4 * cut + 2 + 16 * k);
-          y = CELL_UNITS * (4 * shape + 1) + 16 * k;
-          if (k == 3) begin
-            x = CELL_UNITS * (4 * cut + 18) - w;
-            y = CELL_UNITS * (4 * shape + 40) - h;
+        for (int k = 0; k < 8; k++) begin
+          for (int f = 0; f < 9; f++) begin
+            int w;
+            int h;
+            w = sizes[k];
+            h = (shape == SHAPE_TRIANGLE) ? w : sizes[(k + 3 + f) % 8];
+            slots.push_back(make_shot(2'(shape), 2'(cut), CELL_UNITS * $urandom_range(60, 0) + fractions[f % 3],
+                                      CELL_UNITS * $urandom_range(60, 0) + fractions[f / 3], w, h));
           end
-          slots.push_back(make_shot(2'(shape), 2'(cut), x, y, w, h));
         end
+        if (shape == SHAPE_RECTANGLE) break;
       end
     end
+
     // the shapes again on the tile's last cells, partly outside it
     for (int cut = 0; cut < 4; cut++) begin
       slots.push_back(make_shot(SHAPE_TRAPEZOID, 2'(cut), 16384 - 512, 16384 - 256, 600, 400));
       slots.push_back(make_shot(SHAPE_TRIANGLE, 2'(cut), 16384 - 256, 16384 - 768, 768, 768));
     end
     while (slots.size() % 2 != 0) slots.push_back('0);
-    for (int i = 0; i < slots.size(); i += 2) send(make_beat(slots[i], slots[i + 1]));
+    for (int i = 0; i < slots.size(); i += 2) begin
+      send(make_beat(slots[i], slots[i + 1]));
+      if (i % 160 == 158) send_marker();
+    end
   endtask
 
   task automatic run_random();
@@ -1063,7 +1089,6 @@ module sdb_tb;
     send_random_tile(100, 0);
     wait_idle("bist, before");
     bist_and_wait(status);
-    if (status !== 32'b000101) fail($sformatf("STATUS after a clean BIST: 0x%08h", status));
     expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a clean BIST");
 
     // every macro zero afterwards: two empty tiles, then a full one
@@ -1075,7 +1100,7 @@ module sdb_tb;
 
     // a start while BIST runs is ignored, and done stays until the next start
     begin
-      expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start");
+      start_bist("BIST_CTRL start");
       repeat (2) @(posedge clk_apb);
       read_status(status);
       if (!status[STATUS_BIST_BUSY]) fail($sformatf("STATUS.bist_busy low just after a start: 0x%08h", status));
@@ -1084,7 +1109,7 @@ module sdb_tb;
       wait_bist_end(status);
       repeat (40) @(posedge clk_apb);
       read_status(status);
-      if (status !== 32'b000101) fail($sformatf("STATUS after a start while busy: 0x%08h", status));
+      check_bist_status(status, 1'b0, "a start while busy");
     end
 
     // BIST during traffic: the drain of a closed tile finishes, the open tile is lost and flagged
@@ -1093,17 +1118,16 @@ module sdb_tb;
     for (int b = 0; b < 200; b++) send(make_beat(random_shot(), random_shot()));
     wait (beats_retired > 0 && expected_q.size() != 0);
     repeat (150) @(posedge clk_core);
-    expect_write(ADDR_BIST_CTRL, 32'h1, "BIST_CTRL start during traffic");
-    bist_pending = 1'b1;
+    start_bist("BIST_CTRL start during traffic");
+    if (!bist_lost) fail("no tile open when BIST started in traffic");
     wait_bist_end(status);
-    if (status !== 32'b010101) fail($sformatf("STATUS after BIST with an open tile: 0x%08h", status));
+    check_bist_status(status, 1'b0, "BIST with an open tile");
     send_marker();
     wait_idle("bist, after traffic", 40000);
     check_counters("bist, after traffic");
 
     // the flag clears at the next start with no open tile
     bist_and_wait(status);
-    if (status !== 32'b000101) fail($sformatf("STATUS after a BIST with no open tile: 0x%08h", status));
     ready_permille = 1000;
     send_random_tile(50, 0);
     wait_idle("bist, end");
@@ -1120,8 +1144,9 @@ module sdb_tb;
       end while (error);
     end
     if (shot_ready) note("the BIST start landed after the clear");
+    bist_lost = 1'b0;
     wait_bist_end(status);
-    if (status !== 32'b000101) fail($sformatf("STATUS after a BIST started in the clear: 0x%08h", status));
+    check_bist_status(status, 1'b0, "a BIST started in the clear");
     send_random_tile(50, 0);
     wait_idle("bist, after a start in the clear");
     check_counters("bist, after a start in the clear");
@@ -1133,8 +1158,7 @@ module sdb_tb;
     if (!$value$plusargs("ram_fault_64=%s", fault)) fail("bist_fault needs +ram_fault_64=5:7");
     power_on_reset();
     expect_read(ADDR_ID, ID_VALUE, "ID");
-    bist_and_wait(status);
-    if (status !== 32'b001101) fail($sformatf("STATUS after BIST with a planted fault: 0x%08h", status));
+    bist_and_wait(status, 1'b1);
     expect_read(ADDR_BIST_FAIL, 32'h0003_0000, "BIST_FAIL with bit 7 of word 5 stuck in each FIFO macro");
   endtask
 
