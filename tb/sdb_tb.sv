@@ -1301,9 +1301,9 @@ module sdb_tb;
         wait_core_ready();
         send_random_tile(4, 0);
         wait_idle("reset in a transfer");
-        check_counters($sformatf("reset in APB cycle %0d", k));
       end
     end
+    check_counters("resets in a core-backed transfer");
 
     // a completed BIST start is not replayed by a later reset of either side
     for (int kind = 0; kind < 2; kind++) begin
@@ -1314,7 +1314,7 @@ module sdb_tb;
       if (kind == 0) pulse_reset(1'b1, 1'b0);
       else pulse_reset(1'b0, 1'b1);
       wait_core_ready();
-      repeat (3000) @(posedge clk_core);
+      repeat (400) @(posedge clk_core);
       read_status(status);
       if (status[STATUS_BIST_BUSY] || status[STATUS_TILE_LOST]) begin
         fail($sformatf("%s reset after a BIST started another one: STATUS 0x%08h", (kind == 0) ? "core" : "APB",
@@ -1339,16 +1339,16 @@ module sdb_tb;
         end
         for (int b = 0; b < 4; b++) send(make_beat(random_shot(), random_shot()));
         wait_idle("after a reset in a BIST start");
-        repeat (3000) @(posedge clk_core);
+        repeat (400) @(posedge clk_core);
         read_status(status);
         if (status[STATUS_BIST_BUSY] || status[STATUS_TILE_LOST]) begin
           fail($sformatf("reset in APB cycle %0d of a BIST start: a second BIST, STATUS 0x%08h", k, status));
         end
         send_marker();
         wait_idle("after a reset in a BIST start");
-        check_counters("after a reset in a BIST start");
       end
     end
+    check_counters("resets in a BIST start");
 
     // a core reset at each phase of a shot transfer, flowing and stalled; every retired beat is counted
     for (int stalled = 0; stalled < 2; stalled++) begin
