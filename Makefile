@@ -1,0 +1,69 @@
+# Magway-SDB: synthesis and layout of sdb
+
+PIPES ?= 2
+FLOW_DIR ?= build/flow
+SIGNOFF_EARLY ?= build/signoff-early
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := place
+.SECONDEXPANSION:
+.SECONDARY:
+.PHONY: synth floorplan macros pins taps pdn scan place ir early check-floorplan check-floorplan-fails picture FORCE
+
+include bench.mk
+include tools/tools.mk
+
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Content stamps: a stage reruns only when the bytes of its inputs change, whatever their times.
+$(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@(echo "PIPES=$(PIPES)"; sha256sum $($*_inputs)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth_inputs = $(SYNTH_SOURCES) tools/synth.tcl $(SDC_FILES)
+floorplan_inputs = $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/floorplan.tcl flow/platform.tcl \
+    $(SDC_FILES)
+macros_inputs = $(FLOW_DIR)/floorplan/sdb.odb flow/macros.tcl flow/platform.tcl
+pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pins.tcl flow/platform.tcl
+taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
+pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
+scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/platform.tcl $(SDC_FILES)
+ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
+
+# Outline, macro slots and bumps from the synthesized area
+$(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
+	$(PYTHON) flow/floorplan.py $(FLOW_DIR)/synth/cells.rpt $(@D)
+
+$(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pins.py $< $(FLOW_DIR)/floorplan/plan.json $@
+
+synth: $(FLOW_DIR)/synth/sdb_synth.v
+floorplan macros pins taps pdn scan place: %: $(FLOW_DIR)/%/sdb.odb
+ir: $(FLOW_DIR)/ir/ir.rpt
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/place/sdb.odb
+	signoff run signoff/sdb.toml --early $(FLOW_DIR)/place/sdb.def --out $(SIGNOFF_EARLY)
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/place/sdb.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place/sdb.def $(FLOW_DIR)/floorplan/plan.json
+
+# The same check on a layout whose bank 2 left macro is turned away from its channel must fail on that alone
+check-floorplan-fails:
+	@mkdir -p $(FLOW_DIR)
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.json \
+	    > $(FLOW_DIR)/check_floorplan_bad.log
+	grep -x 'FAIL  bank2_buffer0 is R0, MY wanted' $(FLOW_DIR)/check_floorplan_bad.log
+	grep -x '1 failed' $(FLOW_DIR)/check_floorplan_bad.log
+
+picture: $(FLOW_DIR)/place/sdb.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(FLOW_DIR)/place/sdb.def -rd png_file=$(FLOW_DIR)/place/sdb.png \
+	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
+	    > $(FLOW_DIR)/place/picture.log 2>&1
+	test -s $(FLOW_DIR)/place/sdb.png

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Outline, macro slots and bumps of sdb, from the synthesized cell area and the macros' LEF sizes."""
+
+import argparse
+import json
+import math
+import os
+import re
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+UTILIZATION = 0.62
+ASPECT = 1.6
+CHANNEL = 10.0
+HALO = 1.0
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 12.5
+BUMP_SIZE = 16.0
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def lef_size(name):
+    text = open(os.path.join(PLATFORM, "lef", name + ".lef")).read()
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
+    return float(width), float(height)
+
+
+def liberty_areas(path, names):
+    text = open(path).read()
+    areas = {}
+    for name in names:
+        match = re.search(r"cell\s*\(" + name + r"_ASAP7_75t_R\)\s*\{.*?area\s*:\s*([\d.]+)", text, re.S)
+        areas[name] = float(match.group(1))
+    return areas
+
+
+def read_cells(path):
+    counts = {}
+    areas = {}
+    for line in open(path):
+        match = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
+        if match and match.group(3) != "cells":
+            counts[match.group(3)] = int(match.group(1))
+            areas[match.group(3)] = float(match.group(2))
+    return counts, areas
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cells", help="cell report of synthesis")
+    parser.add_argument("out", help="folder for plan.json, plan.tcl and the bump lists")
+    args = parser.parse_args()
+
+    counts, areas = read_cells(args.cells)
+    logic_area = sum(area for cell, area in areas.items() if not cell.startswith("fakeregfile"))
+
+    # Scan swap grows every flop to its SDFH twin
+    seq = os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+    twin_area = liberty_areas(seq, list(SCAN_TWINS) + list(SCAN_TWINS.values()))
+    scan_growth = sum(counts.get(plain + "_ASAP7_75t_R", 0) * (twin_area[scan] - twin_area[plain])
+                      for plain, scan in SCAN_TWINS.items())
+
+    bank_width, bank_height = lef_size("fakeregfile_128x64")
+    fifo_width, fifo_height = lef_size("fakeregfile_64x64")
+    macro_area = 16 * bank_width * bank_height + 2 * fifo_width * fifo_height
+
+    # Outline
+    core_area = (logic_area + scan_growth + macro_area) / UTILIZATION
+    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    width = snap(core_area / height, SITE_WIDTH)
+
+    # Bank pairs face each other across a channel, four pairs to a row, flush with the north, south and east edges
+    pair_width = snap(2 * bank_width + CHANNEL, SITE_WIDTH)
+    channel = round(pair_width - 2 * bank_width, 4)
+    field_west = round(width - 4 * pair_width, 4)
+    macros = []
+    for row, y in (("north", round(height - bank_height, 4)), ("south", 0.0)):
+        for column in range(4):
+            bank = column if row == "north" else column + 4
+            west = round(field_west + column * pair_width, 4)
+            macros.append({"role": f"bank{bank}_buffer0", "master": "fakeregfile_128x64",
+                           "x": west, "y": y, "orient": "MY"})
+            macros.append({"role": f"bank{bank}_buffer1", "master": "fakeregfile_128x64",
+                           "x": round(west + bank_width + channel, 4), "y": y, "orient": "R0"})
+
+    # FIFO pair stacked against the west edge at mid-height, pins east
+    fifo_south = snap(height / 2 - fifo_height, ROW_HEIGHT)
+    for slot in range(2):
+        macros.append({"role": f"fifo{slot}", "master": "fakeregfile_64x64",
+                       "x": 0.0, "y": round(fifo_south + slot * fifo_height, 4), "orient": "MY"})
+
+    # Denser straps where the pipes meet the banks
+    strip = [round(field_west - 18.0, 3), round(field_west + 12.0, 3)]
+
+    # Bumps, each rail on its own 50 um array about the centre
+    centre_x = width / 2
+    centre_y = height / 2
+    bumps = []
+    for net, sign in (("VDD", -1), ("VSS", 1)):
+        for i in range(-5, 6):
+            for j in range(-5, 6):
+                x = centre_x + sign * BUMP_OFFSET + BUMP_PITCH * i
+                y = centre_y + sign * BUMP_OFFSET + BUMP_PITCH * j
+                half = BUMP_SIZE / 2
+                if half <= x <= width - half and half <= y <= height - half:
+                    bumps.append({"net": net, "x": round(x, 3), "y": round(y, 3)})
+
+    plan = {
+        "width": width, "height": height, "utilization": UTILIZATION, "aspect": ASPECT,
+        "logic_area": round(logic_area, 3), "scan_growth": round(scan_growth, 3),
+        "macro_area": round(macro_area, 3), "channel": channel, "halo": HALO,
+        "bank_field_west": field_west, "strip": strip,
+        "fifo": [fifo_south, round(fifo_south + 2 * fifo_height, 4)],
+        "macro_rows": [bank_height, round(height - bank_height, 4)],
+        "macros": macros, "bump_size": BUMP_SIZE, "bumps": bumps,
+    }
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "plan.json"), "w") as handle:
+        json.dump(plan, handle, indent=1)
+
+    with open(os.path.join(args.out, "plan.tcl"), "w") as handle:
+        handle.write(f"set die_width {width}\nset die_height {height}\nset macro_halo {HALO}\n")
+        handle.write(f"set strip {{{strip[0]} {strip[1]}}}\n")
+        handle.write(f"set bump_size {BUMP_SIZE}\n")
+        handle.write("set macro_slots {\n")
+        for macro in macros:
+            handle.write(f"    {macro['role']} {{{macro['master']} {macro['x']} {macro['y']} {macro['orient']}}}\n")
+        handle.write("}\nset bumps {\n")
+        for bump in bumps:
+            handle.write(f"    {{{bump['net']} {bump['x']} {bump['y']}}}\n")
+        handle.write("}\n")
+
+    # Bump list: as text, and as feed points on the M9 strap under each pad for the sign-off's [power] sources
+    with open(os.path.join(args.out, "bumps.txt"), "w") as handle:
+        handle.write("# net x_um y_um size_um\n")
+        for bump in bumps:
+            handle.write(f"{bump['net']} {bump['x']} {bump['y']} {BUMP_SIZE}\n")
+    with open(os.path.join(args.out, "bumps.toml"), "w") as handle:
+        for net in ("VDD", "VSS"):
+            points = [f'["M9", {bump["x"]}, {round(bump["y"] + offset, 3)}]'
+                      for bump in bumps if bump["net"] == net
+                      for offset in (-6.0, -3.0, 0.0, 3.0, 6.0)]
+            handle.write(f"sources.{net} = [\n    " + ",\n    ".join(points) + ",\n]\n")
+
+    print(f"floorplan: logic {logic_area:.0f} um2 + scan {scan_growth:.0f} + macros {macro_area:.0f}"
+          f" at {UTILIZATION:.0%} gives {width} x {height} um, channel {channel} um,"
+          f" {len(bumps) // 2} bumps a rail")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,37 @@
+# ASAP7 views and wire values shared by every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set nldm $platform/lib/NLDM
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
+
+# Slow corner: the cells first, so their ps and fF are the units
+set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt {RVT LVT} {
+    lappend lib_files {*}[glob $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_*.lib.gz] \
+        $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend lib_files $nldm/fakeregfile_128x64.lib $nldm/fakeregfile_64x64.lib
+foreach lib $lib_files {
+    read_liberty $lib
+}
+
+proc load_stage {stage} {
+    read_db $::flow_dir/$stage/sdb.odb
+    source $::platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which the grid analysis needs.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc save_stage {stage} {
+    file mkdir $::flow_dir/$stage
+    write_db $::flow_dir/$stage/sdb.odb
+}
+
+set_dont_use {DFFHQx4_ASAP7_75t_R SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
