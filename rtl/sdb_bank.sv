@@ -65,6 +65,8 @@ module sdb_bank #(
   logic        s2_valid;
   logic        s2_buf;
   logic [6:0]  s2_addr;
+  logic [63:0] s2_sum;
+  logic [3:0]  s2_carry;
   logic [63:0] s2_data;
   logic [63:0] s3_data;
 
@@ -110,8 +112,10 @@ module sdb_bank #(
     .gclk      (gclk)
   );
 
-  // Update queues as three-entry rings. A push writes only the tail entry, so the late update valid
-  // from the issue stage never meets the arbiter's pop on the entry registers.
+  // Update queues as three-entry rings. The bus is written into the tail entry in every cycle in
+  // which the ring is not full, and a push only moves the tail on, so the late update valid from the
+  // issue stage reaches the pointers alone. A full ring never sees a push, since its pipe then holds
+  // no credit for this bank.
   for (genvar p = 0; p < PIPES; p++) begin : g_queue
     logic [2:0]       entry_marker;
     logic [2:0]       entry_tile;
@@ -139,7 +143,7 @@ module sdb_bank #(
 
     for (genvar i = 0; i < 3; i++) begin : g_entry
       always_ff @(posedge gclk) begin
-        if (upd_valid[p] && tail == 2'(i)) begin
+        if (count != 2'd3 && tail == 2'(i)) begin
           entry_marker[i] <= upd_marker[p];
           entry_tile[i] <= upd_tile[p];
           entry_addr[i] <= upd_addr[p];
@@ -229,8 +233,9 @@ module sdb_bank #(
   // Add stage. The sum with a forwarded value comes from registers alone, so the macro's late read
   // data only passes the buffer select, one adder and the final select. The adders are written as
   // Kogge-Stone prefix trees, because synthesis left the plain sum as a carry chain too slow for the
-  // cycle behind the macro's access time.
-  function automatic logic [15:0] saturating_add(input logic [15:0] a, input logic [15:0] b);
+  // cycle behind the macro's access time. The carry out is registered with the sum and saturates the
+  // lane in the write stage.
+  function automatic logic [16:0] add_with_carry(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] generate_bits;
     logic [15:0] propagate_bits;
     logic [15:0] half_sum;
@@ -244,27 +249,31 @@ module sdb_bank #(
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
       end
     end
-    return (half_sum ^ {generate_bits[14:0], 1'b0}) | {16{generate_bits[15]}};
+    return {generate_bits[15], half_sum ^ {generate_bits[14:0], 1'b0}};
   endfunction
 
   logic [63:0] sum;
+  logic [3:0]  carry;
 
   for (genvar c = 0; c < 4; c++) begin : g_lane
     logic [15:0] forward_operand;
     logic [15:0] memory_operand;
-    logic [15:0] forward_result;
-    logic [15:0] memory_result;
+    logic [16:0] forward_result;
+    logic [16:0] memory_result;
 
     assign forward_operand = pick_s2[c] ? s2_data[16*c +: 16] : s3_data[16*c +: 16];
-    assign forward_result = saturating_add(forward_operand, s1_data[16*c +: 16]);
+    assign forward_result = add_with_carry(forward_operand, s1_data[16*c +: 16]);
 
     for (genvar n = 0; n < 4; n++) begin : g_nibble
       assign memory_operand[4*n +: 4] = pick_buffer[4*c+n] ? mem_rd_data[1][16*c+4*n +: 4] : mem_rd_data[0][16*c+4*n +: 4];
     end
 
-    assign memory_result = saturating_add(memory_operand, s1_data[16*c +: 16]);
+    assign memory_result = add_with_carry(memory_operand, s1_data[16*c +: 16]);
 
-    assign sum[16*c +: 16] = pick_forward[c] ? forward_result : memory_result;
+    assign {carry[c], sum[16*c +: 16]} = pick_forward[c] ? forward_result : memory_result;
+
+    // write stage saturation
+    assign s2_data[16*c +: 16] = s2_sum[16*c +: 16] | {16{s2_carry[c]}};
   end
 
   always_ff @(posedge gclk) begin
@@ -278,7 +287,8 @@ module sdb_bank #(
   always_ff @(posedge gclk) begin
     s2_buf <= s1_buf;
     s2_addr <= s1_addr;
-    s2_data <= sum;
+    s2_sum <= sum;
+    s2_carry <= carry;
     s3_data <= s2_data;
   end
 

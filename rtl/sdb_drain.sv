@@ -27,13 +27,13 @@ module sdb_drain (
   logic gclk;
   logic gate_enable;
 
-  logic       active;
-  logic [7:0] beat;
-  logic       issue;
-  logic       arrival;
-  logic       arrival_parity;
-  logic       arrival_last;
-  logic [1:0] occupancy;
+  logic        active;
+  logic [7:0]  beat;
+  logic        issue;
+  logic        arrival;
+  logic [15:0] arrival_parity;
+  logic        arrival_last;
+  logic [1:0]  occupancy;
 
   // clock gate
   assign gate_enable = rst
@@ -83,16 +83,20 @@ module sdb_drain (
 
   always_ff @(posedge gclk) begin
     if (issue) begin
-      arrival_parity <= beat[0];
+      arrival_parity <= {16{beat[0]}};
       arrival_last <= beat == 8'd255;
     end
   end
 
-  // read data collection, row r from bank 2r plus the beat parity
+  // Read data collection, row r from bank 2r plus the beat parity. The parity is kept once per
+  // 16 bits, since one flop could not drive all 256 selects in time behind the macros.
   logic [256:0] arrival_beat;
 
   for (genvar r = 0; r < 4; r++) begin : g_row
-    assign arrival_beat[64*r +: 64] = bank_rd_data[2*r + arrival_parity];
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign arrival_beat[64*r+16*q +: 16] = arrival_parity[4*r+q] ? bank_rd_data[2*r+1][16*q +: 16]
+                                                                   : bank_rd_data[2*r][16*q +: 16];
+    end
   end
 
   assign arrival_beat[256] = arrival_last;
