@@ -125,8 +125,18 @@ module sdb #(
     .ev_marker    (ev_marker)
   );
 
-  // A reset that asserts between edges must close the port before the next edge.
-  assign shot_ready = shot_ready_q & core_rst_n;
+  // A reset that asserts between edges must close the port before the next edge. The port has its own
+  // synchronizer copy, placed at the west edge, because the main one drives the whole reset tree.
+  logic shot_port_rst_n;
+
+  sdb_reset_sync u_shot_port_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (shot_port_rst_n)
+  );
+
+  assign shot_ready = shot_ready_q & shot_port_rst_n;
 
   for (genvar s = 0; s < 2; s++) begin : g_fifo_ram
     sdb_ram_64x64 u_ram (
@@ -350,7 +360,17 @@ module sdb #(
     .ev_tile_done (ev_tile_done)
   );
 
-  assign dens_valid = dens_valid_q & core_rst_n;
+  // own synchronizer copy at the east edge
+  logic dens_port_rst_n;
+
+  sdb_reset_sync u_dens_port_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (dens_port_rst_n)
+  );
+
+  assign dens_valid = dens_valid_q & dens_port_rst_n;
 
   // memory BIST
   sdb_mbist u_mbist (
