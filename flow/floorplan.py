@@ -88,7 +88,9 @@ def main():
             macros.append({"role": f"bank{bank}_buffer1", "master": "fakeregfile_128x64",
                            "x": round(west + bank_width + channel, 4), "y": y, "orient": "R0"})
 
-    # FIFO pair stacked against the west edge at mid-height, pins east
+    # FIFO pair stacked against the west edge at mid-height
+    # Every register file pin lies on the west edge of its LEF (M4), so MY turns the FIFO's pins east and a bank
+    # pair's left macro towards its channel.
     fifo_south = snap(height / 2 - fifo_height, ROW_HEIGHT)
     for slot in range(2):
         macros.append({"role": f"fifo{slot}", "master": "fakeregfile_64x64",

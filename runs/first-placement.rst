@@ -63,17 +63,16 @@ margin either. The bank's forwarding add from the macro meets with 4 ps.
 Early sign-off
 --------------
 
-``signoff run signoff/sdb.toml --early build/flow/place/sdb.def`` passed lock, placement (taps), constrained
-and exceptions in all three modes, and failed sdc on the drivers of the clock, reset and test pins::
+``make early`` (``signoff run signoff/sdb.toml --early build/flow/place/sdb.def``) passed placement (taps),
+constrained and exceptions in all three modes, and failed sdc on the drivers of the clock, reset and test pins::
 
-    FAIL  sdc          31 of 33 items passed, 254 s
-            fail driver/func: clk_apb, clk_core, rst_apb_n and 2 more: no set_driving_cell for both edges, min and max
+    FAIL  sdc          31 of 33 items passed, 216 s
+            fail driver/func: clk_apb, clk_core, rst_apb_n and 2 more: driven by BUFx4_ASAP7_75t_R, and no [[timing.port]] gives its driver
 
-With a driver set on those pins as well, the check asks for a ``[[timing.port]]`` entry that gives it, and the
-limits have one for the shift mode only. A configuration that adds entries for ``clk_*``, ``rst_*``,
-``test_mode`` and ``scan_*`` in the functional and BIST modes (BUFx4_ASAP7_75t_R, 4 fF) passed all five checks
-on this layout (SIGNOFF PARTIAL, the best an early run gives). The committed configuration has no such entries
-yet.
+Without a driver on those pins the same item fails for the want of one, and the limits give a driver for the
+shift mode only. A configuration that adds ``[[timing.port]]`` entries for ``clk_*``, ``rst_*``, ``test_mode``
+and ``scan_*`` in the functional and BIST modes (BUFx4_ASAP7_75t_R, 4 fF) passed all five checks on this layout
+(SIGNOFF PARTIAL, the best an early run gives). The committed configuration has no such entries yet.
 
 What was not checked
 --------------------
