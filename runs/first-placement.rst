@@ -74,6 +74,22 @@ shift mode only. A configuration that adds ``[[timing.port]]`` entries for ``clk
 and ``scan_*`` in the functional and BIST modes (BUFx4_ASAP7_75t_R, 4 fF) passed all five checks on this layout
 (SIGNOFF PARTIAL, the best an early run gives). The committed configuration has no such entries yet.
 
+A later netlist
+---------------
+
+The RTL then gave the port gating its own reset synchronizer copies, and the same flow placed 62,371 cells on a
+196.2 x 122.9 um die with -25.7 ps of WNS and -59.0 ps of TNS. The area unit's sum and round still leads, and
+a BIST path appears beside it::
+
+    -25.7  g_pipe[0].u_pipe.u_area.depth_square[255] -> g_pipe[0].u_pipe.u_area.out_cells[223]
+    -24.4  u_mbist.bist_exp_bit                      -> g_bank[7].g_ram[1].u_ram.bist_fail
+     -8.9  g_pipe[1].u_pipe.u_area.depth_square[267] -> g_pipe[1].u_pipe.u_area.out_cells[236]
+
+One ``bist_exp_bit`` flop feeds all 18 wrappers, so its buffer tree reaches the far bank 7 macro after 417 ps,
+and the 64-bit compare and its reduction take another 305 ps. A copy of the expected bit registered in each
+wrapper, loaded a cycle earlier, would leave the compare a whole cycle. The shot reader into decode now meets
+with 15 ps.
+
 What was not checked
 --------------------
 
