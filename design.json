@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/sdb_func.sdc"
     ]

@@ -20,6 +20,32 @@ sdc = ["constraints/sdb_shift.sdc"]
 name = "bist"
 sdc = ["constraints/sdb_bist.sdc"]
 
+# Clock, reset and test pins. The locked budgets cover the data buses in these modes and every port in shift;
+# these pins carry no data budget here, only the tester's driver and load.
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Bank buffers, two a bank
 [[macro]]
 name = "fakeregfile_128x64"
