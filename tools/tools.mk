@@ -10,6 +10,8 @@ TOOL_THREADS := 8
 # Four-state simulation of the bench: a file list and plusargs follow; a random start state for a seed
 SIM4_COMMAND := $(SIM) sim --seed 1
 SIM4_RANDOM_START = --two-state=random:$(1) --two-state-module sdb
+# Gate-level runs: the kit's cells without their path delays and timing checks
+SIM4_NETLIST_OPTIONS := -nospecify
 
 # Synthesis
 $(FLOW_DIR)/synth/sdb_synth.v: $(FLOW_DIR)/synth/inputs.sha
