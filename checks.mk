@@ -1,0 +1,27 @@
+# The project's own short checks. The top Makefile includes this file after the tools include.
+
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+CHECKS_OUT := build/checks
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOUR_STATE_NETLIST ?= $(FLOW_DIR)/synth/sdb_synth.v
+
+.PHONY: four-state-reset four-state-reset-netlist four-state-reset-fails
+
+# Four-state run from an unknown start through both resets
+four-state-reset:
+	$(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND)" --out $(CHECKS_OUT)/four-state-rtl
+
+four-state-reset-netlist: $(FOUR_STATE_NETLIST)
+	$(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND) $(SIM4_NETLIST_OPTIONS)" \
+	    --out $(CHECKS_OUT)/four-state-netlist --netlist $(FOUR_STATE_NETLIST) --cells $(CELL_MODELS)
+
+# The drain's active flag without its reset must leave dens_valid unknown
+four-state-reset-fails:
+	rm -rf $(CHECKS_OUT)/four-state-bad
+	mkdir -p $(CHECKS_OUT)/four-state-bad
+	cp -r rtl $(CHECKS_OUT)/four-state-bad/
+	patch -s -p1 -d $(CHECKS_OUT)/four-state-bad < tests/cases/four_state_drain_no_reset.patch
+	! $(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND)" --out $(CHECKS_OUT)/four-state-bad \
+	    --rtl-root $(CHECKS_OUT)/four-state-bad > $(CHECKS_OUT)/four-state-bad.log
+	grep -E '^unknown: dens_valid in [0-9]+ samples' $(CHECKS_OUT)/four-state-bad.log
