@@ -6,7 +6,7 @@ CHECKS_OUT := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_NETLIST ?= $(FLOW_DIR)/synth/sdb_synth.v
 
-.PHONY: four-state-reset four-state-reset-netlist four-state-reset-fails
+.PHONY: four-state-reset four-state-reset-netlist four-state-reset-fails slvt-share slvt-share-fails
 
 # Four-state run from an unknown start through both resets
 four-state-reset:
@@ -25,3 +25,15 @@ four-state-reset-fails:
 	! $(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND)" --out $(CHECKS_OUT)/four-state-bad \
 	    --rtl-root $(CHECKS_OUT)/four-state-bad > $(CHECKS_OUT)/four-state-bad.log
 	grep -E '^unknown: dens_valid in [0-9]+ samples' $(CHECKS_OUT)/four-state-bad.log
+
+# Share of SLVT cells in the placed design
+slvt-share: $(FLOW_DIR)/place/sdb.odb
+	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/place/sdb.def
+
+# Two of seven logic cells SLVT, beside a tap cell and a macro that do not count
+slvt-share-fails:
+	@mkdir -p $(CHECKS_OUT)
+	for design in tests/cases/slvt_share_bad.def tests/cases/slvt_share_bad.v; do \
+	  ! $(PYTHON) scripts/slvt_share.py $$design > $(CHECKS_OUT)/slvt_share_bad.log || exit 1; \
+	  grep -x 'FAIL  SLVT share 28.57 % (at most 28 %)' $(CHECKS_OUT)/slvt_share_bad.log || exit 1; \
+	done
