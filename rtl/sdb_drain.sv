@@ -33,6 +33,7 @@ module sdb_drain (
   logic        arrival;
   logic [15:0] arrival_parity;
   logic        arrival_last;
+  logic        queue_last;
   logic [1:0]  occupancy;
 
   // clock gate
@@ -110,10 +111,13 @@ module sdb_drain (
     .in_valid  (arrival),
     .in_data   (arrival_beat),
     .out_valid (dens_valid_q),
-    .out_data  ({dens_last, dens_data}),
+    .out_data  ({queue_last, dens_data}),
     .out_ready (dens_ready),
     .occupancy (occupancy)
   );
+
+  // The last flag has no reset, so it is shown only with a valid beat.
+  assign dens_last = queue_last & dens_valid_q;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
