@@ -9,6 +9,9 @@ import re
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
+# Rows and M4 tracks meet every 2.16 um.
+ROW_AND_TRACK = 2.16
 UTILIZATION = 0.62
 ASPECT = 1.6
 CHANNEL = 10.0
@@ -71,7 +74,9 @@ def main():
 
     # Outline
     core_area = (logic_area + scan_growth + macro_area) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    # The register files' M4 pins lie on the M4 tracks only where a macro stands on a multiple of the M4 pitch,
+    # so the height keeps the north row flush and on that grid too.
+    height = snap(math.sqrt(core_area / ASPECT), ROW_AND_TRACK)
     width = snap(core_area / height, SITE_WIDTH)
 
     # Bank pairs face each other across a channel, four pairs to a row, flush with the north, south and east edges
@@ -91,10 +96,12 @@ def main():
     # FIFO pair stacked against the west edge at mid-height
     # Every register file pin lies on the west edge of its LEF (M4), so MY turns the FIFO's pins east and a bank
     # pair's left macro towards its channel.
-    fifo_south = snap(height / 2 - fifo_height, ROW_HEIGHT)
+    fifo_south = snap(height / 2 - fifo_height, ROW_AND_TRACK)
+    # The second stands 0.128 um above the first, clear of the wide-metal spacing between their M4 obstructions.
+    fifo_step = math.ceil((fifo_height + 0.1) / M4_PITCH) * M4_PITCH
     for slot in range(2):
         macros.append({"role": f"fifo{slot}", "master": "fakeregfile_64x64",
-                       "x": 0.0, "y": round(fifo_south + slot * fifo_height, 4), "orient": "MY"})
+                       "x": 0.0, "y": round(fifo_south + slot * fifo_step, 4), "orient": "MY"})
 
     # Denser straps where the pipes meet the banks
     strip = [round(field_west - 18.0, 3), round(field_west + 12.0, 3)]
@@ -117,7 +124,7 @@ def main():
         "logic_area": round(logic_area, 3), "scan_growth": round(scan_growth, 3),
         "macro_area": round(macro_area, 3), "channel": channel, "halo": HALO,
         "bank_field_west": field_west, "strip": strip,
-        "fifo": [fifo_south, round(fifo_south + 2 * fifo_height, 4)],
+        "fifo": [fifo_south, round(fifo_south + fifo_step + fifo_height, 4)],
         "macro_rows": [bank_height, round(height - bank_height, 4)],
         "macros": macros, "bump_size": BUMP_SIZE, "bumps": bumps,
     }
