@@ -9,7 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place ir early check-floorplan check-floorplan-fails picture FORCE
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish ir early clock-report scan-shift \
+    scan-shift-fails congestion check-floorplan check-floorplan-fails picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -34,6 +35,11 @@ pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
 place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
+stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+finish_inputs = $(FLOW_DIR)/drt/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl
 
 # Outline, macro slots and bumps from the synthesized area
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
@@ -44,8 +50,45 @@ $(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floor
 	$(PYTHON) flow/pins.py $< $(FLOW_DIR)/floorplan/plan.json $@
 
 synth: $(FLOW_DIR)/synth/sdb_synth.v
-floorplan macros pins taps pdn scan place: %: $(FLOW_DIR)/%/sdb.odb
+floorplan macros pins taps pdn scan place stitch cts grt drt: %: $(FLOW_DIR)/%/sdb.odb
 ir: $(FLOW_DIR)/ir/ir.rpt
+
+# Fill and the final views, the GDS merged from the kit's cells, and a picture of the routed layout
+finish: $(FLOW_DIR)/route/sdb_final.png
+
+$(FLOW_DIR)/route/sdb_final.gds: $(FLOW_DIR)/finish/sdb.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/route/sdb_final.def -rd gds_file=$@ \
+	    > $(FLOW_DIR)/finish/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/finish/gds.log; exit 1)
+	grep '^gds:' $(FLOW_DIR)/finish/gds.log
+
+$(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_picture.py
+	klayout -zz -r flow/route_picture.py -rd gds_file=$< -rd png_file=$@ \
+	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
+	    > $(FLOW_DIR)/finish/picture.log 2>&1
+	test -s $@
+
+# Routing demand by region of the floorplan, from the global route's guides
+congestion: $(FLOW_DIR)/grt/congestion_map.rpt
+
+$(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
+	$(PYTHON) flow/congestion.py $(FLOW_DIR)/grt/guides.txt $(FLOW_DIR)/floorplan/plan.json $@ $(FLOW_DIR)/grt/congestion.png
+
+# Insertion delay and skew of each clock on a saved stage from cts on
+CLOCK_STAGE ?= cts
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
+
+# Scan shift through every chain in Verilator, on the stitched netlist or a later one
+SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v
+scan-shift: $(FLOW_DIR)/stitch/sdb.odb
+	$(PYTHON) scripts/scan_shift/run.py $(SCAN_NETLIST) $(FLOW_DIR)/stitch/chains.rpt $(FLOW_DIR)/scan_shift
+
+# The same run on a netlist with one chain cut must fail on that chain alone
+scan-shift-fails: $(FLOW_DIR)/stitch/sdb.odb
+	@mkdir -p $(FLOW_DIR)/scan_shift_cut
+	$(PYTHON) tests/cases/scan_cut_chain.py $(FLOW_DIR)/stitch/sdb.v $(FLOW_DIR)/scan_shift_cut/sdb.v
+	! $(PYTHON) scripts/scan_shift/run.py $(FLOW_DIR)/scan_shift_cut/sdb.v $(FLOW_DIR)/stitch/chains.rpt \
+	    $(FLOW_DIR)/scan_shift_cut > $(FLOW_DIR)/scan_shift_cut.log
+	grep -x '15 passed, 1 failed' $(FLOW_DIR)/scan_shift_cut.log
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/place/sdb.odb

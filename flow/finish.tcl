@@ -1,0 +1,27 @@
+# Fill, the final database and DEF, the netlist and timing on extracted wires
+
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/reports.tcl
+load_stage drt
+set ::clock_tree_built 1
+read_sdc constraints/sdb_func.sdc
+set reports $flow_dir/finish
+file mkdir $reports
+
+# Hand-off views go where the sign-off configuration reads them.
+set route $flow_dir/route
+file mkdir $route
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $route/sdb_final.spef
+read_spef $route/sdb_final.spef
+report_stage $reports
+
+save_stage finish
+write_def $route/sdb_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $route/sdb_final.v
+write_sdc $route/sdb_final.sdc
