@@ -31,3 +31,9 @@ $(FLOW_DIR)/ir/ir.rpt: $(FLOW_DIR)/ir/inputs.sha
 	    || (tail -30 $(FLOW_DIR)/ir/ir.log; exit 1)
 	grep -E '^(########|Supply|Worst|Average|Percentage|Total)|PSM-00(40|21)' $(FLOW_DIR)/ir/ir.log > $@
 	cat $@
+
+# Clock report of a saved stage
+$(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
+	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/clock_report.tcl \
+	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
+	cat $@
