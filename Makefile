@@ -36,8 +36,8 @@ scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
 place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
-cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
-grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
+grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 finish_inputs = $(FLOW_DIR)/drt/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl
 

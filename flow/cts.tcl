@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/repair.tcl
 load_stage stitch
 read_sdc constraints/sdb_func.sdc
 set reports $flow_dir/cts
@@ -22,12 +23,9 @@ read_sdc constraints/sdb_func.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew_before_repair.rpt
 
-# Repair with the scan enable free, so that the shift links SI get hold repair as well
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10
+repair_stage
 detailed_placement
 check_placement
-set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 report_stage $reports

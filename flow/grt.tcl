@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/repair.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_sdc constraints/sdb_func.sdc
@@ -34,10 +35,8 @@ report_worst_slack -max -digits 1 > $reports/summary_before_repair.rpt
 report_tns -digits 1 >> $reports/summary_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/summary_before_repair.rpt
 
-# Repair on the routed estimate, again with the scan enable free for the shift links' hold
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+# Repair on the routed estimate
+repair_stage
 detailed_placement
 check_placement
 
