@@ -2,3 +2,8 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 grid-first,place,0.5,0,14.7,not measured,not routed,not recorded,first full netlist (62023 cells); M7 straps at 10.8 um and M8/M9 at 50 um; early drop 5.7% VDD and 5.0% VSS at 39 mW
 first-placement,place,-25.8,-47.4,15.5,0 (12 gcell edges over the 0.3-adjusted capacity),not routed,15403,63170 cells on a 196.7 x 122.9 um die; grid of grid-sizing.rst; early drop 2.26% VDD and 2.71% VSS at 72 mW
 second-placement,place,-25.7,-59.0,14.8,0 (17 gcell edges over the 0.3-adjusted capacity),not routed,15349,62371 cells on a 196.2 x 122.9 um die after the RTL's port reset copies; early drop 2.11% VDD and 2.64% VSS at 72 mW
+route-macro-leaf,cts,-206.4,-69352.7,10.0,not measured,not routed,not recorded,register file clock pins hung on the nearest register leaf after the tree: clocked 755 ps against 386 ps at the registers; see register-file-clocks.rst
+route-access,grt,0.0,0,17.9,0 (14 gcell edges over the 0.3-adjusted capacity),stopped: 2017 register file pins without access (DRT-0073),not recorded,north row and FIFO off the M4 track grid; see first-route.rst
+route-pin-patches,drt,11.4,0,19.8,0 (10 gcell edges over the 0.3-adjusted capacity),2235,not recorded,M4 patches of pins reached from M5 run onto the register files' supply stripes; see first-route.rst
+route-blockage,drt,10.1,0,20.7,0 (16 gcell edges over the 0.3-adjusted capacity),7,not recorded,M5 blockage over each register file pin column; timing from the route's SPEF
+first-route,finish,10.9,0,10.2,0 (42 gcell edges over the 0.3-adjusted capacity),6,14931,11602 scan flops in 16 chains; 20 ps more hold uncertainty at the register files in repair; fast-corner hold +0.8 ps on the same SPEF; GDS merged
