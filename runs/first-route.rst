@@ -90,8 +90,9 @@ clk_apb    80      90.9 to 92.2          77.9 to 78.7        14.3 ps
 =========  ======  ====================  ==================  ==========================
 
 The ``clk_core`` sinks include the 36 register file clock pins (374 to 392 ps late). Of the 477 tree cells, 79
-stand in the strip between x 66 and 96 um, about the strip's share of the width: the tree was not kept out of
-it.
+stand in the strip between x 66 and 96 um. 64 of them are leaf buffers of the 2,222 scan flops placed in the
+strip, and must stay near them; the other 15 are upper levels of the tree, which could move out. The tree was
+not steered away from the strip.
 
 Scan chains
 -----------
@@ -117,9 +118,10 @@ Open
 ----
 
 - The six router violations between south-edge M5 pins (``apb_prdata``) and the M5 straps: the pin order
-  does not keep clear of the straps.
+  does not keep clear of the straps. The router also names 10 violations it does not count, among cells,
+  supplies and blockages (first: Metal Spacing on M5), which ``check_drc`` would list; they were not read.
 - Repair runs at the slow corner only. The fast-corner hold above rests on the slow corner's SPEF and on the
   register files' typical view, so it is an estimate with under 2 ps in hand.
-- Clock buffers are not kept out of the pipe-to-bank strip.
+- The 15 upper-level tree cells in the pipe-to-bank strip are not moved out.
 - The floorplan check's chain walk stops at the first buffer in a chain, and the shift links carry hold buffers
   from the tree stage on. The scan shift run is the check of the chains.
