@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish ir early clock-report scan-shift \
-    scan-shift-fails congestion check-floorplan check-floorplan-fails picture FORCE
+    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -97,6 +97,10 @@ early: $(FLOW_DIR)/place/sdb.odb
 # Placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place/sdb.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place/sdb.def $(FLOW_DIR)/floorplan/plan.json
+
+# The same checks on the final routed layout, where the chains run through hold buffers
+check-floorplan-routed: $(FLOW_DIR)/finish/sdb.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json
 
 # The same check on a layout whose bank 2 left macro is turned away from its channel must fail on that alone
 check-floorplan-fails:

@@ -18,6 +18,10 @@ ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 BANK = re.compile(r"^g_bank\\?\[(\d)\\?\]\.g_ram\\?\[(\d)\\?\]\.")
 FIFO = re.compile(r"^g_fifo_ram\\?\[(\d)\\?\]\.")
 LEF_SIZE = {"fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
+CHAINS = 16
+REPEATERS = ("BUF", "INV", "CKINV")
+OUTPUTS = {"Y", "GCLK", "QN", "Q"}
+CLOCK_INPUT = {"GCLK": "CLK"}
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef"]
 
 
@@ -45,7 +49,7 @@ def region_utilization(layout, plan):
     sizes = cell_sizes()
     used = {name: 0.0 for name in regions}
     for master, place in layout.components.values():
-        if master in sizes and place:
+        if master in sizes and place and not master.startswith("FILLER"):
             x, y = place[0] + 0.1, place[1] + 0.1
             for name, boxes in regions.items():
                 if any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in boxes):
@@ -109,6 +113,81 @@ class Layout:
         else:
             self.signal_layers |= set(re.findall(r"(?:ROUTED|NEW) (M\d)", entry))
             self.connections[name] = re.findall(r"\( (\S+) (\S+) \)", entry)
+
+
+class ScanChains:
+    """Scan paths from SI pins and ports through buffers and inverters, and the clock port behind each flop."""
+
+    def __init__(self, layout, scan):
+        self.layout = layout
+        self.scan = scan
+        self.net_of = {}
+        self.loads = {}
+        self.driver = {}
+        for net, pins in layout.connections.items():
+            for cell, pin in pins:
+                self.net_of[(cell, pin)] = net
+                if cell == "PIN" or pin not in OUTPUTS:
+                    self.loads.setdefault(net, []).append((cell, pin))
+                if pin in OUTPUTS or cell == "PIN" and pin.startswith("clk_"):
+                    self.driver[net] = (cell, pin)
+        self.clocks = {}
+        self.repeated = []
+        self.taken = set()
+
+    def master(self, cell):
+        return self.layout.components.get(cell, ("", None))[0]
+
+    def reached(self, net):
+        """Scan flops and scan_out ports that a net reaches through buffers and inverters."""
+        found = []
+        queue = [net]
+        seen = {net}
+        while queue:
+            for cell, pin in self.loads.get(queue.pop(), []):
+                if cell == "PIN" and pin.startswith("scan_out"):
+                    found.append(pin)
+                elif pin == "SI" and cell in self.scan:
+                    found.append(cell)
+                elif pin == "A" and self.master(cell).startswith(REPEATERS):
+                    output = self.net_of.get((cell, "Y"))
+                    if output and output not in seen:
+                        seen.add(output)
+                        queue.append(output)
+        return found
+
+    def walk(self, net):
+        flops = []
+        while True:
+            found = self.reached(net)
+            if len(found) != 1:
+                return flops, None
+            if found[0] not in self.scan:
+                return flops, found[0]
+            flop = found[0]
+            if flop in self.taken:
+                self.repeated.append(flop)
+                return flops, None
+            self.taken.add(flop)
+            flops.append(flop)
+            net = self.net_of.get((flop, "QN"))
+
+    def clock_of(self, flop):
+        net = self.net_of.get((flop, "CLK"))
+        path = []
+        while net and net not in self.clocks and len(path) < 200:
+            path.append(net)
+            cell, pin = self.driver.get(net, (None, None))
+            if cell == "PIN":
+                self.clocks[net] = pin
+                break
+            if cell is None:
+                break
+            net = self.net_of.get((cell, CLOCK_INPUT.get(pin, "A")))
+        clock = self.clocks.get(net, "none")
+        for step in path:
+            self.clocks[step] = clock
+        return clock
 
 
 def bit_index(name):
@@ -199,28 +278,30 @@ def main():
     plain = [name for name, (master, place) in layout.components.items() if master.startswith("DFFHQN")]
     scan = {name for name, (master, place) in layout.components.items() if master.startswith("SDFH")}
     check(not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops left")
-    scan_in = {net: pins for net, pins in layout.connections.items()
-               if any(cell == "PIN" and pin.startswith("scan_in") for cell, pin in pins)}
-    stitched = any(pin == "SI" for pins in scan_in.values() for cell, pin in pins)
-    if stitched:
-        si_net = {cell: net for net, pins in layout.connections.items() for cell, pin in pins if pin == "SI"}
-        qn_net = {cell: net for net, pins in layout.connections.items() for cell, pin in pins if pin == "QN"}
-        by_net = {}
-        for cell, net in si_net.items():
-            by_net.setdefault(net, []).append(cell)
-        lengths = []
+    scan_in = sorted((net for net, pins in layout.connections.items()
+                      if any(cell == "PIN" and pin.startswith("scan_in") for cell, pin in pins)), key=bit_index)
+    if any(len(layout.connections[net]) > 1 for net in scan_in):
+        chains = ScanChains(layout, scan)
+        lengths = {}
         for net in scan_in:
-            length = 0
-            while len(by_net.get(net, [])) == 1:
-                cell = by_net[net][0]
-                length += 1
-                net = qn_net.get(cell)
-            lengths.append(length)
-        check(sum(lengths) == len(scan), f"chains of {sorted(lengths)} hold all {len(scan)} scan flops")
-        core = sorted(lengths)[1:] if len(lengths) == 16 else lengths
-        check(max(core) <= 1.02 * min(core), "clk_core chains balanced within 2%")
+            flops, end = chains.walk(net)
+            clocks = {chains.clock_of(flop) for flop in flops}
+            clock = clocks.pop() if len(clocks) == 1 else "mixed" if clocks else "none"
+            print(f"note  chain from {net}: {len(flops)} flops on {clock}, ends at {end or 'no scan_out port'}")
+            check(end is not None, f"chain from {net} reaches a scan_out port")
+            lengths.setdefault(clock, []).append(len(flops))
+        held = sum(sum(values) for values in lengths.values())
+        check(len(scan_in) == CHAINS, f"{len(scan_in)} chains, {CHAINS} wanted")
+        check(held == len(scan) and not chains.repeated, f"chains hold {held} of {len(scan)} scan flops, "
+              f"{len(chains.repeated)} twice")
+        core = lengths.get("clk_core", [])
+        check(len(core) == CHAINS - 1 and len(lengths.get("clk_apb", [])) == 1 and len(lengths) == 2,
+              "chains by clock " + ", ".join(f"{clock} {len(values)}" for clock, values in sorted(lengths.items()))
+              + f", {CHAINS - 1} clk_core and 1 clk_apb wanted")
+        check(core and max(core) <= 1.02 * min(core),
+              f"clk_core chains of {min(core or [0])} to {max(core or [0])} flops within 2%")
     else:
-        print(f"note  chains not stitched yet: no SI pin reads a scan_in port")
+        print(f"note  chains not stitched yet: no scan_in port is read")
 
     # Routing layers
     settings = " ".join(open(path).read() for path in glob.glob(f"{args.flow}/*.tcl"))
