@@ -45,7 +45,7 @@ finish_inputs = $(FLOW_DIR)/drt/sdb.odb flow/finish.tcl flow/platform.tcl flow/r
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
 	$(PYTHON) flow/floorplan.py $(FLOW_DIR)/synth/cells.rpt $(@D)
 
-$(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/pins.py
+$(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/pins.py flow/pdn.tcl
 	@mkdir -p $(@D)
 	$(PYTHON) flow/pins.py $< $(FLOW_DIR)/floorplan/plan.json $@
 

@@ -7,3 +7,4 @@ route-access,grt,0.0,0,17.9,0 (14 gcell edges over the 0.3-adjusted capacity),st
 route-pin-patches,drt,11.4,0,19.8,0 (10 gcell edges over the 0.3-adjusted capacity),2235,not recorded,M4 patches of pins reached from M5 run onto the register files' supply stripes; see first-route.rst
 route-blockage,drt,10.1,0,20.7,0 (16 gcell edges over the 0.3-adjusted capacity),7,not recorded,M5 blockage over each register file pin column; timing from the route's SPEF
 first-route,finish,10.9,0,10.2,0 (42 gcell edges over the 0.3-adjusted capacity),6,14931,11602 scan flops in 16 chains; 20 ps more hold uncertainty at the register files in repair; fast-corner hold +0.8 ps on the same SPEF; GDS merged
+route-pin-gaps,finish,12.2,0,14.1,0 (30 gcell edges over the 0.3-adjusted capacity),0,14940,south M5 pins kept 0.096 um clear of the core M5 straps; 10 uncounted M5 spacings between register file VSS straps and the pin column blockages; see route-pin-gaps.rst
