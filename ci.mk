@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT ?= build/ci
 
-.PHONY: ci ci-model ci-function ci-layout
+.PHONY: ci ci-model ci-function ci-layout flow-gate flow-gate-fails
 
 ci: ci-model ci-function ci-layout
 	@echo "ci: 3 passed, 0 failed"
@@ -16,8 +16,19 @@ ci-model:
 ci-function:
 	signoff run signoff/sdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-function -j $(SIGNOFF_JOBS)
 
-# Flow at full size as far as it goes, the early sign-off on the placed layout, and the floorplan targets
+# Flow at full size through detailed routing and the GDS, its exit bars, the floorplan and scan targets,
+# and the early sign-off on the placed layout
 ci-layout:
-	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-fails
+	$(MAKE) finish
+	$(MAKE) flow-gate flow-gate-fails
+	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
+
+# Router markers, slack and unrouted nets of the last flow run, against signoff/pending
+flow-gate: $(FLOW_DIR)/route/sdb_final.png
+	$(PYTHON) scripts/flow_gate.py $(FLOW_DIR)
+
+# The same bars on a run with one of each fault must fail all four
+flow-gate-fails:
+	! $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate_bad --pending /dev/null > $(FLOW_DIR)/flow_gate_bad.log
+	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
