@@ -114,6 +114,8 @@ module sdb_tb;
   int          accept_shots [$];
   bit          stall_forbidden = 1'b0;
   longint      stall_cycles = 0;
+  bit          ready_before = 1'b0;
+  longint      ready_fall_cycle = 0;
 
   int          ready_permille = 1000;
   int          drop_start [$];
@@ -312,6 +314,8 @@ module sdb_tb;
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (rst_core_n) edges_since_release++;
+    if (ready_before && shot_ready !== 1'b1) ready_fall_cycle = cycle;
+    ready_before = (shot_ready === 1'b1);
 
     // port rules while the core is in reset or clearing
     // A reset that falls at the very edge may or may not be seen there, so that edge is not judged.
@@ -1077,6 +1081,27 @@ module sdb_tb;
     check_counters("apb, traffic");
     expect_read(ADDR_STATUS, 32'h1, "STATUS after traffic");
     expect_read(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after traffic");
+
+    // The core takes a request two to three of its cycles after the toggle. At a 5.5 ns core period that
+    // is always after the next APB edge, so the APB end must hold the write data until the acknowledge.
+    begin
+      real fast_period_ns;
+      logic [31:0] status;
+      fast_period_ns = core_period_ns;
+      core_period_ns = 5.5;
+      repeat (4) @(posedge clk_core);
+      for (int i = 0; i < 4; i++) begin
+        expect_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE, "BIST_CTRL without bit 0, slow core clock");
+        expect_read(ADDR_STATUS, 32'h1, "STATUS after BIST_CTRL without bit 0, slow core clock");
+        expect_read(ADDR_SHOTS_IN, ref_shots_in, "SHOTS_IN, slow core clock");
+      end
+      start_bist("BIST_CTRL start, slow core clock");
+      read_status(status);
+      if (!status[STATUS_BIST_BUSY]) fail($sformatf("no BIST after a start with a slow core clock: 0x%08h", status));
+      core_period_ns = fast_period_ns;
+      wait_bist_end(status);
+      check_bist_status(status, 1'b0, "a BIST started with a slow core clock");
+    end
   endtask
 
   task automatic run_bist();
@@ -1150,6 +1175,42 @@ module sdb_tb;
     send_random_tile(50, 0);
     wait_idle("bist, after a start in the clear");
     check_counters("bist, after a start in the clear");
+
+    // A shot taken in the cycle of the BIST request is still in the input register when the wait
+    // begins, and its tile is lost. The request's cycle can move by one with the phase of the two
+    // clocks, so the shot is offered at the delay measured with no shot and one cycle either side.
+    begin
+      longint reference;
+      longint fall_offset;
+      int hits;
+      @(posedge clk_apb);
+      reference = cycle;
+      bist_and_wait(status);
+      fall_offset = ready_fall_cycle - reference;
+      hits = 0;
+      for (int k = -1; k <= 1; k++) begin
+        send_marker();
+        wait_idle("bist, before a shot in the request cycle");
+        @(posedge clk_apb);
+        reference = cycle;
+        fork
+          start_bist("BIST_CTRL start with a shot in the request cycle");
+          begin
+            // queued three edges before the fall: driven at the next edge and taken at the one after
+            wait (cycle >= reference + fall_offset - 3 + k);
+            send(make_beat(random_shot(), random_shot()));
+          end
+        join
+        wait_bist_end(status);
+        check_bist_status(status, 1'b0, "BIST with a shot in the request cycle");
+        if (accept_cycles[$] + 1 == ready_fall_cycle) hits++;
+      end
+      note($sformatf("%0d of 3 shots taken in the cycle of the BIST request", hits));
+      if (hits == 0) fail("no shot was taken in the cycle of a BIST request");
+      send_marker();
+      wait_idle("bist, after the shots in the request cycle");
+      check_counters("bist, after the shots in the request cycle");
+    end
   endtask
 
   task automatic run_bist_fault();
