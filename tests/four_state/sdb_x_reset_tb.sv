@@ -135,13 +135,12 @@ module sdb_x_reset_tb;
     apb_pwrite = 1'b0;
   endtask
 
-  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] data;
     logic error;
     apb_access(1'b0, address, '0, data, error);
-    if (error !== 1'b0 || (data & mask) !== (expected & mask)) begin
-      fail($sformatf("read of 0x%03h: 0x%08h, pslverr %b; expected 0x%08h under mask 0x%08h", address, data, error,
-                     expected, mask));
+    if (error !== 1'b0 || data !== expected) begin
+      fail($sformatf("read of 0x%03h: 0x%08h, pslverr %b; expected 0x%08h", address, data, error, expected));
     end
   endtask
 
@@ -189,6 +188,7 @@ module sdb_x_reset_tb;
 
     // The design's assertions judge nothing until the reset has acted.
     $assertoff;
+
     // some cycles from the unknown start, then both resets at their minimum length
     repeat (12) @(posedge clk_core);
     #0.23;
@@ -214,16 +214,16 @@ module sdb_x_reset_tb;
     else $display("shot_ready rose %0d core cycles after the reset", cycles);
 
     // local and core-backed registers
-    expect_read(12'h000, 32'h5344_4201, '1);
-    expect_read(12'h004, 32'h0, '1);
-    expect_read(12'h010, 32'h1, '1);
+    expect_read(12'h000, 32'h5344_4201);
+    expect_read(12'h004, 32'h0);
+    expect_read(12'h010, 32'h1);
     apb_access(1'b1, 12'h004, 32'hA5C3_0F96, data, error);
-    expect_read(12'h004, 32'hA5C3_0F96, '1);
-    expect_read(12'h018, 32'h0, '1);
-    expect_read(12'h020, 32'h0, '1);
-    expect_read(12'h024, 32'h0, '1);
-    expect_read(12'h028, 32'h0, '1);
-    expect_read(12'h02C, 32'h0, '1);
+    expect_read(12'h004, 32'hA5C3_0F96);
+    expect_read(12'h018, 32'h0);
+    expect_read(12'h020, 32'h0);
+    expect_read(12'h024, 32'h0);
+    expect_read(12'h028, 32'h0);
+    expect_read(12'h02C, 32'h0);
     apb_access(1'b0, 12'h100, '0, data, error);
     if (error !== 1'b1) fail("no pslverr from an unmapped address");
 
@@ -233,8 +233,8 @@ module sdb_x_reset_tb;
     for (int b = 0; b < 6; b++) send({shot(700 + 300 * b, 900, 300, 200), shot(4000, 300 + 500 * b, 128, 640)});
     send({64'd0, 64'd2});
     wait_beats(2 * TILE_BEATS);
-    expect_read(12'h020, 32'd12, '1);
-    expect_read(12'h02C, 32'd2, '1);
+    expect_read(12'h020, 32'd12);
+    expect_read(12'h02C, 32'd2);
     repeat (20) @(posedge clk_core);
 
     if (tiles != 2) fail($sformatf("%0d tiles drained, 2 expected", tiles));
