@@ -50,7 +50,8 @@ set_reset_inputs {rst_core_n rst_apb_n}
 read_rtl -top sdb -parameter PIPES=$pipes -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff constraints/sdb_func.sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

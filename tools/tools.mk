@@ -37,3 +37,52 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/clock_report.tcl \
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
 	cat $@
+
+# Equivalence of the final netlist and the RTL
+# The checker refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
+# folder with its inputs, the synthesis stages among them, one level below. Scan and test are held in
+# functional mode and scan_out comes off both sides.
+EQUIV_WALL := 900
+EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach vt,RVT LVT,$(wildcard $(EQUIV_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+        $(foreach group,SIMPLE AO OA,$(EQUIV_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+    $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeregfile_64x64.lib
+EQUIV_REFERENCE_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeregfile_64x64.lib
+
+# Reference, job and netlist copy in a working folder: $(call equiv_prepare,FOLDER,NETLIST)
+define equiv_prepare
+	@rm -rf $(1)/in
+	@mkdir -p $(1)/in
+	cp -r $(FLOW_DIR)/synth/stages $(1)/in/stages
+	$(SYNTH) ref --top sdb -G PIPES=$(PIPES) $(addprefix --lib ,$(EQUIV_REFERENCE_LIBRARIES)) --remove-port scan_out \
+	    --ignore-assertions --findings $(1)/findings.txt -o $(1)/in/ref.v $(SYNTH_SOURCES) > $(1)/ref.log 2>&1 \
+	    || (tail -20 $(1)/ref.log; exit 1)
+	$(PYTHON) tools/equiv_netlist.py $(2) $(1)/in/net.v scan_out
+	sed -e "s|@LIBRARIES@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBRARIES),'$(lib)'))|" \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' tools/equiv.yaml > $(1)/job.yaml
+endef
+comma := ,
+
+# Only exit 0 is a proof: no answer (2) within the budget fails as a difference does.
+.PHONY: equiv equiv-fails
+equiv: $(FLOW_DIR)/equiv/proof.txt
+
+$(FLOW_DIR)/equiv/proof.txt: $(FLOW_DIR)/finish/sdb.odb $(FLOW_DIR)/synth/sdb_synth.v tools/equiv.yaml tools/equiv_netlist.py
+	@rm -f $@ $(@D)/report.json
+	$(call equiv_prepare,$(@D),$(FLOW_DIR)/route/sdb_final.v)
+	cd $$(realpath $(@D)) && /usr/bin/time -f 'wall %e s' -o time.txt $(EQUIV) --config job.yaml > run.log 2>&1 \
+	    || (tail -5 run.log; exit 1)
+	grep -E 'Verdict|wall' $(@D)/run.log $(@D)/time.txt > $@
+	cat $@
+
+# One AND2 turned into an OR2 must end as a difference (exit 1), not as no answer
+equiv-fails: $(FLOW_DIR)/finish/sdb.odb $(FLOW_DIR)/synth/sdb_synth.v tools/equiv.yaml tools/equiv_netlist.py
+	@mkdir -p $(FLOW_DIR)/equiv_fails
+	@rm -f $(FLOW_DIR)/equiv_fails/report.json $(FLOW_DIR)/equiv_fails/exit.txt
+	$(PYTHON) tests/cases/flip_gate.py $(FLOW_DIR)/route/sdb_final.v $(FLOW_DIR)/equiv_fails/flipped.v
+	$(call equiv_prepare,$(FLOW_DIR)/equiv_fails,$(FLOW_DIR)/equiv_fails/flipped.v)
+	cd $$(realpath $(FLOW_DIR)/equiv_fails) && $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit.txt
+	grep Verdict $(FLOW_DIR)/equiv_fails/run.log
+	grep -x 1 $(FLOW_DIR)/equiv_fails/exit.txt
