@@ -44,9 +44,10 @@ module sdb_mbist (
   logic       read_bit;
   logic       write_bit;
   logic       pending_write;
-  logic       pending_read_bit;
   logic       pending_write_bit;
   logic       pending_fifo;
+  logic       bank_compare;
+  logic       fifo_compare;
   logic       bank_check;
   logic       fifo_check;
   logic [1:0] finish;
@@ -104,25 +105,30 @@ module sdb_mbist (
 
   always_ff @(posedge clk) begin
     bist_rd_addr <= address;
-    pending_read_bit <= read_bit;
+    bist_exp_bit <= read_bit;
     pending_write_bit <= write_bit;
-    bist_exp_bit <= pending_read_bit;
     bist_wr_addr <= bist_rd_addr;
     bist_wr_bit <= pending_write_bit;
   end
 
-  // compare in the cycle the read data arrives
+  // compare enable and expected bit
+  // Both go out with the read, and each wrapper holds them a cycle until its data arrives. The compare
+  // enables repeat the read enables in registers of their own, which keeps their load off the read tree.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_cmp_en <= 1'b0;
       fifo_cmp_en <= 1'b0;
+      bank_compare <= 1'b0;
+      fifo_compare <= 1'b0;
       bank_check <= 1'b0;
       fifo_check <= 1'b0;
     end else begin
-      bank_cmp_en <= bank_rd_en;
-      fifo_cmp_en <= fifo_rd_en;
-      bank_check <= bank_cmp_en;
-      fifo_check <= fifo_cmp_en;
+      bank_cmp_en <= access & op_read;
+      fifo_cmp_en <= access & op_read & !address[6];
+      bank_compare <= bank_cmp_en;
+      fifo_compare <= fifo_cmp_en;
+      bank_check <= bank_compare;
+      fifo_check <= fifo_compare;
     end
   end
 

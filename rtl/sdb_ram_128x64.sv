@@ -25,6 +25,10 @@ module sdb_ram_128x64 (
   logic        macro_wr_en;
   logic [6:0]  macro_wr_addr;
   logic [63:0] macro_wr_data;
+  logic        compare_enable;
+  logic        expected_bit;
+  logic        read_all_ones;
+  logic        read_any_one;
 
   // port mux
   assign macro_rd_en = bist_active ? bist_rd_en : rd_en;
@@ -48,8 +52,18 @@ module sdb_ram_128x64 (
   assign rd_data = macro_rd_data;
 
   // read compare
+  // The enable and expected bit come with the read, and a local copy waits for the data. The word is
+  // reduced on its own and the expected bit only picks the result, so that it drives one gate and not 64.
   always_ff @(posedge clk) begin
-    bist_fail <= bist_cmp_en & (macro_rd_data != {64{bist_exp_bit}});
+    compare_enable <= bist_cmp_en;
+    expected_bit <= bist_exp_bit;
+  end
+
+  assign read_all_ones = &macro_rd_data;
+  assign read_any_one = |macro_rd_data;
+
+  always_ff @(posedge clk) begin
+    bist_fail <= compare_enable & (expected_bit ? !read_all_ones : read_any_one);
   end
 
 endmodule
