@@ -21,6 +21,7 @@ ci-function:
 ci-layout:
 	$(MAKE) finish
 	$(MAKE) flow-gate flow-gate-fails
+	$(MAKE) equiv equiv-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
 

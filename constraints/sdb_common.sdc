@@ -16,13 +16,14 @@ if {$sdb_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # Functional and BIST modes never shift, so the scan muxes stay on D.
+    # Functional and BIST modes never shift, and test_mode is tied low on the board outside test, so the
+    # scan muxes stay on D, every clock gate follows its enable and the reset synchronizers drive the resets.
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdb_mode eq "bist"} {
-    # BIST runs with test off and the BIST engine owning every macro port, so the wrappers' muxes pass the
-    # BIST side. The select is the engine's bist_active register, which the flop's inverted output carries.
-    set_case_analysis 0 [get_ports test_mode]
+    # BIST runs with the BIST engine owning every macro port, so the wrappers' muxes pass the BIST side.
+    # The select is the engine's bist_active register, which the flop's inverted output carries.
     set_case_analysis 0 [get_pins -of_objects [get_cells u_mbist.bist_active*] -filter "direction == output"]
 }
 
@@ -88,15 +89,11 @@ set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # Asynchronous inputs
-# The resets assert asynchronously into the reset synchronizers and, with test_mode set, drive the synchronous
-# resets directly; test_mode is static while the clocks run in functional operation. None has a clock, so we
-# bound each by one core period into the registers, clock gates and register files, without a hold check.
-# The same pins reach apb_pready and apb_pslverr through the reset gating alone. The 5 ns APB budget leaves
-# those port paths no room under that bound, and the APB master takes them as asynchronous, so they stay open.
+# The resets assert asynchronously into the reset synchronizers. Neither has a clock, so we bound each by
+# one core period into the registers, clock gates and register files, without a hold check. The same pins
+# reach apb_pready and apb_pslverr through the reset gating alone. The 5 ns APB budget leaves those port
+# paths no room under that bound, and the APB master takes them as asynchronous, so they stay open.
 set async_inputs [get_ports {rst_core_n rst_apb_n}]
-if {$sdb_mode eq "func"} {
-    lappend async_inputs {*}[get_ports test_mode]
-}
 set async_ends [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input"] {
     if {![string match */CLK [get_full_name $pin]]} {

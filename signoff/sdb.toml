@@ -62,3 +62,44 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [power]
 workload = "test=virus"
+
+# Reserved slot bits
+[[allow]]
+what = "unread_input"
+names = ["shot_data[54]", "shot_data[55]", "shot_data[56]", "shot_data[57]", "shot_data[58]", "shot_data[59]", "shot_data[60]", "shot_data[61]", "shot_data[62]", "shot_data[63]", "shot_data[118]", "shot_data[119]", "shot_data[120]", "shot_data[121]", "shot_data[122]", "shot_data[123]", "shot_data[124]", "shot_data[125]", "shot_data[126]", "shot_data[127]"]
+reason = "bits 63:54 of each slot are reserved and ignored by the specification's slot format"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle", "u_core_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the register access, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata"]
+reason = "request words held by the APB side from the request toggle until the acknowledge; the core reads them only on a synchronized toggle change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rsp_rdata"]
+reason = "response word held by the core from before the acknowledge toggle flips; the APB side reads it only on a synchronized toggle change"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_core_n"]
+reason = "core reset pin, asserted asynchronously into its synchronizers in both domains and at each port gate"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_apb_n"]
+reason = "APB reset pin, asserted asynchronously into its synchronizers in both domains"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement; the RTL declares the ports with scan_out tied low"
