@@ -45,7 +45,8 @@ A flipped gate
 --------------
 
 ``make equiv-fails`` turns the first AND2 of a copy of the netlist into an OR2 (``_062283_``, which gates
-``apb_pready`` with the APB reset) and expects exit 1. The check found the difference::
+``apb_pready`` with the APB reset) and expects exit 1. With the same job the check found the difference after
+about 340 s, well inside the budget::
 
     Verdict: NOT-EQUIVALENT (exit 1)
     the designs differ at apb_pready in frame 12; suspect cell _062283_ (OR2x2_ASAP7_75t_R)
