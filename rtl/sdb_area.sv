@@ -44,7 +44,7 @@ module sdb_area (
   logic                 depth_marker;
   logic [5:0]           depth_origin_x;
   logic [5:0]           depth_origin_y;
-  logic [3:0][3:0][9:0] depth;
+  logic [3:0][3:0][8:0] depth;
   logic [3:0][3:0][8:0] over_width;
   logic [3:0][3:0][8:0] over_height;
 
@@ -52,9 +52,10 @@ module sdb_area (
   logic                  square_marker;
   logic [5:0]            square_origin_x;
   logic [5:0]            square_origin_y;
-  logic [3:0][3:0][18:0] depth_square;
-  logic [3:0][3:0][16:0] over_width_square;
-  logic [3:0][3:0][16:0] over_height_square;
+  logic [3:0][3:0][7:0]  depth_square_high;
+  logic [3:0][3:0][6:0]  over_width_square_high;
+  logic [3:0][3:0][6:0]  over_height_square_high;
+  logic [3:0][3:0][9:0]  low_difference;
 
   // valid and marker
   always_ff @(posedge clk) begin
@@ -153,41 +154,68 @@ module sdb_area (
           over_width[j][i] <= '0;
           over_height[j][i] <= '0;
         end else if (whole) begin
-          depth[j][i] <= 10'(column_width[i]) + 10'(row_height[j]);
+          depth[j][i] <= column_width[i] + row_height[j];
           over_width[j][i] <= row_height[j];
           over_height[j][i] <= column_width[i];
         end else begin
-          depth[j][i] <= (reach_sw > 0) ? reach_sw[9:0] : '0;
+          depth[j][i] <= (reach_sw > 0) ? reach_sw[8:0] : '0;
           over_width[j][i] <= (reach_se > 0) ? reach_se[8:0] : '0;
           over_height[j][i] <= (reach_nw > 0) ? reach_nw[8:0] : '0;
         end
       end
+
+      // A box that is not whole has its far corner beyond the cut, so each reach stays below the box's sides.
+      reach_bound: assert property (@(posedge clk) disable iff (rst)
+        clip_valid & open & !whole |-> (reach_sw < 12'sd512) & (reach_se < 12'sd256) & (reach_nw < 12'sd256));
     end
   end
 
-  // squares
-  // The area form's fourth square, of d - ow - oh, is always zero here because d is clamped to ow + oh.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < 4; i++) begin
-        depth_square[j][i] <= 19'(depth[j][i]) * 19'(depth[j][i]);
-        over_width_square[j][i] <= 17'(over_width[j][i]) * 17'(over_width[j][i]);
-        over_height_square[j][i] <= 17'(over_height[j][i]) * 17'(over_height[j][i]);
+  // quarter squares
+  // Each square is 0 or 1 modulo 4, so (d^2 - p^2 - q^2 + 2) >> 2 is the sum of the squares with their two
+  // low bits dropped, with no rounding constant, and its low 16 bits suffice. The depth is at most 512 and
+  // the overhangs at most 256. So d is squared modulo 512, as 512 squares to zero in 16 bits, and p and q on
+  // their low 8 bits, with bit 8 alone standing for 256. The low byte of the sum is taken here, with its
+  // borrow, which leaves the last stage one 8-bit sum. The area form's fourth square, of d - ow - oh, is
+  // always zero because d is clamped to ow + oh.
+  for (genvar j = 0; j < 4; j++) begin : g_square_row
+    for (genvar i = 0; i < 4; i++) begin : g_square_column
+      logic [17:0] depth_product;
+      logic [15:0] over_width_product;
+      logic [15:0] over_height_product;
+      logic [15:0] depth_square;
+      logic [14:0] over_width_square;
+      logic [14:0] over_height_square;
+
+      assign depth_product = 18'(depth[j][i]) * 18'(depth[j][i]);
+      assign over_width_product = 16'(over_width[j][i][7:0]) * 16'(over_width[j][i][7:0]);
+      assign over_height_product = 16'(over_height[j][i][7:0]) * 16'(over_height[j][i][7:0]);
+
+      assign depth_square = depth_product[17:2];
+      assign over_width_square = {over_width[j][i][8], over_width_product[15:2]};
+      assign over_height_square = {over_height[j][i][8], over_height_product[15:2]};
+
+      always_ff @(posedge clk) begin
+        depth_square_high[j][i] <= depth_square[15:8];
+        over_width_square_high[j][i] <= over_width_square[14:8];
+        over_height_square_high[j][i] <= over_height_square[14:8];
+        low_difference[j][i] <= 10'(depth_square[7:0]) - 10'(over_width_square[7:0])
+                              - 10'(over_height_square[7:0]);
       end
     end
   end
 
-  // sum and round half up
+  // area sum
   for (genvar j = 0; j < 4; j++) begin : g_sum_row
     for (genvar i = 0; i < 4; i++) begin : g_sum_column
-      logic [18:0] twice_area;
-      logic [18:0] rounded;
+      logic [7:0] borrow;
+      logic [7:0] high_difference;
 
-      assign twice_area = depth_square[j][i] - 19'(over_width_square[j][i]) - 19'(over_height_square[j][i]);
-      assign rounded = twice_area + 19'd2;
+      assign borrow = {{6{low_difference[j][i][9]}}, low_difference[j][i][9:8]};
+      assign high_difference = depth_square_high[j][i] - 8'(over_width_square_high[j][i])
+                               - 8'(over_height_square_high[j][i]) + borrow;
 
       always_ff @(posedge clk) begin
-        out_cells[j][i] <= rounded[17:2];
+        out_cells[j][i] <= {high_difference, low_difference[j][i][7:0]};
       end
     end
   end
