@@ -15,6 +15,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include bench.mk
 include tools/tools.mk
 include ci.mk
+include checks.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -3,10 +3,10 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT ?= build/ci
 
-.PHONY: ci ci-model ci-function ci-layout flow-gate flow-gate-fails
+.PHONY: ci ci-model ci-function ci-layout ci-checks flow-gate flow-gate-fails
 
-ci: ci-model ci-function ci-layout
-	@echo "ci: 3 passed, 0 failed"
+ci: ci-model ci-function ci-layout ci-checks
+	@echo "ci: 4 passed, 0 failed"
 
 # Reference model against its hand-worked cases and the closed form
 ci-model:
@@ -33,3 +33,8 @@ flow-gate: $(FLOW_DIR)/route/sdb_final.png
 flow-gate-fails:
 	! $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate_bad --pending /dev/null > $(FLOW_DIR)/flow_gate_bad.log
 	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
+
+# Own checks: unknown outputs after reset, and the SLVT share of the placed layout, each with its bad case
+ci-checks:
+	$(MAKE) four-state-reset four-state-reset-fails
+	$(MAKE) slvt-share slvt-share-fails
