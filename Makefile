@@ -116,3 +116,7 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
+
+# Bump feed points for the sign-off's drop analysis, from the floorplan of this netlist
+power-sources: $(FLOW_DIR)/floorplan/sdb.odb
+	cp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml

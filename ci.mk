@@ -21,6 +21,7 @@ ci-function:
 ci-layout:
 	$(MAKE) finish
 	$(MAKE) flow-gate flow-gate-fails
+	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 	$(MAKE) equiv equiv-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early

@@ -1,6 +1,6 @@
 # Sign-off configuration of the shot density binner, one flat level
 
-include = "signoff/sdb.limits.toml"
+include = ["signoff/sdb.limits.toml", "signoff/sdb_power.toml"]
 design = "design.json"
 
 [files]
