@@ -8,3 +8,5 @@ route-pin-patches,drt,11.4,0,19.8,0 (10 gcell edges over the 0.3-adjusted capaci
 route-blockage,drt,10.1,0,20.7,0 (16 gcell edges over the 0.3-adjusted capacity),7,not recorded,M5 blockage over each register file pin column; timing from the route's SPEF
 first-route,finish,10.9,0,10.2,0 (42 gcell edges over the 0.3-adjusted capacity),6,14931,11602 scan flops in 16 chains; 20 ps more hold uncertainty at the register files in repair; fast-corner hold +0.8 ps on the same SPEF; GDS merged
 route-pin-gaps,finish,12.2,0,14.1,0 (30 gcell edges over the 0.3-adjusted capacity),0,14940,south M5 pins kept 0.096 um clear of the core M5 straps; 10 uncounted M5 spacings between register file VSS straps and the pin column blockages; see route-pin-gaps.rst
+second-route,finish,13.8,0,11.5,0,0,15062,58074 cells after the area and BIST compare fixes (commit 1e4973d) on a 190.998 x 120.96 um die; equivalence proved in 23 s; CI rehearsal of commit 0c91176 gave the same figures
+first-signoff,signoff,-2560.7 (shift output; func setup met),not recorded,-72.1 (shift SS); -0.5 (func FF),0,drc pass,not recorded,whole sign-off run on commit 0e8631f; fails structure crossings equiv rtl electrical slack ir; see first-signoff.rst

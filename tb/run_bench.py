@@ -30,9 +30,9 @@ def run_name(plusargs):
 
 
 def pending_runs(top):
-    """Runs listed as open in tb/pending, by run name."""
+    """Runs listed as open in signoff/pending, by run name."""
     listed = {}
-    path = os.path.join(ROOT, "tb/pending")
+    path = os.path.join(ROOT, "signoff/pending")
     if not os.path.exists(path):
         return listed
     with open(path) as stream:
@@ -136,7 +136,7 @@ def main():
             missed += 1
         shown = " ".join(f"{key}={value}" for key, value in figures if key != "cycles")
         print(f"{verdict:5} {name:36} {seconds:6.1f} s  {shown}")
-    print(f"{len(runs)} runs, {total:.1f} s of simulation, {missed} failed outside tb/pending")
+    print(f"{len(runs)} runs, {total:.1f} s of simulation, {missed} failed outside signoff/pending")
     return 1 if missed else 0
 
 
