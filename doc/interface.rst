@@ -303,8 +303,11 @@ Latency and throughput
      - value
      - condition
    * - marker taken to the tile's first beat valid at ``dens_data``
-     - 16 cycles, at most 22
+     - 14 cycles, at most 22
      - no shots ahead of the marker, previous drain finished
+   * - the same, with updates of the tile still in the banks
+     - 16 cycles, at most 22
+     - shots to the same words just ahead of the marker
    * - beats taken at ``shot_data``
      - 1 a cycle
      - while ``shot_ready`` is high

@@ -292,7 +292,10 @@ Pipeline and latency
    * - 16
      - output register, ``dens_valid``
 
-The first beat is in the output register at cycle 16. With a bound of 22, six cycles remain for registers that timing
+The table is the path of a marker that follows updates still in the banks' read-modify-write, and the first
+beat is then in the output register at cycle 16. A marker with no update of its tile in flight finds every bank
+closed as its tokens reach the queues, so the swap comes at cycle 11 and the first beat at cycle 14, which the
+bench's latency run measures. With a bound of 22, six cycles remain for registers that timing
 closure may ask for, for example a second squarer stage, a crossbar repeater or a drain collection stage. Any added stage updates this
 table, the bench's latency check, and for the credit loop the queue depth.
 
@@ -450,7 +453,10 @@ Outline
    * - at 1.6 : 1
      - 209.2 x 130.8 um, taken as 210 x 131 um (27,510 um2, 61.7%)
 
-The outline is fixed from the first synthesis area at RTL freeze.
+The outline is fixed from the first synthesis area at RTL freeze. Until then the flow derives it from each
+netlist in the same way. The netlist of commit 1e4973d has 58,074 cells and 13,379 um2 of area in synthesis, register files
+included, well below the estimate above, and gives a die of 190.998 x 120.96 um. Its height sits on a 2.16 um grid, where rows and M4 tracks meet, so that
+the north macro row stands on the register files' pin grid.
 
 Bank field and channel width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +578,10 @@ virus current is highest and routing is most crowded, so the M5 to M7 straps are
 Each rail has its own array of 16 um pads at a 50 um pitch. The two arrays are placed about the die centre (105, 65.5) and
 offset by (25, 25) um: VDD at (92.5 + 50i, 53 + 50j) and VSS at (117.5 + 50i, 78 + 50j). A pad is kept when it lies
 entirely on the die. That gives 8 pads a rail on 210 x 131 um, and turning one array by 180 degrees about the centre
-gives the other, so neither rail is short of pads near any edge.
+gives the other, so neither rail is short of pads near any edge. On the smaller die of commit 1e4973d the same rule
+keeps 6 pads a rail, VDD at x 33.0, 83.0 and 133.0 um with y 48.0 and 98.0 um, and VSS at x 58.0, 108.0 and 158.0 um
+with y 23.0 and 73.0 um. The flow writes them, with feed points on the M9 strap under each pad, to the sign-off's
+power sources.
 
 .. list-table:: Bump pads (centres, um)
    :header-rows: 1
@@ -644,8 +653,8 @@ Budgets
      - 2.4% per rail at virus power, aim 2.2%
      - limit
    * - latency
-     - 16 cycles, limit 22
-     - planned
+     - 14 cycles measured, 16 with updates in flight, limit 22
+     - bench
    * - rate
      - 0.90 shots a cycle per pipe, limit 0.75
      - modelled

@@ -9,7 +9,7 @@ and registers `doc/interface.rst`, and the review of the plan `doc/design_review
 
 ![Routed layout, M2 to M4](runs/second-route.png)
 
-The picture is the routed design of run `second-route` (commit 1e4973d): the FIFO pair at the west edge, the
+The picture is the routed design of run `second-route` (commit 1e4973d), drawn by `make finish` with `flow/route_picture.py`: the FIFO pair at the west edge, the
 pipes in the west region, the four bank pairs in the north and south rows with their channels, and the
 crossbar and drain band between the rows. The register files have no layout and stay white.
 
