@@ -47,7 +47,7 @@ review.
      - serious
      - Both 50 um arrays are centred on the die and offset from each other by (25, 25) um, 8 pads each. IR is reported
        per rail, and the grid is sized for the worse rail with an aim of 2.2%.
-     - per-rail IR estimate at placement (flow stage ``pdn_estimate``), then the sign-off IR check on each supply net
+     - per-rail IR estimate at placement (``make ir``), then the sign-off IR check on each supply net
    * - R5
      - A bank pair is 16.72 um of macro plus its channel. Four pairs in x 100 to 210 leave at most 10.8 um of channel,
        while the plan allowed 10 to 14 um and also put the bank wrappers in the channel.
@@ -71,7 +71,7 @@ review.
        good.
      - serious
      - The core reset, the post-reset clear and BIST are ORed into the enable of every clock gate.
-     - the four-state reset simulation (``scripts/four_state_reset``) and the reset runs from a random start state
+     - the four-state reset simulation (``make four-state-reset``) and the reset runs from a random start state
    * - R8
      - With ``shot_valid`` and ``shot_ready`` high, ``rst_core_n`` falls just after an edge. ``shot_ready`` has a
        synchronous reset and stays high until the next edge, where the source retires a beat that the reset throws
