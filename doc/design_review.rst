@@ -45,7 +45,7 @@ review.
      - On the 210 x 131 um die the first bump rule gave VDD 12 pads and VSS 8, with no VSS pad within 50 um of the
        south or west edge. At about 95 mW of virus power the VSS drop came out near twice the VDD drop.
      - serious
-     - Both 50 um arrays are centred on the die and offset from each other by (25, 25) um, 8 pads each. IR is reported
+     - Both 50 um arrays are centred on the die and offset from each other by (25, 25) um, 8 pads each on the planned die and 6 on the current one. IR is reported
        per rail, and the grid is sized for the worse rail with an aim of 2.2%.
      - per-rail IR estimate at placement (``make ir``), then the sign-off IR check on each supply net
    * - R5
