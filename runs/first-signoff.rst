@@ -62,8 +62,17 @@ The drop of about 15% at a bank register file is far from the early estimate of 
 own analysis gave at placement. That run was also fed at the M8 block pins, before ``signoff/sdb_power.toml``
 gave the bump feed points (commit 785e99f). We have not read the drop map yet, so the cause is open.
 
-Not run
--------
+Later checks of the same run
+----------------------------
 
-The run did not report the clocks, sdc, constrained, exceptions, goals, record or faults checks before this
-record was written. The virus against sustained power comparison has no script yet.
+clocks (24 items), sdc (33), exceptions and goals passed. constrained failed on the scan ports in the functional
+and BIST modes, where the constraints give ``scan_in`` and ``scan_out`` no port delay::
+
+    FAIL  constrained  22 of 26 items passed
+            fail input_delay/func: 16 inputs have no set_input_delay: scan_in[0], ...
+            fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], ...
+
+record failed because ``runs/signoff.csv`` has no row yet. The run's power at the virus workload was 204.1 mW,
+against 72 mW in the flow's early estimate and about 95 mW in the specification's, which explains part of the
+drop. The verdict was SIGNOFF FAIL, with equiv, rtl, structure, crossings, ir, slack, electrical, constrained
+and record failed. The virus against sustained power comparison has no script yet.

@@ -30,16 +30,16 @@ routed layout of commit 0e8631f; its failures are listed in `signoff/pending` an
 | starting utilization | 62% | 62.0% at the floorplan, 65% after routing and repair | second-route, 1e4973d |
 | outline | about 1.6:1 | 190.998 x 120.96 um (1.58:1) | second-route, 1e4973d |
 | SLVT share | at most 28% of cells | 0% | `make slvt-share`, 33b41f8 |
-| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | early estimate 2.11% VDD, 2.64% VSS at an estimated 72 mW | second-placement, d632b2c |
-| virus power above the sustained workload's | | not measured | |
+| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | 15.25% VDD, 16.34% VSS at 204.1 mW, fed at the M8 block pins | first-signoff, 0e8631f |
+| virus power above the sustained workload's | | virus 204.1 mW; sustained not measured | first-signoff, 0e8631f |
 | router DRC | 0 | 0 | second-route, 1e4973d |
 | equivalence of the final netlist and the RTL | proved | proved from reset in 23 s | second-route, 1e4973d |
 | coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 0e8631f |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` in CI, 1e4973d |
 
-The IR figures are estimates: the activity is a flat 0.25 toggle rate, the clock tree was not built and the
-register files' power is the specification's fixed figure. Every figure that involves the register files rests
-on their abstract, typical-only views.
+The power and IR figures are estimates: the register files' power is the specification's fixed figure and, like
+every figure that involves the register files, rests on their abstract, typical-only views. The flow's early
+estimate at placement (2.11% VDD, 2.64% VSS at a flat-activity 72 mW) was far from sign-off's figure.
 
 ## Building and testing
 
@@ -87,8 +87,10 @@ which are flow changes, and no RTL change is pending. Open at the commit of this
 - Setup and hold are closed only at the slow corner in the flow. Sign-off found one FF hold miss (-0.5 ps at
   a register file's write address) and 12 hold misses in shift from `scan_in` (-72 ps worst).
 - 176 input ports meet logic with no buffer between (sign-off electrical check).
-- The power grid is sized on an early estimate. The VSS estimate is 2.64% against 2.4%, and sign-off's drop
-  at the bumps has not been read on the final layout.
+- Static drop is 15 to 16% at a bank register file against 2.4%, at 204 mW of virus power. The bump feed
+  points were added after that run, and the drop map has not been read.
+- The scan ports have no port delay in the functional and BIST modes (sign-off constrained check), and
+  `runs/signoff.csv` has no recorded row yet.
 - The virus against sustained power comparison and the flat skew and insertion report over every register
   are not run as own scripts yet.
 - No figure in this file is signed off. `runs/first-signoff.rst` lists every failing sign-off item.
