@@ -9,7 +9,7 @@ BENCH_JOBS ?= 3
 BENCH_RANDOM_SEEDS ?= 1 2 3
 BENCH_RANDOM_RUNS ?= test=resets test=apb test=random test=latency
 
-.PHONY: bench bench-four-state bench-pipes1 bench-random-start
+.PHONY: bench bench-four-state bench-pipes1 bench-random-start bench-barrier-fails
 
 # every run in Verilator, as sign-off builds the bench
 bench:
@@ -32,3 +32,14 @@ bench-random-start:
 	    --out $(BENCH_OUT)/random-start-$$seed --jobs $(BENCH_JOBS) \
 	    $(addprefix --only ,$(BENCH_RANDOM_RUNS)); \
 	done
+
+# A barrier that lets a pipe pass its marker on its own credits must leave the last tile undrained
+bench-barrier-fails:
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	rm -rf $(BENCH_OUT)/barrier-bad
+	mkdir -p $(BENCH_OUT)/barrier-bad
+	cp -r rtl $(BENCH_OUT)/barrier-bad/
+	patch -s -p1 -d $(BENCH_OUT)/barrier-bad < tests/cases/marker_barrier_own_credits.patch
+	! python3 tb/run_bench.py "$(SIM4_COMMAND)" --out $(BENCH_OUT)/barrier-bad/four-state --jobs 1 \
+	    --only test=marker_barrier --rtl-root $(BENCH_OUT)/barrier-bad/rtl > $(BENCH_OUT)/barrier-bad.log
+	grep -E 'marker barrier: not idle after [0-9]+ cycles' $(BENCH_OUT)/barrier-bad/four-state/logs/test-marker_barrier.log

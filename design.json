@@ -71,7 +71,8 @@
       "+test=bist_fault +ram_fault_64=5:7",
       "+test=resets",
       "+test=model",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=marker_barrier"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,10 +19,13 @@ def load_design():
         return json.load(stream)
 
 
-def source_files(design):
+def source_files(design, rtl_root=None):
     models = sorted(os.path.join("tb/models", name) for name in os.listdir(os.path.join(ROOT, "tb/models"))
                     if name.endswith(".v") or name.endswith(".sv"))
-    return models + design["files"] + design["bench"]["files"]
+    files = design["files"]
+    if rtl_root:
+        files = [os.path.join(rtl_root, path[len("rtl/"):]) if path.startswith("rtl/") else path for path in files]
+    return models + files + design["bench"]["files"]
 
 
 def run_name(plusargs):
@@ -57,13 +60,13 @@ def judge(text):
     return True
 
 
-def build_verilator(design, out, defines, jobs):
+def build_verilator(design, out, defines, jobs, rtl_root):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", design["bench"].get("timescale", "1ns/1ps"),
                "--top-module", design["bench"]["top"], "--Mdir", os.path.join(out, "obj"),
                "-o", "sdb_tb", "-j", str(jobs), "--output-split-cfuncs", "2000", "-CFLAGS", "-O1"]
     command += ["-D" + define for define in defines]
-    command += source_files(design)
+    command += source_files(design, rtl_root)
     log = os.path.join(out, "build.log")
     with open(log, "w") as stream:
         result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
@@ -73,12 +76,12 @@ def build_verilator(design, out, defines, jobs):
     return [os.path.join(out, "obj", "sdb_tb")]
 
 
-def four_state_command(design, out, defines, simulator):
+def four_state_command(design, out, defines, simulator, rtl_root):
     listing = os.path.join(out, "files.f")
     with open(listing, "w") as stream:
         for define in defines:
             stream.write(f"+define+{define}\n")
-        for path in source_files(design):
+        for path in source_files(design, rtl_root):
             stream.write(path + "\n")
     return shlex.split(simulator) + ["-f", listing, "--top", design["bench"]["top"]]
 
@@ -105,15 +108,17 @@ def main():
     parser.add_argument("--only", action="append", default=[], help="run name, as test=sustained")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--limit", type=float, default=600.0, help="seconds a run may take")
+    parser.add_argument("--rtl-root", help="folder of RTL to take instead of rtl/")
     arguments = parser.parse_args()
 
     design = load_design()
     out = os.path.abspath(arguments.out)
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
+    rtl_root = os.path.abspath(arguments.rtl_root) if arguments.rtl_root else None
     if arguments.simulator == "verilator":
-        command = build_verilator(design, out, arguments.define, arguments.jobs)
+        command = build_verilator(design, out, arguments.define, arguments.jobs, rtl_root)
     else:
-        command = four_state_command(design, out, arguments.define, arguments.simulator)
+        command = four_state_command(design, out, arguments.define, arguments.simulator, rtl_root)
 
     period = design["clocks"][0]["period_ns"]
     runs = [plusargs for plusargs in design["bench"]["plusargs"]

@@ -411,6 +411,127 @@ module sdb_tb;
     end
   end
 
+  // Internal probes
+  // The bench looks inside the design only here, at ports of sdb_pipe and sdb_bank, reached through
+  // the generate scopes g_pipe and g_bank of sdb.
+
+  logic [PIPES-1:0]      probe_pack_valid;
+  logic [PIPES-1:0]      probe_pack_marker;
+  logic [7:0][PIPES-1:0] probe_upd_valid;
+  logic [7:0][PIPES-1:0] probe_upd_marker;
+  logic [7:0][PIPES-1:0] probe_upd_tile;
+  logic [7:0][PIPES-1:0] probe_credit_return;
+  logic [7:0]            probe_bank_rst;
+  logic                  probe_acc_buf;
+  logic                  probe_swap;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_probe_pipe
+    assign probe_pack_valid[p] = dut.g_pipe[p].u_pipe.out_valid;
+    assign probe_pack_marker[p] = dut.g_pipe[p].u_pipe.out_marker;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_probe_bank
+    assign probe_upd_valid[b] = dut.g_bank[b].u_bank.upd_valid;
+    assign probe_upd_marker[b] = dut.g_bank[b].u_bank.upd_marker;
+    assign probe_upd_tile[b] = dut.g_bank[b].u_bank.upd_tile;
+    assign probe_credit_return[b] = dut.g_bank[b].u_bank.credit_return;
+    assign probe_bank_rst[b] = dut.g_bank[b].u_bank.rst;
+  end
+
+  assign probe_acc_buf = dut.g_bank[0].u_bank.acc_buf;
+  assign probe_swap = dut.g_bank[0].u_bank.swap;
+
+  // Bank queue model
+  // Each (bank, pipe) queue is followed from the update buses and the credit returns. An entry holds
+  // its marker flag and tile bit. A credit return is registered, so the entry it frees left the queue
+  // one cycle earlier, when the buffer select was the one sampled at the edge before.
+
+  typedef struct packed {
+    logic marker;
+    logic tile;
+  } queue_entry_t;
+
+  // one queue per (bank, pipe) at 2 * bank + pipe
+  queue_entry_t queue_model [16][$];
+  logic         acc_buf_before = 1'b0;
+  logic         swap_before = 1'b0;
+  longint       updates_checked = 0;
+  int           tile_errors = 0;
+
+  function automatic int queue_fill(int bank, int pipe);
+    return queue_model[2 * bank + pipe].size();
+  endfunction
+
+  function automatic bit marker_heads_every_queue();
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (queue_model[2 * b + p].size() == 0 || !queue_model[2 * b + p][0].marker) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void tile_fail(string message);
+    tile_errors++;
+    if (tile_errors <= 5) fail(message);
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [PIPES-1:0] marker_sent;
+    marker_sent = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (probe_bank_rst[b] !== 1'b0) begin
+          queue_model[2 * b + p].delete();
+          continue;
+        end
+
+        if (probe_upd_valid[b][p] === 1'b1) begin
+          queue_entry_t entry;
+          entry.marker = probe_upd_marker[b][p];
+          entry.tile = probe_upd_tile[b][p];
+          queue_model[2 * b + p].push_back(entry);
+          if (entry.marker) marker_sent[p] = 1'b1;
+          if (queue_model[2 * b + p].size() > 3) tile_fail($sformatf("pipe %0d pushed into the full queue of bank %0d", p, b));
+        end
+
+        if (probe_credit_return[b][p] === 1'b1) begin
+          queue_entry_t entry;
+          if (queue_model[2 * b + p].size() == 0) begin
+            tile_fail($sformatf("credit return from the empty queue of pipe %0d in bank %0d", p, b));
+          end else begin
+            entry = queue_model[2 * b + p].pop_front();
+            if (entry.marker && !swap_before) begin
+              tile_fail($sformatf("marker token of pipe %0d left bank %0d without a swap", p, b));
+            end
+            if (!entry.marker) begin
+              updates_checked++;
+              if (entry.tile !== acc_buf_before) begin
+                tile_fail($sformatf("bank %0d took an update of pipe %0d with tile bit %b into buffer %b", b, p,
+                                    entry.tile, acc_buf_before));
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // marker tokens go into all eight queues of both pipes at once
+    if (probe_bank_rst[0] === 1'b0) begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (marker_sent[p] && !(&marker_sent)) tile_fail($sformatf("pipe %0d sent marker tokens alone", p));
+        for (int b = 0; b < 8; b++) begin
+          if (marker_sent[p] && !(probe_upd_valid[b][p] === 1'b1 && probe_upd_marker[b][p] === 1'b1)) begin
+            tile_fail($sformatf("pipe %0d sent a marker token without one to bank %0d", p, b));
+          end
+        end
+      end
+    end
+
+    acc_buf_before = probe_acc_buf;
+    swap_before = (probe_swap === 1'b1);
+  end
+
   // APB master
 
   int apb_cycle = 0;
@@ -999,6 +1120,97 @@ module sdb_tb;
     read_status(status);
     if (status[STATUS_DRAINING]) fail("STATUS.draining high with no drain left");
     check_counters("ready_stress, contention");
+  endtask
+
+  // Marker barrier with one pipe short of credits
+  // The drain of tile A is held, so tile B's marker M0 stays at the head of every queue. Two beats with
+  // a shot to bank 0 in slot 1 alone then fill the last two places of that bank's queue for the pipe
+  // that reads slot 1, and markers M1 and M2 follow with nothing after them. That pipe waits at M1
+  // without a credit while the other pipe has credits to spare. Once dens_ready rises, every tile,
+  // M2's empty one included, must drain within the bound.
+  task automatic run_marker_barrier();
+    int  waited;
+    int  short_pipe;
+    bit  reached;
+    int  spare;
+    int  marker_tokens;
+    slot_t first_shot;
+    slot_t second_shot;
+    power_on_reset();
+    ready_permille = 1000;
+    short_pipe = PIPES - 1;
+
+    // tile A closes and stalls in its drain
+    drop_start = {0};
+    drop_length = {1000000};
+    send_random_tile(12, 0);
+    waited = 0;
+    while (!draining && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!draining) fail("marker barrier: tile A never started its drain");
+
+    // tile B ends with M0, whose tokens stay at the heads of the queues
+    send_random_tile(6, 0);
+    waited = 0;
+    while (!(source_q.size() == 0 && marker_heads_every_queue()) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!marker_heads_every_queue()) fail("marker barrier: M0 does not head every queue");
+    note("marker barrier: M0 heads all queues while the drain of tile A is held");
+
+    // two slot 1 shots to bank 0 with slot 0 empty, then M1 and M2
+    first_shot = make_shot(SHAPE_RECTANGLE, CUT_NE, 16, 16, 16, 16);
+    second_shot = make_shot(SHAPE_TRAPEZOID, CUT_SW, 100, 40, 120, 200);
+    send(make_beat('0, first_shot));
+    send(make_beat('0, second_shot));
+    send_marker();
+    send_marker();
+
+    // The state aimed at: the short pipe holds M1 with its bank 0 queue full, while the other pipe
+    // holds a marker with a credit in each of its queues.
+    reached = 1'b0;
+    waited = 0;
+    while (!reached && waited < 500) begin
+      @(posedge clk_core);
+      waited++;
+      spare = 1;
+      for (int b = 0; b < 8; b++) begin
+        if (PIPES == 2 && queue_fill(b, 0) >= 3) spare = 0;
+      end
+      reached = probe_pack_valid[short_pipe] === 1'b1 && probe_pack_marker[short_pipe] === 1'b1
+                && queue_fill(0, short_pipe) == 3
+                && (PIPES == 1 || (probe_pack_valid[0] === 1'b1 && probe_pack_marker[0] === 1'b1 && spare == 1));
+    end
+    if (!reached) begin
+      fail("marker barrier: the short pipe never waited at M1 with a full bank 0 queue");
+    end else if (PIPES == 2) begin
+      note($sformatf("marker barrier: pipe 1 holds M1 with %0d entries in its bank 0 queue, pipe 0 holds a marker with queue fills %0d %0d %0d %0d %0d %0d %0d %0d",
+                     queue_fill(0, 1), queue_fill(0, 0), queue_fill(1, 0), queue_fill(2, 0), queue_fill(3, 0),
+                     queue_fill(4, 0), queue_fill(5, 0), queue_fill(6, 0), queue_fill(7, 0)));
+    end else begin
+      note($sformatf("marker barrier: the pipe holds M1 with %0d entries in its bank 0 queue", queue_fill(0, 0)));
+    end
+
+    // nothing may move past M0 while the drain is held
+    repeat (200) @(posedge clk_core);
+    marker_tokens = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < queue_fill(0, p); i++) marker_tokens += queue_model[p][i].marker;
+    end
+    note($sformatf("marker barrier: %0d marker tokens in the queues of bank 0 before the drain goes on", marker_tokens));
+    if (expected_q.size() != 4 * TILE_BEATS) begin
+      fail($sformatf("marker barrier: %0d beats expected before the release, 4 tiles were closed", expected_q.size()));
+    end
+
+    // release the drain; four tiles must come out
+    drop_start.delete();
+    drop_length.delete();
+    wait_idle("marker barrier", 4 * TILE_BEATS + 600);
+    check_counters("marker barrier");
+    if (updates_checked == 0) fail("marker barrier: no update reached a bank");
   endtask
 
   task automatic run_apb();
@@ -1594,11 +1806,14 @@ module sdb_tb;
       "resets": run_resets();
       "model": run_model();
       "saturation": run_saturation();
+      "marker_barrier": run_marker_barrier();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
     if (source_q.size() != 0 || expected_q.size() != 0) begin
       fail($sformatf("%0d beats unsent and %0d beats undrained at the end", source_q.size(), expected_q.size()));
     end
+    if (tile_errors > 5) fail($sformatf("%0d bank queue faults in all", tile_errors));
+    note($sformatf("%0d bank updates checked against the accumulating buffer", updates_checked));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
