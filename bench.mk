@@ -9,7 +9,7 @@ BENCH_JOBS ?= 3
 BENCH_RANDOM_SEEDS ?= 1 2 3
 BENCH_RANDOM_RUNS ?= test=resets test=apb test=random test=latency
 
-.PHONY: bench bench-four-state bench-pipes1 bench-random-start bench-barrier-fails
+.PHONY: bench bench-four-state bench-pipes1 bench-random-start bench-barrier-fails regs-unit regs-unit-fails
 
 # every run in Verilator, as sign-off builds the bench
 bench:
@@ -43,3 +43,18 @@ bench-barrier-fails:
 	! python3 tb/run_bench.py "$(SIM4_COMMAND)" --out $(BENCH_OUT)/barrier-bad/four-state --jobs 1 \
 	    --only test=marker_barrier --rtl-root $(BENCH_OUT)/barrier-bad/rtl > $(BENCH_OUT)/barrier-bad.log
 	grep -E 'marker barrier: not idle after [0-9]+ cycles' $(BENCH_OUT)/barrier-bad/four-state/logs/test-marker_barrier.log
+
+# Register crossing unit bench with its reset sweeps, in Verilator
+regs-unit:
+	REGS_OUT=$(BENCH_OUT)/regs tests/unit/regs/run.sh
+
+# With the foreign reset through a plain two-flop synchronizer and no further toggle stages, the
+# sweeps must find a read that completes with a stale word and no pslverr
+regs-unit-fails:
+	rm -rf $(BENCH_OUT)/regs-bad
+	mkdir -p $(BENCH_OUT)/regs-bad
+	cp -r rtl $(BENCH_OUT)/regs-bad/
+	patch -s -p1 -d $(BENCH_OUT)/regs-bad < tests/cases/regs_plain_foreign_reset_sync.patch
+	! REGS_OUT=$(BENCH_OUT)/regs-bad/bench REGS_RTL=$(BENCH_OUT)/regs-bad/rtl tests/unit/regs/run.sh \
+	    > $(BENCH_OUT)/regs-bad.log
+	grep -m 3 -E '^FAIL .* core reset at .* read completes with ' $(BENCH_OUT)/regs-bad/bench/run.log

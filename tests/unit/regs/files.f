@@ -8,4 +8,5 @@ rtl/sdb_ram_64x64.sv
 rtl/sdb_mbist.sv
 rtl/sdb_core_regs.sv
 rtl/sdb_apb_regs.sv
+tests/unit/regs/regs_crossing_path.sv
 tests/unit/regs/sdb_regs_tb.sv

@@ -28,15 +28,6 @@ module tb;
     forever #APB_HALF clk_apb = !clk_apb;
   end
 
-  sdb_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (1'b0),
-    .rst_out_n (core_rst_n)
-  );
-
-  assign rst = !core_rst_n;
-
   // APB pins
   logic [11:0] paddr = 12'd0;
   logic        psel = 1'b0;
@@ -47,13 +38,112 @@ module tb;
   logic        pready;
   logic        pslverr;
 
-  // crossing
+  // crossing, as driven and as received
   logic        req_toggle;
   logic [3:0]  req_addr;
   logic        req_write;
   logic        req_wdata;
   logic        ack_toggle;
   logic [31:0] rsp_rdata;
+  logic        core_req_toggle;
+  logic [3:0]  core_req_addr;
+  logic        core_req_write;
+  logic        core_req_wdata;
+  logic        apb_ack_toggle;
+  logic [31:0] apb_rsp_rdata;
+
+  // reset pins as each domain receives them
+  logic        core_own_reset_n;
+  logic        core_foreign_reset_n;
+  logic        apb_own_reset_n;
+  logic        apb_foreign_reset_n;
+
+  // Every wire between the domains, and every reset pin, passes a path that the sweeps give a delay
+  // of up to one core period and a synchronizer capture model. Otherwise the paths are plain wires.
+  localparam longint CORE_PERIOD = 2 * CORE_HALF;
+  localparam longint APB_PERIOD = 2 * APB_HALF;
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (CORE_PERIOD)
+  ) u_path_core_own_reset (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (core_own_reset_n)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (CORE_PERIOD)
+  ) u_path_core_foreign_reset (
+    .clk (clk_core),
+    .d   (rst_apb_n),
+    .q   (core_foreign_reset_n)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (APB_PERIOD)
+  ) u_path_apb_own_reset (
+    .clk (clk_apb),
+    .d   (rst_apb_n),
+    .q   (apb_own_reset_n)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (APB_PERIOD)
+  ) u_path_apb_foreign_reset (
+    .clk (clk_apb),
+    .d   (rst_core_n),
+    .q   (apb_foreign_reset_n)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (CORE_PERIOD)
+  ) u_path_req_toggle (
+    .clk (clk_core),
+    .d   (req_toggle),
+    .q   (core_req_toggle)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (6),
+    .PERIOD (CORE_PERIOD)
+  ) u_path_req_word (
+    .clk (clk_core),
+    .d   ({req_addr, req_write, req_wdata}),
+    .q   ({core_req_addr, core_req_write, core_req_wdata})
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (1),
+    .PERIOD (APB_PERIOD)
+  ) u_path_ack_toggle (
+    .clk (clk_apb),
+    .d   (ack_toggle),
+    .q   (apb_ack_toggle)
+  );
+
+  regs_crossing_path #(
+    .WIDTH  (32),
+    .PERIOD (APB_PERIOD)
+  ) u_path_rsp_word (
+    .clk (clk_apb),
+    .d   (rsp_rdata),
+    .q   (apb_rsp_rdata)
+  );
+
+  // core reset of the core side
+  sdb_reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (core_own_reset_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_n)
+  );
+
+  assign rst = !core_rst_n;
 
   // core side
   logic [1:0]  ev_shots_in = 2'd0;
@@ -95,8 +185,8 @@ module tb;
 
   sdb_apb_regs u_apb_regs (
     .clk         (clk_apb),
-    .rst_apb_n   (rst_apb_n),
-    .rst_core_n  (rst_core_n),
+    .rst_apb_n   (apb_own_reset_n),
+    .rst_core_n  (apb_foreign_reset_n),
     .test_mode   (1'b0),
     .apb_paddr   (paddr),
     .apb_psel    (psel),
@@ -110,19 +200,19 @@ module tb;
     .req_addr    (req_addr),
     .req_write   (req_write),
     .req_wdata   (req_wdata),
-    .ack_toggle  (ack_toggle),
-    .rsp_rdata   (rsp_rdata)
+    .ack_toggle  (apb_ack_toggle),
+    .rsp_rdata   (apb_rsp_rdata)
   );
 
   sdb_core_regs #(.PIPES(2)) u_core_regs (
     .clk           (clk_core),
     .rst           (rst),
-    .rst_apb_n     (rst_apb_n),
+    .rst_apb_n     (core_foreign_reset_n),
     .test_mode     (1'b0),
-    .req_toggle    (req_toggle),
-    .req_addr      (req_addr),
-    .req_write     (req_write),
-    .req_wdata     (req_wdata),
+    .req_toggle    (core_req_toggle),
+    .req_addr      (core_req_addr),
+    .req_write     (core_req_write),
+    .req_wdata     (core_req_wdata),
     .ack_toggle    (ack_toggle),
     .rsp_rdata     (rsp_rdata),
     .ev_shots_in   (ev_shots_in),
@@ -258,10 +348,13 @@ module tb;
   int checks = 0;
   int ready_in_reset = 0;
 
-  // no transfer completes at an edge that a reset pin reaches first
+  // no transfer completes at an edge that the APB reset reaches first
   always @(posedge clk_apb) begin
-    if (rst_apb_n === 1'b0 && pready === 1'b1) begin
+    if (apb_own_reset_n === 1'b0 && pready === 1'b1) begin
       ready_in_reset <= ready_in_reset + 1;
+      if (ready_in_reset < 3) begin
+        $display("FAIL %0t apb_pready high at a clk_apb edge with the APB reset asserted", $time);
+      end
     end
   end
 
@@ -269,7 +362,9 @@ module tb;
     checks++;
     if (!condition) begin
       errors++;
-      $display("FAIL %0t %s", $time, what);
+      if (errors <= 200) begin
+        $display("FAIL %0t %s", $time, what);
+      end
     end
   endtask
 
@@ -536,11 +631,272 @@ module tb;
     end
   endtask
 
+  // Internal probes
+  // The other domain's reset as the flops of each side see it, after that side's synchronizer. These
+  // are the only names from inside the design that the bench uses.
+  logic apb_side_core_reset_n;
+  logic core_side_apb_reset_n;
+
+  assign apb_side_core_reset_n = u_apb_regs.core_up;
+  assign core_side_apb_reset_n = u_core_regs.apb_rst_n;
+
+  // The foreign reset drives synchronous resets of running flops, so it may change only at an edge
+  // of the clock of the flops that it reaches. Side 0 is the APB side, side 1 the core side.
+  string  side_name [2] = '{"core reset seen by the APB flops", "APB reset seen by the core flops"};
+  string  side_clock [2] = '{"clk_apb", "clk_core"};
+  longint side_edge_time [2] = '{-1, -1};
+  int     side_changes [2] = '{0, 0};
+  int     side_off_edge [2] = '{0, 0};
+  bit     edge_checks_armed = 1'b0;
+
+  function automatic void foreign_reset_change(input int side, input logic value);
+    if (!edge_checks_armed) begin
+      return;
+    end
+    side_changes[side]++;
+    if ($time != side_edge_time[side]) begin
+      side_off_edge[side]++;
+      if (side_off_edge[side] <= 3) begin
+        $display("FAIL %0t %s changed to %b %0d ps after a %s edge", $time, side_name[side], value,
+                 $time - side_edge_time[side], side_clock[side]);
+      end
+    end
+  endfunction
+
+  always @(posedge clk_apb) side_edge_time[0] = $time;
+  always @(posedge clk_core) side_edge_time[1] = $time;
+  always @(apb_side_core_reset_n) foreign_reset_change(0, apb_side_core_reset_n);
+  always @(core_side_apb_reset_n) foreign_reset_change(1, core_side_apb_reset_n);
+
+  // Crossing paths of the sweeps
+  localparam int PATHS_IDEAL = 0;
+  localparam int PATHS_RANDOM = 1;
+  localparam int PATHS_FOREIGN_LATE = 2;
+
+  function automatic longint path_delay(input int paths, input bit foreign_reset);
+    if (paths == PATHS_RANDOM) begin
+      return $urandom_range(740, 0);
+    end
+    if (paths == PATHS_FOREIGN_LATE && foreign_reset) begin
+      return 740;
+    end
+    return 0;
+  endfunction
+
+  task automatic set_paths(input int paths);
+    bit     enable;
+    longint window;
+
+    enable = paths != PATHS_IDEAL;
+    window = enable ? 60 : 0;
+    u_path_core_own_reset.configure(enable, path_delay(paths, 1'b0), window);
+    u_path_core_foreign_reset.configure(enable, path_delay(paths, 1'b1), window);
+    u_path_apb_own_reset.configure(enable, path_delay(paths, 1'b0), window);
+    u_path_apb_foreign_reset.configure(enable, path_delay(paths, 1'b1), window);
+    u_path_req_toggle.configure(enable, path_delay(paths, 1'b0), window);
+    u_path_ack_toggle.configure(enable, path_delay(paths, 1'b0), window);
+    u_path_req_word.configure(enable, path_delay(paths, 1'b0), 0);
+    u_path_rsp_word.configure(enable, path_delay(paths, 1'b0), 0);
+  endtask
+
+  function automatic int late_captures();
+    return u_path_core_own_reset.late_captures + u_path_core_foreign_reset.late_captures
+         + u_path_apb_own_reset.late_captures + u_path_apb_foreign_reset.late_captures
+         + u_path_req_toggle.late_captures + u_path_ack_toggle.late_captures;
+  endfunction
+
+  // Reset sweeps
+  // One core-backed access is started at an APB edge, and one reset pin falls at an offset from the
+  // edge at which the slave takes the access. SHOTS_IN counts up by two in every core cycle, so each
+  // read that the core serves loads a new value into the return word. A change of the return word
+  // marks a read served, a stale word shows, and a read served twice or after the reset shows as an
+  // extra change. A BIST start served again once BIST is idle shows as a second BIST request.
+  int          sweep_step;
+  int          seed;
+  int          directed_errors;
+  int          directed_checks;
+  int          directed_bist_runs;
+  int          sweep_points = 0;
+  string       sweep_results [$];
+  int          reads_served = 0;
+  logic [31:0] last_served;
+  logic [31:0] served_words [$];
+  longint      core_release_time = 0;
+
+  always @(rsp_rdata) begin
+    reads_served++;
+    last_served = rsp_rdata;
+    served_words.push_back(rsp_rdata);
+  end
+
+  always @(posedge rst_core_n) core_release_time = $time;
+
+  // A read of SHOTS_IN that must complete with the word the core loaded for it
+  task automatic served_read(input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    int          served_before;
+
+    served_before = reads_served;
+    apb_access(1'b0, 12'h020, 32'd0, rdata, error, done);
+    check(done && !error, $sformatf("%s: SHOTS_IN read completes %0d pslverr %0d", what, done, error));
+    check(reads_served == served_before + 1, $sformatf("%s: SHOTS_IN read served %0d times", what,
+                                                       reads_served - served_before));
+    check(rdata === last_served, $sformatf("%s: SHOTS_IN read gives %08h, the core loaded %08h", what, rdata,
+                                           last_served));
+  endtask
+
+  // Leaves both toggles at rest at `parity`
+  task automatic prepare_pair(input bit parity, input string what);
+    served_read(what);
+    if (req_toggle !== parity) begin
+      served_read(what);
+    end
+    repeat (2) apb_edge();
+    check(req_toggle === parity && ack_toggle === parity,
+          $sformatf("%s: toggles %b %b at rest, %b expected", what, req_toggle, ack_toggle, parity));
+  endtask
+
+  task automatic sweep_point(input bit core, input bit write, input bit parity, input int offset);
+    logic [31:0] rdata;
+    logic [31:0] stale;
+    bit          error;
+    bit          done;
+    bit          first_ok;
+    int          requests_before;
+    int          requests_at_release;
+    int          served_before;
+    int          served_at_release;
+    string       what;
+    string       reset_name;
+    string       access_name;
+
+    reset_name = "APB";
+    if (core) begin
+      reset_name = "core";
+    end
+    access_name = "read";
+    if (write) begin
+      access_name = "BIST start";
+    end
+    what = $sformatf("%s reset at %0d ps, %s, parity %b", reset_name, offset, access_name, parity);
+
+    // Words loaded before a core reset stay above any that the restarted counter reaches in a point.
+    if (core) begin
+      while ($time - core_release_time < 400 * CORE_PERIOD) begin
+        @(posedge clk_core);
+      end
+    end
+    prepare_pair(parity, what);
+    requests_before = bist_requests;
+    served_before = reads_served;
+    stale = last_served;
+
+    // the access and the reset
+    apb_edge();
+    fork
+      apb_access(write, write ? 12'h014 : 12'h020, 32'd1, rdata, error, done);
+      begin
+        #(2 * APB_PERIOD - 1 + offset);
+        if (core) begin
+          core_ready = 1'b0;
+          pulse_core_reset();
+        end else begin
+          pulse_apb_reset();
+        end
+      end
+    join
+    requests_at_release = bist_requests;
+    served_at_release = reads_served;
+
+    if (core) begin
+      check(done, {what, ": access completes"});
+    end
+    if (done && error) begin
+      check(core, {what, ": pslverr though the core was not reset"});
+      check(rdata === 32'd0, $sformatf("%s: pslverr with prdata %08h", what, rdata));
+    end
+    if (done && !error && !write) begin
+      check(served_at_release > served_before && rdata !== stale && rdata === served_words[served_before],
+            $sformatf("%s: read completes with %08h, the word before the access was %08h", what, rdata, stale));
+    end
+    check(served_at_release - served_before <= int'(!write),
+          $sformatf("%s: %0d reads served for one access", what, served_at_release - served_before));
+
+    // access in the first cycle after the reset ends
+    apb_access(1'b0, 12'h020, 32'd0, rdata, error, done);
+    first_ok = done && !error;
+    check(done, {what, ": first access after the reset completes"});
+    check(!error || core, {what, ": first access after the reset gives pslverr"});
+    check(!error || rdata === 32'd0, $sformatf("%s: first access after the reset, pslverr with %08h", what, rdata));
+    check(!first_ok || rdata === last_served, $sformatf("%s: first access after the reset gives %08h, the core loaded %08h",
+                                                        what, rdata, last_served));
+
+    // the pair at rest, and nothing served afterwards but what was asked for
+    wait_core_up();
+    repeat (6) apb_edge();
+    check(req_toggle === ack_toggle, $sformatf("%s: toggles %b %b at rest after the reset", what, req_toggle, ack_toggle));
+    check(reads_served == served_at_release + int'(first_ok),
+          $sformatf("%s: %0d reads served after the reset for %0d asked", what, reads_served - served_at_release,
+                    int'(first_ok)));
+    served_read(what);
+    check(bist_requests == requests_at_release, $sformatf("%s: %0d BIST requests after the reset ended", what,
+                                                          bist_requests - requests_at_release));
+    check(bist_requests <= requests_before + int'(write), $sformatf("%s: %0d BIST requests from one access", what,
+                                                                     bist_requests - requests_before));
+    while (bist_busy === 1'b1) begin
+      @(posedge clk_core);
+    end
+    sweep_points++;
+  endtask
+
+  // Offsets run from one APB cycle before the access is taken to four after it
+  task automatic reset_sweep(input bit core, input bit write, input int paths, input int step);
+    int    errors_before;
+    int    points_before;
+    int    late_before;
+    string name;
+
+    if (core) begin
+      name = "core reset";
+    end else begin
+      name = "APB reset";
+    end
+    if (write) begin
+      name = {name, ", BIST start"};
+    end else begin
+      name = {name, ", read"};
+    end
+    if (paths == PATHS_RANDOM) begin
+      name = {name, ", random path delays"};
+    end else if (paths == PATHS_FOREIGN_LATE) begin
+      name = {name, ", foreign resets 740 ps late"};
+    end else begin
+      name = {name, ", ideal paths"};
+    end
+
+    errors_before = errors;
+    points_before = sweep_points;
+    late_before = late_captures();
+    for (int offset = -APB_PERIOD; offset < 4 * APB_PERIOD; offset += step) begin
+      set_paths(paths);
+      sweep_point(core, write, ((offset + APB_PERIOD) / step) % 2 == 1, offset);
+    end
+    set_paths(PATHS_IDEAL);
+    sweep_results.push_back($sformatf("RESULT %s sweep (%s): %0d points, %0d late captures, %0d errors",
+                                      errors == errors_before ? "PASS" : "FAIL", name, sweep_points - points_before,
+                                      late_captures() - late_before, errors - errors_before));
+  endtask
+
   initial begin
     logic [31:0] rdata;
     bit          error;
     bit          done;
 
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     read_fault_plusargs();
 
     // Both resets fall just after time zero, because the synchronizers clear
@@ -549,6 +905,7 @@ module tb;
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
     #RESET_LENGTH;
+    edge_checks_armed = 1'b1;
     rst_apb_n = 1'b1;
     #3000;
     rst_core_n = 1'b1;
@@ -665,9 +1022,34 @@ module tb;
     check_counters();
 
     check(ready_in_reset == 0, $sformatf("pready high at %0d edges during an APB reset", ready_in_reset));
+    directed_errors = errors;
+    directed_checks = checks;
+    directed_bist_runs = bist_runs;
 
-    $display("RESULT %s checks %0d errors %0d bist_runs %0d bist_cycles %0d", errors == 0 ? "PASS" : "FAIL",
-             checks, errors, bist_runs, bist_last_cycles);
+    // Each reset alone against a read and a BIST start, with ideal paths, then with path delays and
+    // late captures in every synchronizer
+    if (!$value$plusargs("sweep_step=%d", sweep_step)) begin
+      sweep_step = 29;
+    end
+    ev_shots_in = 2'd2;
+    for (int paths = PATHS_IDEAL; paths <= PATHS_FOREIGN_LATE; paths++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        reset_sweep(kind < 2, kind % 2 == 1, paths, sweep_step);
+      end
+    end
+    ev_shots_in = 2'd0;
+    check(ready_in_reset == 0, $sformatf("pready high at %0d edges during an APB reset", ready_in_reset));
+
+    $display("RESULT %s directed: checks %0d errors %0d bist_runs %0d bist_cycles %0d",
+             directed_errors == 0 ? "PASS" : "FAIL", directed_checks, directed_errors, directed_bist_runs, bist_last_cycles);
+    foreach (sweep_results[i]) begin
+      $display("%s", sweep_results[i]);
+    end
+    $display("RESULT %s foreign reset on its own clock: APB side %0d of %0d changes off a clk_apb edge, core side %0d of %0d off a clk_core edge",
+             side_off_edge[0] + side_off_edge[1] == 0 ? "PASS" : "FAIL", side_off_edge[0], side_changes[0],
+             side_off_edge[1], side_changes[1]);
+    check(side_off_edge[0] + side_off_edge[1] == 0, "foreign reset changes only at an edge of its own clock");
+    $display("RESULT %s checks %0d errors %0d", errors == 0 ? "PASS" : "FAIL", checks, errors);
     if (errors != 0) begin
       $error("unit bench failed");
     end
@@ -675,7 +1057,7 @@ module tb;
   end
 
   initial begin
-    #200000000;
+    #(64'd100_000_000_000);
     $error("time-out");
     $finish;
   end
