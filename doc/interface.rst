@@ -406,7 +406,8 @@ phase or frequency relation.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a synchronizer in each domain that uses them.
+Both resets are active low. Each asserts asynchronously in its own domain and is released through a synchronizer
+there. The other domain samples it on both edges through a two-flop synchronizer.
 Each reset must be held low for at least 40 ns (four ``clk_apb`` periods) with both clocks running. The resets may be
 asserted alone or together, in any order and in any cycle.
 
@@ -420,9 +421,10 @@ asserted alone or together, in any order and in any cycle.
      - ``shot_ready`` and ``dens_valid`` fall at once. The open tile, the shot FIFO, every shot in the pipes and any tile
        being drained are lost. The counters, STATUS and BIST_FAIL are cleared and a running BIST is abandoned. After the
        release the core clears both tile buffers for 128 core cycles, then sets core_ready and raises ``shot_ready``.
-       The next tile starts empty. SCRATCH keeps its value. A core-backed access that is pending, or that starts
-       while the APB side still sees the core in reset, completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
-       An acknowledge that arrives for it later is ignored.
+       The next tile starts empty. SCRATCH keeps its value. A core-backed access that is pending when the APB side
+       sees the reset, two or three ``clk_apb`` edges after the pin falls, or that starts while the APB side still sees
+       the core in reset, completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An acknowledge that arrives for
+       it later is ignored.
    * - ``rst_apb_n``
      - ``apb_pready`` falls at once and an access in progress is abandoned, so the master must start it again. SCRATCH
        returns to 0. The core keeps running: shots, tiles, counters and BIST go on. A BIST start write that was in flight

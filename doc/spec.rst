@@ -322,9 +322,14 @@ drives each gate's test enable, so every gate is open in scan.
 Resets
 ------
 
-Each domain has its own reset pin, asserted asynchronously and released through an ``sdb_reset_sync`` in each domain
-that uses it. The core domain's logic takes a synchronous active-high reset from its synchronizer, and each domain also
-takes the other's reset through its own synchronizer to clear its end of every toggle pair. ``shot_ready``,
+Each domain has its own reset pin, asserted asynchronously and released through an ``sdb_reset_sync`` in its own
+domain. The core domain's logic takes a synchronous active-high reset from its synchronizer. Each domain also takes the
+other's reset, to clear its end of every toggle pair, through a plain two-flop ``sdb_sync`` that acts on both edges,
+since the flops that it clears are running and must not see an edge between their clock edges. That reset can reach
+a domain up to one cycle after the other side's cleared toggle does, so a received toggle passes two more flops after
+its synchronizer, and the foreign reset clears those flops as well. An APB access that is pending when the core reset
+asserts therefore ends with ``apb_pslverr`` before the cleared acknowledge can be taken, and the core never takes the
+APB side's cleared request toggle for a new request. ``shot_ready``,
 ``dens_valid`` and ``apb_pready`` are each ANDed, after their flop, with the synchronizer output of their own domain, so
 they drop in the same cycle as the reset and the far side never counts a transfer that the block discards. A reset of one domain alone therefore leaves both ends of every toggle pair
 equal, which means that no request is replayed and no stale acknowledge completes an access.
@@ -343,16 +348,17 @@ core runs on.
    * - core flops behind clock gates (gate enable latched in the low phase, then one edge)
      - 2 ``clk_core``
      - 1.5 ns
-   * - far end of the toggle pair: clear the toggle, then flush the two-flop synchronizer of the other side's toggle
-     - 3 ``clk_apb``
-     - 30 ns
+   * - far end of the toggle pair: sample the foreign reset twice, then clear the toggle and the two delay flops
+     - 4 ``clk_apb``
+     - 40 ns
    * - core end of the toggle pair, same steps
-     - 3 ``clk_core``
-     - 2.2 ns
+     - 4 ``clk_core``
+     - 3.0 ns
 
-The APB side is the slowest thing a reset must clear: one edge to clear its toggle and two more to pass the other side's
-cleared toggle through its synchronizer. With the synchronizers in use, each domain holds its reset for the pulse plus two
-edges of its own clock after release, so a 40 ns pulse gives the APB side at least six edges against three needed. In
+The APB side is the slowest thing a reset must clear. A core reset must be sampled low by at least one ``clk_apb``
+edge, which a pulse longer than one period assures, and the APB side then holds its end of the pair clear from two
+edges later until two edges after the release. The other side's cleared toggle passes its synchronizer within that
+time, so a 40 ns pulse leaves no stale toggle in flight. In
 ``test_mode`` the synchronizers are bypassed and the pin drives the resets directly, so the pulse itself must contain the
 three ``clk_apb`` edges, and 40 ns holds at least four in any phase. Both clocks must run during a reset.
 

@@ -7,6 +7,10 @@
 // and the access completes when the synchronized acknowledge toggle matches. While the core is in reset, as seen through our
 // own synchronizer, a core access ends at once with pslverr and the request
 // toggle is held clear, so an acknowledge that arrives later is never taken.
+//
+// The core reset is synchronized on both edges, since it clears running flops
+// here. It may reach us up to a cycle after the acknowledge that it clears, so
+// the acknowledge waits two more stages, which the core reset also clears.
 
 module sdb_apb_regs (
   input  logic        clk,
@@ -35,7 +39,10 @@ module sdb_apb_regs (
   logic        core_up;
   logic        rst;
   logic        pair_rst;
+  logic        core_reset_sync_n;
   logic        ack_sync;
+  logic [1:0]  ack_delay;
+  logic        ack_seen;
   logic        start;
   logic        local_access;
   logic        core_access;
@@ -54,12 +61,13 @@ module sdb_apb_regs (
     .rst_out_n (apb_rst_n)
   );
 
-  sdb_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_up)
+  sdb_sync u_core_reset_sync (
+    .clk (clk),
+    .d   (rst_core_n),
+    .q   (core_reset_sync_n)
   );
+
+  assign core_up = test_mode ? rst_core_n : core_reset_sync_n;
 
   sdb_sync u_ack_sync (
     .clk (clk),
@@ -69,6 +77,16 @@ module sdb_apb_regs (
 
   assign rst = !apb_rst_n;
   assign pair_rst = rst | !core_up;
+
+  always_ff @(posedge clk) begin
+    if (pair_rst) begin
+      ack_delay <= 2'b00;
+    end else begin
+      ack_delay <= {ack_delay[0], ack_sync};
+    end
+  end
+
+  assign ack_seen = ack_delay[1];
 
   // address decode
   assign start = apb_psel & apb_penable & !pending & !pready_q;
@@ -136,7 +154,7 @@ module sdb_apb_regs (
         pending <= 1'b0;
         pready_q <= 1'b1;
         pslverr_q <= 1'b1;
-      end else if (pending && ack_sync == req_toggle) begin
+      end else if (pending && ack_seen == req_toggle) begin
         pending <= 1'b0;
         pready_q <= 1'b1;
         prdata_q <= req_write ? 32'd0 : rsp_rdata;

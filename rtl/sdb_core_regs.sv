@@ -5,7 +5,9 @@
 // acknowledge toggle the core serves it once, reading a register into the
 // held return word or starting BIST, and then flips the acknowledge. Both
 // toggles are cleared by either reset, so a reset of one domain alone leaves
-// the pair equal.
+// the pair equal. The APB reset is synchronized on both edges, and the request
+// waits two more stages that it clears, so a request toggle cleared by that
+// reset is never taken for a new request.
 
 module sdb_core_regs #(
   parameter int PIPES = 2
@@ -42,7 +44,10 @@ module sdb_core_regs #(
 
   logic        apb_rst_n;
   logic        pair_rst;
+  logic        apb_reset_sync_n;
   logic        req_sync;
+  logic [1:0]  req_delay;
+  logic        req_seen;
   logic        serve;
   logic        bist_start;
   logic        bist_busy;
@@ -60,12 +65,13 @@ module sdb_core_regs #(
   logic [31:0] tiles_done_count;
 
   // request toggle crossing
-  sdb_reset_sync u_apb_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_apb_n),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+  sdb_sync u_apb_reset_sync (
+    .clk (clk),
+    .d   (rst_apb_n),
+    .q   (apb_reset_sync_n)
   );
+
+  assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_sync_n;
 
   sdb_sync u_req_sync (
     .clk (clk),
@@ -74,13 +80,23 @@ module sdb_core_regs #(
   );
 
   assign pair_rst = rst | !apb_rst_n;
-  assign serve = (req_sync != ack_toggle) & !pair_rst;
+
+  always_ff @(posedge clk) begin
+    if (pair_rst) begin
+      req_delay <= 2'b00;
+    end else begin
+      req_delay <= {req_delay[0], req_sync};
+    end
+  end
+
+  assign req_seen = req_delay[1];
+  assign serve = (req_seen != ack_toggle) & !pair_rst;
 
   always_ff @(posedge clk) begin
     if (pair_rst) begin
       ack_toggle <= 1'b0;
     end else if (serve) begin
-      ack_toggle <= req_sync;
+      ack_toggle <= req_seen;
     end
   end
 

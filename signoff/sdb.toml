@@ -89,13 +89,13 @@ reason = "response word held by the core from before the acknowledge toggle flip
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_core_n"]
-reason = "core reset pin, asserted asynchronously into its synchronizers in both domains and at each port gate"
+reason = "core reset pin, asserted asynchronously into the core reset synchronizer and each port gate, and sampled by a two-flop synchronizer on clk_apb"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_apb_n"]
-reason = "APB reset pin, asserted asynchronously into its synchronizers in both domains"
+reason = "APB reset pin, asserted asynchronously into the APB reset synchronizer, and sampled by a two-flop synchronizer on clk_core"
 
 # Scan
 [[inserted]]
