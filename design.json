@@ -2,6 +2,7 @@
   "top": "sdb",
   "files": [
     "rtl/sdb_sync.sv",
+    "rtl/sdb_toggle_sync.sv",
     "rtl/sdb_reset_sync.sv",
     "rtl/sdb_clock_gate.sv",
     "rtl/sdb_ram_64x64.sv",

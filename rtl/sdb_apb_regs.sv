@@ -40,8 +40,6 @@ module sdb_apb_regs (
   logic        rst;
   logic        pair_rst;
   logic        core_reset_sync_n;
-  logic        ack_sync;
-  logic [1:0]  ack_delay;
   logic        ack_seen;
   logic        start;
   logic        local_access;
@@ -69,24 +67,15 @@ module sdb_apb_regs (
 
   assign core_up = test_mode ? rst_core_n : core_reset_sync_n;
 
-  sdb_sync u_ack_sync (
-    .clk (clk),
-    .d   (ack_toggle),
-    .q   (ack_sync)
-  );
-
   assign rst = !apb_rst_n;
   assign pair_rst = rst | !core_up;
 
-  always_ff @(posedge clk) begin
-    if (pair_rst) begin
-      ack_delay <= 2'b00;
-    end else begin
-      ack_delay <= {ack_delay[0], ack_sync};
-    end
-  end
-
-  assign ack_seen = ack_delay[1];
+  sdb_toggle_sync u_ack_sync (
+    .clk   (clk),
+    .clear (pair_rst),
+    .d     (ack_toggle),
+    .q     (ack_seen)
+  );
 
   // address decode
   assign start = apb_psel & apb_penable & !pending & !pready_q;

@@ -45,8 +45,6 @@ module sdb_core_regs #(
   logic        apb_rst_n;
   logic        pair_rst;
   logic        apb_reset_sync_n;
-  logic        req_sync;
-  logic [1:0]  req_delay;
   logic        req_seen;
   logic        serve;
   logic        bist_start;
@@ -73,23 +71,15 @@ module sdb_core_regs #(
 
   assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_sync_n;
 
-  sdb_sync u_req_sync (
-    .clk (clk),
-    .d   (req_toggle),
-    .q   (req_sync)
-  );
-
   assign pair_rst = rst | !apb_rst_n;
 
-  always_ff @(posedge clk) begin
-    if (pair_rst) begin
-      req_delay <= 2'b00;
-    end else begin
-      req_delay <= {req_delay[0], req_sync};
-    end
-  end
+  sdb_toggle_sync u_req_sync (
+    .clk   (clk),
+    .clear (pair_rst),
+    .d     (req_toggle),
+    .q     (req_seen)
+  );
 
-  assign req_seen = req_delay[1];
   assign serve = (req_seen != ack_toggle) & !pair_rst;
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@ tb/models/ICGx1_ASAP7_75t_R.v
 tb/models/fakeregfile_128x64.v
 tb/models/fakeregfile_64x64.v
 rtl/sdb_sync.sv
+rtl/sdb_toggle_sync.sv
 rtl/sdb_reset_sync.sv
 rtl/sdb_ram_128x64.sv
 rtl/sdb_ram_64x64.sv
