@@ -435,7 +435,7 @@ with up to two more wait states while the APB side leaves reset. A core-backed a
 ``apb_pslverr`` until the APB side sees the release (two ``clk_apb`` edges), and is served normally after that. During
 the post-reset clear the core serves core-backed accesses, and STATUS reads with core_ready = 0.
 
-With ``test_mode`` high the reset pins drive the flop resets directly, without the synchronizers.
+With ``test_mode`` high each reset pin drives the resets of its own domain directly, without its synchronizer.
 
 BIST
 ----

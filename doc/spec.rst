@@ -325,7 +325,8 @@ Resets
 Each domain has its own reset pin, asserted asynchronously and released through an ``sdb_reset_sync`` in its own
 domain. The core domain's logic takes a synchronous active-high reset from its synchronizer. Each domain also takes the
 other's reset, to clear its end of every toggle pair, through a plain two-flop ``sdb_sync`` that acts on both edges,
-since the flops that it clears are running and must not see an edge between their clock edges. That reset can reach
+since the flops that it clears are running and must not see an edge between their clock edges. That synchronizer is a
+scan register and needs no bypass in ``test_mode``. That reset can reach
 a domain up to one cycle after the other side's cleared toggle does, so a received toggle passes two more flops after
 its synchronizer, and the foreign reset clears those flops as well. An APB access that is pending when the core reset
 asserts therefore ends with ``apb_pslverr`` before the cleared acknowledge can be taken, and the core never takes the
@@ -358,9 +359,9 @@ core runs on.
 The APB side is the slowest thing a reset must clear. A core reset must be sampled low by at least one ``clk_apb``
 edge, which a pulse longer than one period assures, and the APB side then holds its end of the pair clear from two
 edges later until two edges after the release. The other side's cleared toggle passes its synchronizer within that
-time, so a 40 ns pulse leaves no stale toggle in flight. In
-``test_mode`` the synchronizers are bypassed and the pin drives the resets directly, so the pulse itself must contain the
-three ``clk_apb`` edges, and 40 ns holds at least four in any phase. Both clocks must run during a reset.
+time, so a 40 ns pulse leaves no stale toggle in flight. In ``test_mode`` each domain's own reset synchronizer is
+bypassed and the pin drives its resets directly, while the other domain still samples it through its two flops, so the
+pulse itself must contain four ``clk_apb`` edges, which 40 ns holds in any phase. Both clocks must run during a reset.
 
 BIST
 ----

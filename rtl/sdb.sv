@@ -409,7 +409,6 @@ module sdb #(
     .clk           (clk_core),
     .rst           (rst),
     .rst_apb_n     (rst_apb_n),
-    .test_mode     (test_mode),
     .req_toggle    (req_toggle),
     .req_addr      (req_addr),
     .req_write     (req_write),

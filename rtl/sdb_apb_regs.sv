@@ -39,7 +39,6 @@ module sdb_apb_regs (
   logic        core_up;
   logic        rst;
   logic        pair_rst;
-  logic        core_reset_sync_n;
   logic        ack_seen;
   logic        start;
   logic        local_access;
@@ -59,13 +58,12 @@ module sdb_apb_regs (
     .rst_out_n (apb_rst_n)
   );
 
+  // The synchronizer is a scan register in test mode as well, so it needs no bypass.
   sdb_sync u_core_reset_sync (
     .clk (clk),
     .d   (rst_core_n),
-    .q   (core_reset_sync_n)
+    .q   (core_up)
   );
-
-  assign core_up = test_mode ? rst_core_n : core_reset_sync_n;
 
   assign rst = !apb_rst_n;
   assign pair_rst = rst | !core_up;

@@ -15,7 +15,6 @@ module sdb_core_regs #(
   input  logic             clk,
   input  logic             rst,
   input  logic             rst_apb_n,
-  input  logic             test_mode,
   input  logic             req_toggle,
   input  logic [3:0]       req_addr,
   input  logic             req_write,
@@ -44,7 +43,6 @@ module sdb_core_regs #(
 
   logic        apb_rst_n;
   logic        pair_rst;
-  logic        apb_reset_sync_n;
   logic        req_seen;
   logic        serve;
   logic        bist_start;
@@ -63,13 +61,12 @@ module sdb_core_regs #(
   logic [31:0] tiles_done_count;
 
   // request toggle crossing
+  // The synchronizer is a scan register in test mode as well, so it needs no bypass.
   sdb_sync u_apb_reset_sync (
     .clk (clk),
     .d   (rst_apb_n),
-    .q   (apb_reset_sync_n)
+    .q   (apb_rst_n)
   );
-
-  assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_sync_n;
 
   assign pair_rst = rst | !apb_rst_n;
 
