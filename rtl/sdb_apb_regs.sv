@@ -7,6 +7,10 @@
 // and the access completes when the synchronized acknowledge toggle matches. While the core is in reset, as seen through our
 // own synchronizer, a core access ends at once with pslverr and the request
 // toggle is held clear, so an acknowledge that arrives later is never taken.
+//
+// The core reset is synchronized on both edges, since it clears running flops
+// here. It may reach us up to a cycle after the acknowledge that it clears, so
+// the acknowledge waits two more stages, which the core reset also clears.
 
 module sdb_apb_regs (
   input  logic        clk,
@@ -35,7 +39,7 @@ module sdb_apb_regs (
   logic        core_up;
   logic        rst;
   logic        pair_rst;
-  logic        ack_sync;
+  logic        ack_seen;
   logic        start;
   logic        local_access;
   logic        core_access;
@@ -54,21 +58,22 @@ module sdb_apb_regs (
     .rst_out_n (apb_rst_n)
   );
 
-  sdb_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_up)
-  );
-
-  sdb_sync u_ack_sync (
+  // The synchronizer is a scan register in test mode as well, so it needs no bypass.
+  sdb_sync u_core_reset_sync (
     .clk (clk),
-    .d   (ack_toggle),
-    .q   (ack_sync)
+    .d   (rst_core_n),
+    .q   (core_up)
   );
 
   assign rst = !apb_rst_n;
   assign pair_rst = rst | !core_up;
+
+  sdb_toggle_sync u_ack_sync (
+    .clk   (clk),
+    .clear (pair_rst),
+    .d     (ack_toggle),
+    .q     (ack_seen)
+  );
 
   // address decode
   assign start = apb_psel & apb_penable & !pending & !pready_q;
@@ -136,7 +141,7 @@ module sdb_apb_regs (
         pending <= 1'b0;
         pready_q <= 1'b1;
         pslverr_q <= 1'b1;
-      end else if (pending && ack_sync == req_toggle) begin
+      end else if (pending && ack_seen == req_toggle) begin
         pending <= 1'b0;
         pready_q <= 1'b1;
         prdata_q <= req_write ? 32'd0 : rsp_rdata;

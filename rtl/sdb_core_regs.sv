@@ -5,7 +5,9 @@
 // acknowledge toggle the core serves it once, reading a register into the
 // held return word or starting BIST, and then flips the acknowledge. Both
 // toggles are cleared by either reset, so a reset of one domain alone leaves
-// the pair equal.
+// the pair equal. The APB reset is synchronized on both edges, and the request
+// waits two more stages that it clears, so a request toggle cleared by that
+// reset is never taken for a new request.
 
 module sdb_core_regs #(
   parameter int PIPES = 2
@@ -13,7 +15,6 @@ module sdb_core_regs #(
   input  logic             clk,
   input  logic             rst,
   input  logic             rst_apb_n,
-  input  logic             test_mode,
   input  logic             req_toggle,
   input  logic [3:0]       req_addr,
   input  logic             req_write,
@@ -42,7 +43,7 @@ module sdb_core_regs #(
 
   logic        apb_rst_n;
   logic        pair_rst;
-  logic        req_sync;
+  logic        req_seen;
   logic        serve;
   logic        bist_start;
   logic        bist_busy;
@@ -60,27 +61,29 @@ module sdb_core_regs #(
   logic [31:0] tiles_done_count;
 
   // request toggle crossing
-  sdb_reset_sync u_apb_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_apb_n),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
-  );
-
-  sdb_sync u_req_sync (
+  // The synchronizer is a scan register in test mode as well, so it needs no bypass.
+  sdb_sync u_apb_reset_sync (
     .clk (clk),
-    .d   (req_toggle),
-    .q   (req_sync)
+    .d   (rst_apb_n),
+    .q   (apb_rst_n)
   );
 
   assign pair_rst = rst | !apb_rst_n;
-  assign serve = (req_sync != ack_toggle) & !pair_rst;
+
+  sdb_toggle_sync u_req_sync (
+    .clk   (clk),
+    .clear (pair_rst),
+    .d     (req_toggle),
+    .q     (req_seen)
+  );
+
+  assign serve = (req_seen != ack_toggle) & !pair_rst;
 
   always_ff @(posedge clk) begin
     if (pair_rst) begin
       ack_toggle <= 1'b0;
     end else if (serve) begin
-      ack_toggle <= req_sync;
+      ack_toggle <= req_seen;
     end
   end
 
