@@ -3,18 +3,24 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT ?= build/ci
 
-.PHONY: ci ci-model ci-function ci-layout ci-checks flow-gate flow-gate-fails
+.PHONY: ci ci-model ci-units ci-function ci-layout ci-checks flow-gate flow-gate-fails
 
-ci: ci-model ci-function ci-layout ci-checks
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-model ci-units ci-function ci-layout ci-checks
+	@echo "ci: 5 passed, 0 failed"
 
 # Reference model against its hand-worked cases and the closed form
 ci-model:
 	$(PYTHON) -m pytest -q -c model/pytest.ini model
 
-# Lock, design, bench and mutants by the sign-off command
+# Register crossing bench and the marker barrier run, each with its bad case
+ci-units:
+	$(MAKE) regs-unit regs-unit-fails
+	$(MAKE) bench-barrier-fails
+
+# Lock, design, bench, mutants and coverage by the sign-off command
 ci-function:
-	signoff run signoff/sdb.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/sdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-function \
+	    -j $(SIGNOFF_JOBS)
 
 # Flow at full size through detailed routing and the GDS, its exit bars, the floorplan and scan targets,
 # and the early sign-off on the placed layout
@@ -23,6 +29,7 @@ ci-layout:
 	$(MAKE) flow-gate flow-gate-fails
 	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 	$(MAKE) equiv equiv-fails
+	$(MAKE) scan-shift scan-shift-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
 

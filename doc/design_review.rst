@@ -4,7 +4,7 @@ Magway-SDB design review
 The plan was reviewed before design work by readers who had taken no part in it and were given only the requirements
 and the plan. Each finding came with a concrete case that breaks the plan. The table keeps the case, its severity, the
 change made to the plan and the test or run that covers it. Later changes to the architecture go through the same
-review.
+review. A second reading of the plan against the requirements found R12 and R13.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,24 @@ review.
      - minor
      - The counts and the chain line (15 on ``clk_core``, one on ``clk_apb``) were corrected in the plan.
      - the first synthesis counts, recorded in ``runs/``
+   * - R12
+     - While a drain is held, marker M0 heads every queue. Two beats then send slot 1 shots to bank 0 with slot 0
+       empty, and markers M1 and M2 follow. Pipe 1 waits at M1 on a full bank 0 queue, while pipe 0, whose credits
+       are all free, sends M1 and then M2 because pipe 1 is still at a marker. After the swap pipe 1 waits at M2
+       for a pipe that has no marker left, and the last tile never drains.
+     - serious
+     - Both pipes send their marker tokens in the same cycle, and only when both hold a marker and all 16 queues
+       have a credit. The design had this barrier already.
+     - ``+test=marker_barrier``, with a bank queue model in every run that fails on a marker token sent by one pipe
+       alone; ``make bench-barrier-fails`` shows the run failing on the barrier of the case
+   * - R13
+     - A core reset alone falls while an APB read waits with the request toggle at 0 and the acknowledge at 1. The
+       next ``clk_core`` edge clears the acknowledge, which now matches, and it can reach ``clk_apb`` a cycle before
+       the reset does, so the read ends early with stale data and no ``apb_pslverr``. Asserted asynchronously, the
+       other domain's reset also reaches the synchronous resets of running flops between their clock edges.
+     - serious
+     - Each domain samples the other's reset through a two-flop synchronizer on both edges. A received toggle
+       passes two more flops, which that reset clears.
+     - the register crossing bench (``make regs-unit``): reset sweeps at 1,725 phases with path delays and late
+       captures, and a check that each foreign reset changes only on its own clock; ``make regs-unit-fails`` shows
+       the stale read with the extra flops taken out

@@ -1,4 +1,6 @@
+tb/models/AO22x1_ASAP7_75t_R.v
 tb/models/ICGx1_ASAP7_75t_R.v
+tb/models/INVx1_ASAP7_75t_R.v
 tb/models/fakeregfile_128x64.v
 tb/models/fakeregfile_64x64.v
 rtl/sdb_sync.sv

@@ -208,7 +208,6 @@ module tb;
     .clk           (clk_core),
     .rst           (rst),
     .rst_apb_n     (core_foreign_reset_n),
-    .test_mode     (1'b0),
     .req_toggle    (core_req_toggle),
     .req_addr      (core_req_addr),
     .req_write     (core_req_write),
