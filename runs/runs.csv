@@ -10,3 +10,4 @@ first-route,finish,10.9,0,10.2,0 (42 gcell edges over the 0.3-adjusted capacity)
 route-pin-gaps,finish,12.2,0,14.1,0 (30 gcell edges over the 0.3-adjusted capacity),0,14940,south M5 pins kept 0.096 um clear of the core M5 straps; 10 uncounted M5 spacings between register file VSS straps and the pin column blockages; see route-pin-gaps.rst
 second-route,finish,13.8,0,11.5,0,0,15062,58074 cells after the area and BIST compare fixes (commit 1e4973d) on a 190.998 x 120.96 um die; equivalence proved in 23 s; CI rehearsal of commit 0c91176 gave the same figures
 first-signoff,signoff,-2560.7 (shift output; func setup met),not recorded,-72.1 (shift SS); -0.5 (func FF),0,drc pass,not recorded,whole sign-off run on commit 0e8631f; fails structure crossings equiv rtl electrical slack ir; see first-signoff.rst
+second-signoff,signoff,+15.2 (func SS),not recorded,-78.9 (shift SS); -0.5 (func FF),0,drc pass,9862 (cells),whole sign-off run on commit 4e5fece; structure equiv rtl pass; fails crossings (reset bypass) slack ir electrical constrained; 200.6 mW; see second-signoff.rst
