@@ -1,4 +1,4 @@
-# Magway-SDB clocks, ports and exceptions shared by the three modes (ps, fF)
+# Magway-SDB clocks, ports and exceptions shared by the three modes and the layout flow (ps, fF)
 
 # Clocks
 set core_period [expr {$sdb_mode eq "shift" ? 10000.0 : 740.7}]
@@ -15,7 +15,7 @@ if {$sdb_mode eq "shift"} {
     # Shift holds the test pins on: every clock gate open, reset pins straight to the flops, scan muxes on SI.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$sdb_mode in {func bist}} {
     # Functional and BIST modes never shift, and test_mode is tied low on the board outside test, so the
     # scan muxes stay on D, every clock gate follows its enable and the reset synchronizers drive the resets.
     set_case_analysis 0 [get_ports scan_en]
@@ -35,16 +35,22 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set apb_edge [at_mean_arrival clk_apb]
 
+# Scan ports: chains 0 to 14 shift on clk_core and chain 15 on clk_apb
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs {*}[get_ports scan_in[$chain]]
+    lappend core_scan_outputs {*}[get_ports scan_out[$chain]]
+}
+set apb_scan_inputs [get_ports scan_in[15]]
+set apb_scan_outputs [get_ports scan_out[15]]
+
 if {$sdb_mode eq "shift"} {
-    # Tester ports, 3 ns outside each; chains 0 to 14 shift on clk_core and chain 15 on clk_apb
-    set core_inputs [get_ports {shot_data* shot_valid dens_ready}]
-    set core_outputs [get_ports {shot_ready dens_data* dens_valid dens_last}]
-    for {set chain 0} {$chain < 15} {incr chain} {
-        lappend core_inputs {*}[get_ports scan_in[$chain]]
-        lappend core_outputs {*}[get_ports scan_out[$chain]]
-    }
-    set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[15]}]
-    set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[15]}]
+    # Tester ports, 3 ns outside each
+    set core_inputs [concat [get_ports {shot_data* shot_valid dens_ready}] $core_scan_inputs]
+    set core_outputs [concat [get_ports {shot_ready dens_data* dens_valid dens_last}] $core_scan_outputs]
+    set apb_inputs [concat [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}] $apb_scan_inputs]
+    set apb_outputs [concat [get_ports {apb_prdata* apb_pready apb_pslverr}] $apb_scan_outputs]
     foreach side {-max -min} delay {3000 0} {
         set_input_delay {*}$core_edge $side $delay $core_inputs
         set_output_delay {*}$core_edge $side $delay $core_outputs
@@ -69,6 +75,17 @@ if {$sdb_mode eq "shift"} {
     set_input_delay {*}$apb_edge -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
     set_output_delay {*}$apb_edge -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
     set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+    # Scan ports, south edge
+    # Outside shift the chains hold still and the board leaves scan_out unread, so these pins carry no
+    # transfer. We give them no outside delay: their paths need only fit the period, and the hold check keeps
+    # the 0 ns edge of shift, so that the layout's hold repair also covers the shift paths from scan_in.
+    foreach side {-max -min} {
+        set_input_delay {*}$core_edge $side 0 $core_scan_inputs
+        set_output_delay {*}$core_edge $side 0 $core_scan_outputs
+        set_input_delay {*}$apb_edge $side 0 $apb_scan_inputs
+        set_output_delay {*}$apb_edge $side 0 $apb_scan_outputs
+    }
 }
 
 # Derates
