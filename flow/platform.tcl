@@ -8,17 +8,21 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
 
-# Slow corner: the cells first, so their ps and fF are the units
-set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
-foreach vt {RVT LVT} {
-    lappend lib_files {*}[glob $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_*.lib.gz] \
-        $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
-lappend lib_files $nldm/fakeregfile_128x64.lib $nldm/fakeregfile_64x64.lib
-foreach lib $lib_files {
-    read_liberty $lib
+# Slow corner for setup and the fast one for hold, each with the cells first, so their ps and fF are the units.
+# The register files have one view, which serves both corners.
+define_corners slow fast
+foreach corner {slow fast} code {SS FF} {
+    set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib]
+    foreach vt {RVT LVT} {
+        lappend lib_files {*}[glob $nldm/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_*.lib.gz] \
+            $nldm/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+            $nldm/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+            $nldm/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    }
+    lappend lib_files $nldm/fakeregfile_128x64.lib $nldm/fakeregfile_64x64.lib
+    foreach lib $lib_files {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc load_stage {stage} {
