@@ -4,7 +4,7 @@ source [file dirname [info script]]/platform.tcl
 set stage $::env(STAGE)
 load_stage $stage
 set ::clock_tree_built 1
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set_wire_rc -clock -layer M5
 if {$stage in {drt finish}} {
     read_spef [expr {$stage eq "drt" ? "$flow_dir/drt/sdb.spef" : "$flow_dir/route/sdb_final.spef"}]

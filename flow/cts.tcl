@@ -4,7 +4,7 @@ source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/repair.tcl
 load_stage stitch
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/cts
 file mkdir $reports
 
@@ -19,7 +19,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R B
 
 # Propagated clocks from here on
 set ::clock_tree_built 1
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew_before_repair.rpt
 

@@ -4,7 +4,7 @@ source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage grt
 set ::clock_tree_built 1
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/drt
 file mkdir $reports
 

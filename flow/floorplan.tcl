@@ -6,7 +6,7 @@ foreach lef $lef_files {
 }
 read_verilog $flow_dir/synth/sdb_synth.v
 link_design sdb
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 
 source $flow_dir/floorplan/plan.tcl
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $die_width $die_height" \

@@ -5,7 +5,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/repair.tcl
 load_stage cts
 set ::clock_tree_built 1
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/grt
 file mkdir $reports
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/platform.tcl
 load_stage scan
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/place
 file mkdir $reports
 

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage place
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/stitch
 file mkdir $reports
 
