@@ -1,4 +1,4 @@
-# Placement: global, electrical repair and legalization, then timing at the slow corner
+# Placement: global, port buffers, electrical repair and legalization, then timing at both corners
 
 source [file dirname [info script]]/platform.tcl
 load_stage scan
@@ -9,6 +9,10 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -random_seed 1
 estimate_parasitics -placement
+
+# Port buffers at the pins, ahead of repair
+# The clock ports get the trees' root buffers instead, and the scan pins are buffered when the chains are stitched.
+buffer_ports
 repair_design
 detailed_placement
 optimize_mirroring

@@ -160,6 +160,15 @@ foreach chain $chains {
 }
 close $report
 
+# Port buffers on the scan pins, which had no load or driver of their own when placement buffered the others
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_in_buffer_$index \
+        -net_name scan_in_net_$index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports "scan_out\[$index\]"] \
+        -buffer_name scan_out_buffer_$index -net_name scan_out_net_$index
+}
+
 # The tie cells are left without loads.
 foreach inst [$block getInsts] {
     if {[string match scan_tie_cell_* [$inst getName]]} {
