@@ -1,5 +1,6 @@
 # Insertion delay and skew over every register and register file of each clock, from a saved stage
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 set stage $::env(STAGE)
 load_stage $stage

@@ -1,5 +1,6 @@
 # Clock trees of clk_core and clk_apb, then timing repair on propagated clocks
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/repair.tcl

@@ -1,5 +1,6 @@
 # Detailed route on the guides of the global route, and timing on extracted wires
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage grt

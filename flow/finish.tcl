@@ -1,5 +1,6 @@
 # Fill, the final database and DEF, the netlist and timing on extracted wires
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage drt

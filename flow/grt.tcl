@@ -1,5 +1,6 @@
 # Global route on M2 to M7, timing on its wires, and repair where it needs it
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/repair.tcl

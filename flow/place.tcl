@@ -1,5 +1,6 @@
 # Placement: global, port buffers, electrical repair and legalization, then timing at both corners
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 load_stage scan
 read_sdc constraints/sdb_flow.sdc

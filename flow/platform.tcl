@@ -9,9 +9,14 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
 
 # Slow corner for setup and the fast one for hold, each with the cells first, so their ps and fF are the units.
-# The register files have one view, which serves both corners.
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
+# Stages that time set corners to {slow fast} before they source this file, and the others read the slow views
+# alone. The register files have one view, which serves both corners.
+if {![info exists corners]} {
+    set corners slow
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set code [dict get {slow SS fast FF} $corner]
     set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib]
     foreach vt {RVT LVT} {
         lappend lib_files {*}[glob $nldm/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_*.lib.gz] \

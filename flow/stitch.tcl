@@ -1,5 +1,6 @@
 # Scan chains by location, the scan enable tree, then legalization
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage place
