@@ -1,11 +1,12 @@
 # Global route on M2 to M7, timing on its wires, and repair where it needs it
 
+set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/repair.tcl
 load_stage cts
 set ::clock_tree_built 1
-read_sdc constraints/sdb_func.sdc
+read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/grt
 file mkdir $reports
 
