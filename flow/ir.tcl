@@ -20,20 +20,21 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power 2.0e-5
 }
 
-# Activity of a quarter of the clock on every net stands in for the virus until its vectors exist.
+# Activity of a quarter of the clock on every net stands in for the virus, whose vectors need the final netlist.
 set_power_activity -global -activity 0.25
 estimate_parasitics -placement
 report_power > $reports/power.rpt
 
-# Sources: one 16 um pad on each bump of the rail, on the M9 strap beneath it
+# Sources: the feed points of the sign-off, on the M9 straps of each rail under its bumps
 set supply 0.63
+set strap_width [lindex $top_straps 0]
 foreach net {VDD VSS} volts [list $supply 0.0] {
     set sources $reports/$net.vsrc
     set handle [open $sources w]
-    foreach bump $bumps {
-        lassign $bump bump_net x y
-        if {$bump_net eq $net} {
-            puts $handle "$x, $y, $bump_size, $volts"
+    foreach point $feed_points {
+        lassign $point point_net x y
+        if {$point_net eq $net} {
+            puts $handle "$x, $y, $strap_width, $volts"
         }
     }
     close $handle
