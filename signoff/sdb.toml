@@ -1,7 +1,11 @@
 # Sign-off configuration of the shot density binner, one flat level
 
-include = ["signoff/sdb.limits.toml", "signoff/sdb_power.toml"]
+include = ["signoff/sdb.limits.toml", "signoff/sdb_power.toml", "signoff/sdb_$workload.toml"]
 design = "design.json"
+
+# Bench run whose activity gives the power: virus for the drop, sustained for the power comparison
+[vars]
+workload = "virus"
 
 [files]
 synth = "build/flow/synth/sdb_synth.v"
@@ -46,22 +50,22 @@ modes = ["func", "bist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Register file views from `make register-file-views`, without power: each register file draws the
+# specification's fixed figure (power.macro_mw) alone.
+
 # Bank buffers, two a bank
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # Shot FIFO, one a slot
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.v"]
-
-[power]
-workload = "test=virus"
 
 # Reserved slot bits
 [[allow]]

@@ -1,0 +1,7 @@
+# Power and drop at the virus workload
+[power]
+workload = "test=virus"
+# Both pipes retire and a drain runs from the first drained beat to the last accepted one. Reset, the
+# post-reset clear and the last tile's drain lie outside.
+from_ns = 401.4
+to_ns = 1396.0
