@@ -40,10 +40,31 @@ slvt-share-fails:
 
 # Register file views without their power, which the sign-off reads in place of the kit's
 VIEWS := build/views
-.PHONY: register-file-views
+.PHONY: register-file-views power-compare power-compare-fails
 register-file-views: $(VIEWS)/fakeregfile_128x64.lib $(VIEWS)/fakeregfile_64x64.lib
 early: register-file-views
 
 $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/register_file_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/register_file_views.py $< $@
+
+# Virus power against the sustained workload's, each by the sign-off's power check on the routed layout
+POWER_COMPARE_OUT := build/power-compare
+POWER_JOBS ?= 4
+power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
+	signoff run signoff/sdb.toml --only power --out $(POWER_COMPARE_OUT)/virus -j $(POWER_JOBS) \
+	    > $(POWER_COMPARE_OUT)-virus.log
+	signoff run signoff/sdb.toml --only power -D workload=sustained --out $(POWER_COMPARE_OUT)/sustained \
+	    -j $(POWER_JOBS) > $(POWER_COMPARE_OUT)-sustained.log
+	$(PYTHON) scripts/power_compare.py $(POWER_COMPARE_OUT)/virus/report.json \
+	    $(POWER_COMPARE_OUT)/sustained/report.json > $(POWER_COMPARE_OUT).txt || (cat $(POWER_COMPARE_OUT).txt; exit 1)
+	cat $(POWER_COMPARE_OUT).txt
+
+# The virus averaged over its whole run, reset and idle tail included, falls below the sustained window and
+# must fail
+power-compare-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/power_compare.py tests/cases/power_compare_bad/virus.json \
+	    tests/cases/power_compare_bad/sustained.json > $(CHECKS_OUT)/power_compare_bad.log
+	grep -x 'FAIL  virus 69.60 mW above sustained 78.61 mW (0.89 times)' $(CHECKS_OUT)/power_compare_bad.log
+	grep -x '2 passed, 1 failed' $(CHECKS_OUT)/power_compare_bad.log
