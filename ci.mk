@@ -18,7 +18,7 @@ ci-units:
 	$(MAKE) bench-barrier-fails
 
 # Lock, design, bench, mutants and coverage by the sign-off command
-ci-function:
+ci-function: register-file-views
 	signoff run signoff/sdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-function \
 	    -j $(SIGNOFF_JOBS)
 
@@ -42,7 +42,8 @@ flow-gate-fails:
 	! $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate_bad --pending /dev/null > $(FLOW_DIR)/flow_gate_bad.log
 	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
 
-# Own checks: unknown outputs after reset, and the SLVT share of the placed layout, each with its bad case
+# Own checks: unknown outputs after reset, the SLVT share of the placed layout and the power comparison's bad case
 ci-checks:
 	$(MAKE) four-state-reset four-state-reset-fails
 	$(MAKE) slvt-share slvt-share-fails
+	$(MAKE) power-compare-fails
