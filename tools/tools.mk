@@ -38,6 +38,13 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
 	cat $@
 
+# Hand-off timing view of one corner, and the abstract LEF with the slow one
+$(FLOW_DIR)/views/sdb_%.lib: $(FLOW_DIR)/finish/sdb.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/views.tcl \
+	    > $(FLOW_DIR)/views/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/views/$*.log; exit 1)
+	test -s $@
+
 # Equivalence of the final netlist and the RTL
 # The checker refuses a path through a symbolic link and inputs in its working folder, so it runs in the real
 # folder with its inputs, the synthesis stages among them, one level below. Scan and test are held in
