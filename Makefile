@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish ir early clock-report scan-shift \
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
     scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
 
 include bench.mk
@@ -67,6 +67,11 @@ $(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_pict
 	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
 	    > $(FLOW_DIR)/finish/picture.log 2>&1
 	test -s $@
+
+# Hand-off views beside the GDS, DEF, netlist, SPEF and SDC that finish writes: the abstract LEF and a
+# Liberty view of each corner
+views: $(FLOW_DIR)/views/sdb_slow.lib $(FLOW_DIR)/views/sdb_fast.lib
+	test -s $(FLOW_DIR)/views/sdb.lef
 
 # Routing demand by region of the floorplan, from the global route's guides
 congestion: $(FLOW_DIR)/grt/congestion_map.rpt

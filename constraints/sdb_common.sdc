@@ -28,7 +28,10 @@ if {$sdb_mode eq "bist"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the driver out, since a driver here would count into every arc of the view.
+if {![info exists ::sdb_timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
