@@ -38,11 +38,11 @@ slvt-share-fails:
 	  grep -x 'FAIL  SLVT share 28.57 % (at most 28 %)' $(CHECKS_OUT)/slvt_share_bad.log || exit 1; \
 	done
 
-# Register file views without their power, which the sign-off reads in place of the kit's
+# Register file views without their power, which the sign-off reads in place of the kit's, built with every layout
 VIEWS := build/views
 .PHONY: register-file-views power-compare power-compare-fails
 register-file-views: $(VIEWS)/fakeregfile_128x64.lib $(VIEWS)/fakeregfile_64x64.lib
-early: register-file-views
+early finish: register-file-views
 
 $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/register_file_views.py
 	@mkdir -p $(@D)
