@@ -11,3 +11,5 @@ route-pin-gaps,finish,12.2,0,14.1,0 (30 gcell edges over the 0.3-adjusted capaci
 second-route,finish,13.8,0,11.5,0,0,15062,58074 cells after the area and BIST compare fixes (commit 1e4973d) on a 190.998 x 120.96 um die; equivalence proved in 23 s; CI rehearsal of commit 0c91176 gave the same figures
 first-signoff,signoff,-2560.7 (shift output; func setup met),not recorded,-72.1 (shift SS); -0.5 (func FF),0,drc pass,not recorded,whole sign-off run on commit 0e8631f; fails structure crossings equiv rtl electrical slack ir; see first-signoff.rst
 second-signoff,signoff,+15.2 (func SS),not recorded,-78.9 (shift SS); -0.5 (func FF),0,drc pass,9862 (cells),whole sign-off run on commit 4e5fece; structure equiv rtl pass; fails crossings (reset bypass) slack ir electrical constrained; 200.6 mW; see second-signoff.rst
+two-corner-closure,signoff --only slack electrical constrained,+18.2 (func SS),0,+14.8 (func FF); +34.9 (shift SS),0,0,15290,two-corner repair with a 20 ps hold margin; layout SDC with scan_en and test_mode free; port buffers; scan port delays in func and bist (commit 1ad7948); see two-corner-closure.rst
+ir-grid,signoff --only power ir,not measured,not measured,not measured,0,0,not recorded,register file power from the specification alone; virus window 401.4 to 1396 ns; M8/M9 straps 1.75 um; drop 1.86% VDD and 1.73% VSS at 84.5 mW; sustained 78.6 mW (commit 3dca9df); see ir-grid.rst
