@@ -460,10 +460,11 @@ Outline
    * - at 1.6 : 1
      - 209.2 x 130.8 um, taken as 210 x 131 um (27,510 um2, 61.7%)
 
-The outline is fixed from the first synthesis area at RTL freeze. Until then the flow derives it from each
-netlist in the same way. The netlist of commit 1e4973d has 58,074 cells and 13,379 um2 of area in synthesis, register files
-included, well below the estimate above, and gives a die of 190.998 x 120.96 um. Its height sits on a 2.16 um grid, where rows and M4 tracks meet, so that
-the north macro row stands on the register files' pin grid.
+The outline is fixed from the synthesis area at RTL freeze, the RTL of commit 495bc41. Its netlist has 58,148
+cells and 13,398 um2 of area, register files included, well below the estimate above. The cells (8,536 um2), the
+area that scan adds (846 um2) and the macros (4,962 um2) at 62% give a die of 191.268 x 120.96 um, 23,136 um2
+at 1.58 : 1. Its height sits on a 2.16 um grid, where rows and M4 tracks meet, so that the north macro row stands on
+the register files' pin grid.
 
 Bank field and channel width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,19 +579,21 @@ Along each edge the pins are in bit order. The east pin span offers 1,312 M4 tra
 Power grid and IR
 -----------------
 
-Power comes down from bumps above the block through wide M8 and M9 straps, then M7, M6 and M5 straps, to the M2 and M1
-rails. Each macro gets M5 straps over its M4 supply pins. Signals use M1 to M7. Between x 85 and 115 um, where the pipes meet the bank field, the
-virus current is highest and routing is most crowded, so the M5 to M7 straps are placed at half pitch there.
+Power comes down from bumps above the block through M8 and M9 straps 1.75 um wide, the widest the layers allow,
+with each rail's straps every 50/9 um, so that every pad stands over three straps of its own rail. From there M7, M6
+and M5 straps every 5.4 um a rail reach the M2 and M1 rails. Between x 85 and 115 um, where the pipes meet the bank
+field, the virus current is highest and routing is most crowded, so the M5 and M7 straps are doubled there, at the
+quarter points of the pattern (M5 only where it keeps clear of the south edge pins). Each bank channel gets an M5
+strap of both rails at each macro wall, since the macro halo removes the regular strap there. Each macro gets M5
+straps over its M4 supply pins, and the FIFO pair's grids join across the gap between the two macros. Signals use
+M1 to M7.
 
-Each rail has its own array of 16 um pads at a 50 um pitch. The two arrays are placed about the die centre (105, 65.5) and
-offset by (25, 25) um: VDD at (92.5 + 50i, 53 + 50j) and VSS at (117.5 + 50i, 78 + 50j). A pad is kept when it lies
-entirely on the die. That gives 8 pads a rail on 210 x 131 um, and turning one array by 180 degrees about the centre
-gives the other, so neither rail is short of pads near any edge. On the smaller die of commit 1e4973d the same rule
-keeps 6 pads a rail, VDD at x 33.0, 83.0 and 133.0 um with y 48.0 and 98.0 um, and VSS at x 58.0, 108.0 and 158.0 um
-with y 23.0 and 73.0 um. The flow writes them, with feed points on the M9 strap under each pad, to the sign-off's
-power sources.
+Each rail has its own array of 16 um pads at a 50 um pitch. The two arrays are placed about the die centre and
+offset by (25, 25) um, and a pad is kept when it lies entirely on the die. On the outline at RTL freeze (191.268 x
+120.96 um) that keeps 8 pads a rail. The flow writes them, with feed points every 2 um along each of the pad's own
+straps, to the sign-off's power sources.
 
-.. list-table:: Bump pads (centres, um)
+.. list-table:: Bump pads on the outline at RTL freeze (centres, um)
    :header-rows: 1
    :widths: 15 45 40
 
@@ -598,11 +601,11 @@ power sources.
      - x
      - y
    * - VDD
-     - 42.5, 92.5, 142.5, 192.5
-     - 53, 103
+     - 33.134, 83.134, 133.134, 183.134
+     - 47.98, 97.98
    * - VSS
-     - 17.5, 67.5, 117.5, 167.5
-     - 28, 78
+     - 8.134, 58.134, 108.134, 158.134
+     - 22.98, 72.98
 
 Sign-off feeds each rail at the M9 strap points under its pads. The block is one level, so the whole limit applies
 between those points and the cell and macro supply pins.
@@ -620,9 +623,11 @@ between those points and the cell and macro supply pins.
    * - design aim on the worse rail
      - 2.2%, 15.4 mV
    * - virus power
-     - about 95 mW (estimate), 136 mA on each rail, 17 mA a pad
+     - about 95 mW (estimate), 136 mA on each rail, 17 mA a pad; sign-off reads 84.5 mW over the window in which
+       both pipes retire and a drain runs
    * - of which macros (fixed for IR)
-     - 16 x 1.8 + 2 x 1.0 = 30.8 mW, 44 mA, in the two macro rows
+     - 16 x 1.8 + 2 x 1.0 = 30.8 mW, 44 mA, in the two macro rows. Sign-off reads the register files' timing views
+       without their power, so that this figure is all that they draw.
 
 Each rail's drop is reported separately, and the grid is sized for whichever is larger. An early estimate of each rail is made
 at placement, before the grid is routed, and the sign-off IR check on the routed block gives the final figure.
