@@ -68,3 +68,15 @@ power-compare-fails:
 	    tests/cases/power_compare_bad/sustained.json > $(CHECKS_OUT)/power_compare_bad.log
 	grep -x 'FAIL  virus 69.60 mW above sustained 78.61 mW (0.89 times)' $(CHECKS_OUT)/power_compare_bad.log
 	grep -x '2 passed, 1 failed' $(CHECKS_OUT)/power_compare_bad.log
+
+# Skew and insertion of every register and register file of each clock on the routed layout
+.PHONY: clock-check clock-check-fails
+clock-check:
+	$(MAKE) clock-report CLOCK_STAGE=finish
+	$(PYTHON) scripts/clock_check.py $(FLOW_DIR)/finish/clock.rpt
+
+# Too much skew, two register file pins short and a clock without figures must fail three items
+clock-check-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/clock_check.py tests/cases/clock_report_bad.rpt > $(CHECKS_OUT)/clock_check_bad.log
+	grep -x '1 passed, 3 failed' $(CHECKS_OUT)/clock_check_bad.log

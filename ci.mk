@@ -30,6 +30,7 @@ ci-layout:
 	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 	$(MAKE) equiv equiv-fails
 	$(MAKE) scan-shift scan-shift-fails
+	$(MAKE) clock-check clock-check-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
 
