@@ -41,8 +41,8 @@ bench-barrier-fails:
 	cp -r rtl $(BENCH_OUT)/barrier-bad/
 	patch -s -p1 -d $(BENCH_OUT)/barrier-bad < tests/cases/marker_barrier_own_credits.patch
 	! python3 tb/run_bench.py "$(SIM4_COMMAND)" --out $(BENCH_OUT)/barrier-bad/four-state --jobs 1 \
-	    --only test=marker_barrier --rtl-root $(BENCH_OUT)/barrier-bad/rtl > $(BENCH_OUT)/barrier-bad.log
-	grep -E 'marker barrier: not idle after [0-9]+ cycles' $(BENCH_OUT)/barrier-bad/four-state/logs/test-marker_barrier.log
+	    --only test=ready_stress --rtl-root $(BENCH_OUT)/barrier-bad/rtl > $(BENCH_OUT)/barrier-bad.log
+	grep -E 'marker barrier: not idle after [0-9]+ cycles' $(BENCH_OUT)/barrier-bad/four-state/logs/test-ready_stress.log
 
 # Register crossing unit bench with its reset sweeps, in Verilator
 regs-unit:

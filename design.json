@@ -72,8 +72,7 @@
       "+test=bist_fault +ram_fault_64=5:7",
       "+test=resets",
       "+test=model",
-      "+test=saturation",
-      "+test=marker_barrier"
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

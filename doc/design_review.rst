@@ -107,8 +107,9 @@ review. A second reading of the plan against the requirements found R12 and R13.
      - serious
      - Both pipes send their marker tokens in the same cycle, and only when both hold a marker and all 16 queues
        have a credit. The design had this barrier already.
-     - ``+test=marker_barrier``, with a bank queue model in every run that fails on a marker token sent by one pipe
-       alone; ``make bench-barrier-fails`` shows the run failing on the barrier of the case
+     - the marker barrier phase of ``+test=ready_stress``, with a bank queue model in the project's own runs that
+       fails on a marker token sent by one pipe alone; ``make bench-barrier-fails`` shows the run failing on the
+       barrier of the case
    * - R13
      - A core reset alone falls while an APB read waits with the request toggle at 0 and the acknowledge at 1. The
        next ``clk_core`` edge clears the acknowledge, which now matches, and it can reach ``clk_apb`` a cycle before

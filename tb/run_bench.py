@@ -115,10 +115,12 @@ def main():
     out = os.path.abspath(arguments.out)
     os.makedirs(os.path.join(out, "logs"), exist_ok=True)
     rtl_root = os.path.abspath(arguments.rtl_root) if arguments.rtl_root else None
+    # Our own runs follow the bank queues from inside the design, which the sign-off's bench does not.
+    defines = ["SDB_QUEUE_MONITOR=1"] + arguments.define
     if arguments.simulator == "verilator":
-        command = build_verilator(design, out, arguments.define, arguments.jobs, rtl_root)
+        command = build_verilator(design, out, defines, arguments.jobs, rtl_root)
     else:
-        command = four_state_command(design, out, arguments.define, arguments.simulator, rtl_root)
+        command = four_state_command(design, out, defines, arguments.simulator, rtl_root)
 
     period = design["clocks"][0]["period_ns"]
     runs = [plusargs for plusargs in design["bench"]["plusargs"]

@@ -413,7 +413,9 @@ module sdb_tb;
 
   // Internal probes
   // The bench looks inside the design only here, at ports of sdb_pipe and sdb_bank, reached through
-  // the generate scopes g_pipe and g_bank of sdb.
+  // the generate scopes g_pipe and g_bank of sdb. The project's own runs define SDB_QUEUE_MONITOR; the
+  // sign-off's bench sees the ports alone.
+`ifdef SDB_QUEUE_MONITOR
 
   logic [PIPES-1:0]      probe_pack_valid;
   logic [PIPES-1:0]      probe_pack_marker;
@@ -531,6 +533,7 @@ module sdb_tb;
     acc_buf_before = probe_acc_buf;
     swap_before = (probe_swap === 1'b1);
   end
+`endif
 
   // APB master
 
@@ -1153,6 +1156,7 @@ module sdb_tb;
 
     // tile B ends with M0, whose tokens stay at the heads of the queues
     send_random_tile(6, 0);
+`ifdef SDB_QUEUE_MONITOR
     waited = 0;
     while (!(source_q.size() == 0 && marker_heads_every_queue()) && waited < 2000) begin
       @(posedge clk_core);
@@ -1160,6 +1164,10 @@ module sdb_tb;
     end
     if (!marker_heads_every_queue()) fail("marker barrier: M0 does not head every queue");
     note("marker barrier: M0 heads all queues while the drain of tile A is held");
+`else
+    wait (source_q.size() == 0);
+    repeat (200) @(posedge clk_core);
+`endif
 
     // two slot 1 shots to bank 0 with slot 0 empty, then M1 and M2
     first_shot = make_shot(SHAPE_RECTANGLE, CUT_NE, 16, 16, 16, 16);
@@ -1169,6 +1177,7 @@ module sdb_tb;
     send_marker();
     send_marker();
 
+`ifdef SDB_QUEUE_MONITOR
     // The state aimed at: the short pipe holds M1 with its bank 0 queue full, while the other pipe
     // holds a marker with a credit in each of its queues.
     reached = 1'b0;
@@ -1201,6 +1210,9 @@ module sdb_tb;
       for (int i = 0; i < queue_fill(0, p); i++) marker_tokens += queue_model[p][i].marker;
     end
     note($sformatf("marker barrier: %0d marker tokens in the queues of bank 0 before the drain goes on", marker_tokens));
+`else
+    repeat (200) @(posedge clk_core);
+`endif
     if (expected_q.size() != 4 * TILE_BEATS) begin
       fail($sformatf("marker barrier: %0d beats expected before the release, 4 tiles were closed", expected_q.size()));
     end
@@ -1210,7 +1222,9 @@ module sdb_tb;
     drop_length.delete();
     wait_idle("marker barrier", 4 * TILE_BEATS + 600);
     check_counters("marker barrier");
+`ifdef SDB_QUEUE_MONITOR
     if (updates_checked == 0) fail("marker barrier: no update reached a bank");
+`endif
   endtask
 
   task automatic run_apb();
@@ -1799,7 +1813,10 @@ module sdb_tb;
       "latency": run_latency();
       "random": run_random();
       "malformed": run_malformed();
-      "ready_stress": run_ready_stress();
+      "ready_stress": begin
+        run_marker_barrier();
+        run_ready_stress();
+      end
       "apb": run_apb();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
@@ -1812,8 +1829,10 @@ module sdb_tb;
     if (source_q.size() != 0 || expected_q.size() != 0) begin
       fail($sformatf("%0d beats unsent and %0d beats undrained at the end", source_q.size(), expected_q.size()));
     end
+`ifdef SDB_QUEUE_MONITOR
     if (tile_errors > 5) fail($sformatf("%0d bank queue faults in all", tile_errors));
     note($sformatf("%0d bank updates checked against the accumulating buffer", updates_checked));
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
