@@ -56,6 +56,7 @@ EQUIV_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
         $(foreach group,SIMPLE AO OA,$(EQUIV_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
     $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeregfile_64x64.lib
 EQUIV_REFERENCE_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(wildcard $(EQUIV_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz) $(EQUIV_NLDM)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
     $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeregfile_64x64.lib
 
 # Reference, job and netlist copy in a working folder: $(call equiv_prepare,FOLDER,NETLIST)
