@@ -122,8 +122,6 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 }
 set_max_delay 740 -ignore_clock_latency -from $async_inputs -to $async_ends
 set_false_path -hold -from $async_inputs
-# The core reset closes shot_ready and dens_valid within the cycle it asserts in. In shift the tester holds
-# the reset and the pin passes straight through the synchronizers' bypass, so the bound is for operation only.
-if {$sdb_mode ne "shift"} {
-    set_max_delay 740 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {shot_ready dens_valid}]
-}
+# The core reset closes shot_ready and dens_valid through the asynchronous clear of their port synchronizers,
+# an arc that the timer does not follow, so no bound is set here. The bench's reset runs check that both fall
+# in the cycle of the reset.

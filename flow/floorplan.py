@@ -130,12 +130,15 @@ def main():
     half = BUMP_SIZE / 2
     steps = int((half - TOP_STRAP_WIDTH / 2) // FEED_STEP)
     feed = {"VDD": [], "VSS": []}
+    # The grid's pattern starts with a VDD strap at its offset, so no strap of either rail lies west of it.
+    pattern_start = math.fmod(vdd_bump["x"], TOP_STRAP_PITCH)
     for bump in bumps:
         first = vdd_bump["x"] + (0.0 if bump["net"] == "VDD" else TOP_STRAP_PITCH / 2)
         k = math.ceil((bump["x"] - half + TOP_STRAP_WIDTH / 2 - first) / TOP_STRAP_PITCH - 1e-9)
         while first + k * TOP_STRAP_PITCH + TOP_STRAP_WIDTH / 2 <= bump["x"] + half + 1e-9:
             x = round(first + k * TOP_STRAP_PITCH, 3)
-            feed[bump["net"]] += [(x, round(bump["y"] + i * FEED_STEP, 3)) for i in range(-steps, steps + 1)]
+            if x >= pattern_start - 1e-6:
+                feed[bump["net"]] += [(x, round(bump["y"] + i * FEED_STEP, 3)) for i in range(-steps, steps + 1)]
             k += 1
 
     plan = {

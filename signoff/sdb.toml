@@ -44,9 +44,12 @@ modes = ["func", "bist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The chains hold still outside shift, and their ports need only fit the period there, from the clock edge
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
