@@ -28,7 +28,7 @@ ci-layout:
 	$(MAKE) finish
 	$(MAKE) flow-gate flow-gate-fails
 	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-fails
 	$(MAKE) scan-shift scan-shift-fails
 	$(MAKE) clock-check clock-check-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails

@@ -7,57 +7,72 @@ the next one accumulates. The block is one flat level, top module `sdb`, in ASAP
 scan, clock gating and memory BIST over APB. The specification is `doc/spec.rst`, the behaviour at the ports
 and registers `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
 
-![Routed layout, M2 to M4](runs/second-route.png)
+![Routed layout, M2 to M4](runs/freeze-route.png)
 
-The picture is the routed design of run `second-route` (commit 1e4973d), drawn by `make finish` with `flow/route_picture.py`: the FIFO pair at the west edge, the
-pipes in the west region, the four bank pairs in the north and south rows with their channels, and the
-crossbar and drain band between the rows. The register files have no layout and stay white.
+The picture is the routed layout at RTL freeze (commit 1657b2e), drawn by `make finish` with
+`flow/route_picture.py`: the FIFO pair at the west edge, the pipes in the west region, the four bank pairs in
+the north and south rows with their channels, and the crossbar and drain band between the rows. The register
+files have no layout and stay white.
 
 ## Status
 
-The design is **not signed off**. The flow runs at full size from the RTL to a routed, filled GDS with no
-router violation, and the netlist is proved equal to the RTL. A first whole sign-off run has been made on the
-routed layout of commit 0e8631f; its failures are listed in `signoff/pending` and `runs/first-signoff.rst`.
+The design is **not signed off**. The whole sign-off run on the layout at RTL freeze
+(`runs/freeze-signoff.rst`, the layout of commit ce8a3e9, byte for byte that of commit 1657b2e) passed 25
+checks, with setup and hold met in every mode at SS, TT and FF. It failed ir (a VSS feed point off the grid),
+exceptions (a reset bound that matched no path), sdc (the scan ports' budgets unstated) and record. Those
+configuration misses were fixed in commit 1657b2e and the four checks were run again on the same layout, as
+the run table and `signoff/pending` show. No whole run has given SIGNOFF PASS yet.
+
+**RTL freeze.** No report, review finding or failing test calls for a further RTL change: the RTL is frozen
+at commit 495bc41. At 62% starting utilization its cells and macros give the outline **191.268 x 120.96 um,
+23,136 um2** (1.58 : 1), with 8 bump pads a rail. After this point an RTL change needs a reason from a report,
+a review finding or a failing test.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 22 ps uncertainty | 740.7 ps | +13.8 ps setup after routing (flow's timer, extracted, SS) | second-route, 1e4973d |
-| hold, 8 ps uncertainty | 0 ps | +11.5 ps at SS; -0.5 ps at FF in sign-off, one endpoint | second-route, 1e4973d; first-signoff, 0e8631f |
-| hold in shift | 0 ps | -72 ps at SS, 12 endpoints from `scan_in` | first-signoff, 0e8631f |
-| sustained rate | at least 750 shots per 1000 cycles per pipe | 914 | bench `+test=sustained`, 1e4973d |
-| marker to first beat, without contention | at most 22 cycles | 14 | bench `+test=latency`, 1e4973d |
-| size | about 85,000 instances | 58,074 synthesized cells at PIPES=2 (40,936 at PIPES=1, first synthesis) | second-route, 1e4973d |
-| starting utilization | 62% | 62.0% at the floorplan, 65% after routing and repair | second-route, 1e4973d |
-| outline | about 1.6:1 | 190.998 x 120.96 um (1.58:1) | second-route, 1e4973d |
-| SLVT share | at most 28% of cells | 0% | `make slvt-share`, 33b41f8 |
-| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | 15.25% VDD, 16.34% VSS at 204.1 mW, fed at the M8 block pins | first-signoff, 0e8631f |
-| virus power above the sustained workload's | | virus 204.1 mW; sustained not measured | first-signoff, 0e8631f |
-| router DRC | 0 | 0 | second-route, 1e4973d |
-| equivalence of the final netlist and the RTL | proved | proved from reset in 23 s | second-route, 1e4973d |
-| coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, 0e8631f |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` in CI, 1e4973d |
+| core clock, SS 0.63 V 100 C, 5% OCV, 22 ps uncertainty | 740.7 ps | +18.0 ps setup (func and bist); shift +171 ps | freeze-signoff, ce8a3e9 |
+| hold, 8 ps uncertainty, at SS, TT and FF | 0 ps | +16.9 ps at FF in every mode (+46.6 at SS) | freeze-signoff, ce8a3e9 |
+| sustained rate | at least 750 shots per 1000 cycles per pipe | 914 | bench `+test=sustained`, ce8a3e9 |
+| marker to first beat, without contention | at most 22 cycles | 14 | bench `+test=latency`, ce8a3e9 |
+| size | about 85,000 instances | 58,130 synthesized cells at PIPES=2 (57,952 counted by sign-off) | freeze-signoff, ce8a3e9 |
+| starting utilization | 62% | 62.0% at the floorplan | `make floorplan`, 495bc41 |
+| outline | about 1.6:1 | 191.268 x 120.96 um (1.58:1) | `make floorplan`, 495bc41 |
+| SLVT share | at most 28% of cells | 0% (the flow reads no SLVT view) | `make slvt-share`, 1657b2e |
+| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | VDD 1.23%; VSS in the run table | freeze-signoff, ce8a3e9; fix run, 1657b2e |
+| virus power above the sustained workload's | | virus 85.1 mW at freeze; 84.5 against 78.6 mW on the grid run's layout | freeze-signoff, ce8a3e9; ir-grid, 3dca9df |
+| clock skew over every register and register file | 30 ps (tree bound) | clk_core 21.3 ps, 346 to 368 ps of insertion; clk_apb 2.3 ps | `make clock-check`, 1657b2e |
+| router DRC | 0 | 0 | `make flow-gate`, 1657b2e |
+| equivalence of the final netlist and the RTL | proved | proved in 22 s; sign-off equiv and rtl pass | `make equiv`, 1657b2e |
+| coverage | 90% lines and branches | 100% and 100% | freeze-signoff, ce8a3e9 |
+| mutants | 85% of all, 70% in control | 27 of 30 (3 more proved equivalent), 19 of 20 | freeze-signoff, ce8a3e9 |
 
-The power and IR figures are estimates: the register files' power is the specification's fixed figure and, like
-every figure that involves the register files, rests on their abstract, typical-only views. The flow's early
-estimate at placement (2.11% VDD, 2.64% VSS at a flat-activity 72 mW) was far from sign-off's figure.
+Every figure that touches the register files rests on their abstract, typical-only views and is an estimate.
+For power and drop, the register files draw only the specification's fixed 1.8 and 1.0 mW: the sign-off reads
+copies of their Liberty views without the kit's power (`make register-file-views`), with every timing arc
+unchanged, and counts the virus's activity over the span in which both pipes retire and a drain runs.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's tests, the sign-off command's lock, design, bench and
-mutant checks, the flow at full size through detailed routing and the GDS, the flow's exit bars (router
-markers, slack, unrouted nets), the equivalence proof of the final netlist, the floorplan and scan target
-check on the placed and routed layouts, the early sign-off on the placed layout, and the four-state reset and
-SLVT checks. Each own check also runs once on a bad input and must fail there.
+The test command is `make ci`. It runs the model's tests, the register crossing bench and the marker
+barrier case, the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size
+through detailed routing and the GDS, the flow's exit bars (router markers, slack, unrouted nets), the
+equivalence proof of the final netlist, the scan shift through every chain, the clock check, the floorplan and
+scan target check on the placed and routed layouts, the early sign-off on the placed layout, and the
+four-state reset, SLVT and power comparison checks. Each own check also runs once on a bad input and must fail
+there. A clean-clone run takes about half an hour on 15 cores.
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator, with the bank queue model built in |
+| `make regs-unit`, `make regs-unit-fails` | the register crossing bench: reset sweeps with path delays and late captures |
 | `make bench-four-state`, `make bench-random-start`, `make bench-pipes1` | the same runs in four states, from random start states, and on the one-pipe build |
-| `make synth`, `make place`, `make finish` | synthesis, the layout to placement, and on to the routed GDS under `build/flow/` |
+| `make synth`, `make place`, `make finish` | synthesis, the layout to placement, and on to the routed GDS, DEF, netlist, SPEF and SDC under `build/flow/` |
+| `make views` | the hand-off abstract LEF and a Liberty view of each corner |
 | `make equiv` | the final netlist against the RTL |
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
-| `make ir`, `make clock-report`, `make congestion` | early per-rail drop, skew and insertion of every register, routing demand by region |
+| `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound, routing demand by region |
+| `make power-compare` | virus power against the sustained workload's, both by the sign-off's power check on the routed layout |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
 `signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
@@ -81,16 +96,17 @@ simulation and equivalence tools that `tools/README.rst` names, with their versi
 
 ## Open items
 
-The RTL is not frozen yet: the first sign-off run asks for input port buffers and shift-mode hold repair,
-which are flow changes, and no RTL change is pending. Open at the commit of this README:
+Open at the commit of this README:
 
-- Setup and hold are closed only at the slow corner in the flow. Sign-off found one FF hold miss (-0.5 ps at
-  a register file's write address) and 12 hold misses in shift from `scan_in` (-72 ps worst).
-- 176 input ports meet logic with no buffer between (sign-off electrical check).
-- Static drop is 15 to 16% at a bank register file against 2.4%, at 204 mW of virus power. The bump feed
-  points were added after that run, and the drop map has not been read.
-- The scan ports have no port delay in the functional and BIST modes (sign-off constrained check), and
-  `runs/signoff.csv` has no recorded row yet.
-- The virus against sustained power comparison and the flat skew and insertion report over every register
-  are not run as own scripts yet.
-- No figure in this file is signed off. `runs/first-signoff.rst` lists every failing sign-off item.
+- No whole sign-off run has passed. The four checks that failed at freeze on configuration were run again on
+  the same layout after the fixes (run table, row freeze-fixes); a whole run of the final configuration is
+  still to be made.
+- The equivalence bad case had to move. On the netlist at freeze, with the first AND2 and with an AND2 at a
+  flop's D pin swapped, the checker ended with no answer (exit 2) after its 900 s budget. It now swaps the
+  gate behind `apb_pready`, where the difference shows within a few cycles of reset, and ends as a difference
+  (exit 1) in about six minutes.
+- The core reset reaches `shot_ready` and `dens_valid` through the asynchronous clear of the port
+  synchronizers, which the timer does not follow, so that path carries no timed bound. The bench's reset runs
+  show both ports falling in the cycle of the reset.
+- The virus against sustained comparison was made on the grid run's layout (commit 3dca9df), not on the layout
+  at freeze, and the virus leads by 7% only.
