@@ -69,3 +69,12 @@ them. The record row was written by this run.
 The flow, rerun with the changed SDC, gave the same DEF and netlist byte for byte, so the checks that passed
 here stand for the layout of commit 1657b2e. ``signoff run --only power,ir,exceptions,sdc --record`` on that
 layout follows in the run table.
+
+That run passed power (83.2 mW), ir (VDD 1.23% at clkbuf_leaf_19_clk_core, VSS 1.39% at clkbuf_leaf_77_clk_core)
+and exceptions. sdc still failed::
+
+    FAIL  sdc          29 of 33 items passed
+            fail input_delay/func: scan_in[0], ...: [0, 0] ns against the mean clock arrival at SS (max above 0)
+
+The check wants a budget whose maximum is above zero. A small positive budget for the scan ports, in the SDC
+and in the ``[[timing.port]]`` entry, needs a flow run and a whole sign-off run after it, and is open.

@@ -19,9 +19,10 @@ files have no layout and stay white.
 The design is **not signed off**. The whole sign-off run on the layout at RTL freeze
 (`runs/freeze-signoff.rst`, the layout of commit ce8a3e9, byte for byte that of commit 1657b2e) passed 25
 checks, with setup and hold met in every mode at SS, TT and FF. It failed ir (a VSS feed point off the grid),
-exceptions (a reset bound that matched no path), sdc (the scan ports' budgets unstated) and record. Those
-configuration misses were fixed in commit 1657b2e and the four checks were run again on the same layout, as
-the run table and `signoff/pending` show. No whole run has given SIGNOFF PASS yet.
+exceptions (a reset bound that matched no path), sdc (the scan ports' budgets unstated) and record. Commit
+1657b2e fixed the configuration, and a run of power, ir, exceptions and sdc on the same layout passed the
+first three (VDD 1.23%, VSS 1.39% at 83.2 mW). sdc still refuses the scan ports' zero budget in the
+functional and BIST modes, which stays in `signoff/pending`. No whole run has given SIGNOFF PASS yet.
 
 **RTL freeze.** No report, review finding or failing test calls for a further RTL change: the RTL is frozen
 at commit 495bc41. At 62% starting utilization its cells and macros give the outline **191.268 x 120.96 um,
@@ -38,7 +39,7 @@ a review finding or a failing test.
 | starting utilization | 62% | 62.0% at the floorplan | `make floorplan`, 495bc41 |
 | outline | about 1.6:1 | 191.268 x 120.96 um (1.58:1) | `make floorplan`, 495bc41 |
 | SLVT share | at most 28% of cells | 0% (the flow reads no SLVT view) | `make slvt-share`, 1657b2e |
-| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | VDD 1.23%; VSS in the run table | freeze-signoff, ce8a3e9; fix run, 1657b2e |
+| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | VDD 1.23%, VSS 1.39% at 83.2 mW | freeze-fixes, 1657b2e |
 | virus power above the sustained workload's | | virus 85.1 mW at freeze; 84.5 against 78.6 mW on the grid run's layout | freeze-signoff, ce8a3e9; ir-grid, 3dca9df |
 | clock skew over every register and register file | 30 ps (tree bound) | clk_core 21.3 ps, 346 to 368 ps of insertion; clk_apb 2.3 ps | `make clock-check`, 1657b2e |
 | router DRC | 0 | 0 | `make flow-gate`, 1657b2e |
@@ -98,9 +99,10 @@ simulation and equivalence tools that `tools/README.rst` names, with their versi
 
 Open at the commit of this README:
 
-- No whole sign-off run has passed. The four checks that failed at freeze on configuration were run again on
-  the same layout after the fixes (run table, row freeze-fixes); a whole run of the final configuration is
-  still to be made.
+- No whole sign-off run has passed. Of the four checks that failed at freeze on configuration, power, ir and
+  exceptions passed when run again on the same layout (run table, row freeze-fixes). sdc fails on the scan
+  ports' [0, 0] ns budget in func and bist ("max above 0"); the fix is a small positive budget in the SDC and
+  `signoff/sdb.toml`, then a flow run and a whole sign-off run, not done yet.
 - The equivalence bad case had to move. On the netlist at freeze, with the first AND2 and with an AND2 at a
   flop's D pin swapped, the checker ended with no answer (exit 2) after its 900 s budget. It now swaps the
   gate behind `apb_pready`, where the difference shows within a few cycles of reset, and ends as a difference
@@ -110,3 +112,6 @@ Open at the commit of this README:
   show both ports falling in the cycle of the reset.
 - The virus against sustained comparison was made on the grid run's layout (commit 3dca9df), not on the layout
   at freeze, and the virus leads by 7% only.
+- The flow does not repeat exactly between builds. A clean-clone CI run of commit 1657b2e gave +11.3 ps of
+  setup and +8.0 ps of hold in the flow's timer, against +10.3 and +18.0 ps in the working build whose layout
+  was signed off, so the sign-off figures above belong to that build's layout.
