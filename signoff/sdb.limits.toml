@@ -1,11 +1,11 @@
 # Magway-SDB shot density binner, one flat level (top module sdb).
-# Limits from the specification. The outline joins them at RTL freeze.
+# Limits from the specification, with the outline fixed at RTL freeze.
 
 kind = "block"
 kit = "asap7"
 
-# Ceiling, twice the planned 85,000 instances at two shot pipes.
-cells = 170000
+# Ceiling, twice the 58,000 cells that two shot pipes synthesize to.
+cells = 116000
 
 [limits]
 # Static drop of at most 3% per rail at 1.25 times the virus power.
@@ -91,3 +91,8 @@ min = 750
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 22
+
+# Outline at RTL freeze: 191.268 x 120.96 um, from 62% starting utilization at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 23136
