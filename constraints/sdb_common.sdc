@@ -80,15 +80,17 @@ if {$sdb_mode eq "shift"} {
     set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
     # Scan ports, south edge
-    # Outside shift the chains hold still and the board leaves scan_out unread, so these pins carry no
-    # transfer. We give them no outside delay: their paths need only fit the period, and the hold check keeps
-    # the 0 ns edge of shift, so that the layout's hold repair also covers the shift paths from scan_in.
-    foreach side {-max -min} {
-        set_input_delay {*}$core_edge $side 0 $core_scan_inputs
-        set_output_delay {*}$core_edge $side 0 $core_scan_outputs
-        set_input_delay {*}$apb_edge $side 0 $apb_scan_inputs
-        set_output_delay {*}$apb_edge $side 0 $apb_scan_outputs
-    }
+    # Outside shift the tester drives and samples the scan pins as it does the functional pins of the same
+    # clock, so the core chains get the shot bus's 300 ps and the APB chain the APB's 5 ns. The -min of 0 keeps
+    # the hold check of shift, so that the layout's hold repair also covers the shift paths from scan_in.
+    set_input_delay {*}$core_edge -max 300 $core_scan_inputs
+    set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+    set_output_delay {*}$core_edge -max 300 $core_scan_outputs
+    set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+    set_input_delay {*}$apb_edge -max 5000 $apb_scan_inputs
+    set_input_delay {*}$apb_edge -min 0 $apb_scan_inputs
+    set_output_delay {*}$apb_edge -max 5000 $apb_scan_outputs
+    set_output_delay {*}$apb_edge -min 0 $apb_scan_outputs
 }
 
 # Derates

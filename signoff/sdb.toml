@@ -44,12 +44,13 @@ modes = ["func", "bist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The chains hold still outside shift, and their ports need only fit the period there, from the clock edge
+# Outside shift the tester drives and samples the scan pins like the shot bus; the APB chain's pins get the
+# APB's 5 ns in the SDC, which covers this too
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
