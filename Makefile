@@ -16,6 +16,7 @@ include bench.mk
 include tools/tools.mk
 include ci.mk
 include checks.mk
+include signoff.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -6,7 +6,7 @@ CHECKS_OUT := build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_NETLIST ?= $(FLOW_DIR)/synth/sdb_synth.v
 
-.PHONY: four-state-reset four-state-reset-netlist four-state-reset-fails slvt-share slvt-share-fails
+.PHONY: four-state-reset four-state-reset-netlist four-state-reset-final four-state-reset-fails slvt-share slvt-share-fails
 
 # Four-state run from an unknown start through both resets
 four-state-reset:
@@ -15,6 +15,11 @@ four-state-reset:
 four-state-reset-netlist: $(FOUR_STATE_NETLIST)
 	$(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND) $(SIM4_NETLIST_OPTIONS)" \
 	    --out $(CHECKS_OUT)/four-state-netlist --netlist $(FOUR_STATE_NETLIST) --cells $(CELL_MODELS)
+
+# The same run on the routed netlist, whose scan chains are stitched
+four-state-reset-final: $(FLOW_DIR)/finish/sdb.odb
+	$(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND) $(SIM4_NETLIST_OPTIONS)" \
+	    --out $(CHECKS_OUT)/four-state-final --netlist $(FLOW_DIR)/route/sdb_final.v --cells $(CELL_MODELS) --stitched
 
 # The drain's active flag without its reset must leave dens_valid unknown
 four-state-reset-fails:

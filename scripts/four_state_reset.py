@@ -31,13 +31,20 @@ def rtl_files(rtl_root):
 def cell_library(cells_dir, out):
     """One file of the kit's cell models, with LVT and SLVT twins of each RVT cell.
 
-    The kit ships its behaviour for RVT only, and the other thresholds differ in timing alone. Cells that
-    tb/models also holds are left out, so that the bench's own model stands, as in the RTL runs.
+    The kit ships its behaviour for RVT only, and the other thresholds differ in timing alone. RVT cells that
+    tb/models also holds are left out, so that the bench's own model stands, as in the RTL runs; their LVT and
+    SLVT twins, which repair may swap in, come from the kit.
     """
     own = {os.path.splitext(os.path.basename(path))[0] for path in bench_models()}
     sources = sorted(glob.glob(os.path.join(cells_dir, "asap7sc7p5t_*_RVT_*.v")))
     if not sources:
         sys.exit(f"no RVT cell models in {cells_dir}")
+
+    # Tap and decap cells of a routed netlist have no ports, and the kit models them as empty modules
+    physical = os.path.join(cells_dir, "empty.v")
+    if not os.path.exists(physical):
+        sys.exit(f"no models of the physical cells in {cells_dir}")
+    sources.append(physical)
     primitives = {}
     modules = []
     for path in sources:
@@ -46,9 +53,8 @@ def cell_library(cells_dir, out):
         for match in PRIMITIVE.finditer(text):
             primitives.setdefault(match.group(1), match.group(0))
         for match in MODULE.finditer(text):
-            if match.group(1) in own:
-                continue
-            modules.append(match.group(0))
+            if match.group(1) not in own:
+                modules.append(match.group(0))
             for threshold in THRESHOLDS:
                 modules.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", match.group(0)))
     library = os.path.join(out, "cells.v")
@@ -65,6 +71,7 @@ def main():
     parser.add_argument("--rtl-root", default=ROOT, help="folder that holds the rtl/ to run")
     parser.add_argument("--netlist", help="a synthesized netlist of sdb, run in place of the RTL")
     parser.add_argument("--cells", help="the kit's Verilog cell models, for --netlist")
+    parser.add_argument("--stitched", action="store_true", help="the netlist holds the scan chains")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
@@ -83,6 +90,8 @@ def main():
 
     log = os.path.join(out, "run.log")
     command = shlex.split(arguments.simulator) + ["-f", listing, "--top", BENCH_TOP]
+    if arguments.stitched:
+        command.append("+stitched")
     with open(log, "w") as stream:
         try:
             result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=900)

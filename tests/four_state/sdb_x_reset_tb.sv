@@ -71,6 +71,9 @@ module sdb_x_reset_tb;
   // Port checks and the drain sink
   // Ports are sampled at the falling edge, half a cycle from the edges where the design and the
   // bench change them, so that a netlist without delays gives the same samples as the RTL.
+  // A stitched netlist drives scan_out from the last flop of each chain, which has no reset (no scan flop of
+  // the kit has one) and stays unknown until the first shift, so scan_out is checked only where it is tied.
+  bit stitched = $test$plusargs("stitched");
   bit in_reset_checks = 1'b0;
   bit after_reset_checks = 1'b0;
   int beats = 0;
@@ -84,7 +87,7 @@ module sdb_x_reset_tb;
       if ($isunknown(dens_last)) unknown("dens_last", dens_last, 1);
       if ($isunknown(apb_pready)) unknown("apb_pready", apb_pready, 1);
       if ($isunknown(apb_pslverr)) unknown("apb_pslverr", apb_pslverr, 1);
-      if ($isunknown(scan_out)) unknown("scan_out", scan_out, 16);
+      if (!stitched && $isunknown(scan_out)) unknown("scan_out", scan_out, 16);
       if (dens_valid === 1'b1 && $isunknown(dens_data)) unknown("dens_data with dens_valid", dens_data, 256);
     end
     if (in_reset_checks && (shot_ready !== 1'b0 || dens_valid !== 1'b0 || apb_pready !== 1'b0)) begin
