@@ -24,11 +24,12 @@ they are.
    * - shot pipes, parameter ``PIPES``
      - 2 (1 accepted)
    * - instances
-     - about 85,000 at ``PIPES=2``, about 55,000 at ``PIPES=1`` (estimates until the first synthesis)
+     - about 58,000 at ``PIPES=2``, the maximum of the parameter (58,148 synthesized cells at RTL freeze), and
+       about 40,600 at ``PIPES=1``
    * - memory macros
      - 16 ``fakeregfile_128x64`` (banks), 2 ``fakeregfile_64x64`` (shot FIFO)
    * - outline
-     - 210 x 131 um, 62% starting utilization
+     - 191.268 x 120.96 um (23,136 um2, 1.58 : 1), 62% starting utilization
    * - marker to first output beat
      - 16 cycles planned, 22 allowed
    * - sustained rate
@@ -646,12 +647,12 @@ Budgets
      - plan
      - status
    * - cells at ``PIPES=2``
-     - about 85,000: pipes 2 x 28,000, queues 7,500, banks 12,000, drain 2,000, input and FIFO control 1,500, BIST and
-       wrappers 3,000, APB and crossings 2,500
-     - estimate, first synthesis gives the count
+     - about 85,000 planned: pipes 2 x 28,000, queues 7,500, banks 12,000, drain 2,000, input and FIFO control
+       1,500, BIST and wrappers 3,000, APB and crossings 2,500
+     - 58,148 synthesized at RTL freeze, because one pipe came to about 16,400 cells, not 28,000
    * - cells at ``PIPES=1``
-     - about 55,000
-     - estimate
+     - about 55,000 planned
+     - about 40,600 synthesized
    * - flops
      - about 19,000, 15 chains of about 1,250 on ``clk_core``, one on ``clk_apb``
      - estimate
