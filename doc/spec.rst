@@ -429,16 +429,16 @@ Floorplan
 
 .. code-block:: text
 
-   y 131 +--------+-------------------+----------------------------------------------+
+   y 121 +--------+-------------------+----------------------------------------------+
          |        |                   | B0 pair  | B1 pair  | B2 pair  | B3 pair      |  north macro row
-   y  97 |  shot  |  pipe 0           +----------------------------------------------+
+   y  87 |  shot  |  pipe 1           +----------------------------------------------+
          |  pins  | F  decode area    |  bank queues, BIST muxes, crossbar landing,  |
          |  and   | I  pack issue --> |  drain collection           --> out register | dens pins
          |  input | F  pack issue --> |                                              | (east)
-         |  reg   | O  pipe 1         +----------------------------------------------+
+         |  reg   | O  pipe 0         +----------------------------------------------+
    y  34 |        |                   | B4 pair  | B5 pair  | B6 pair  | B7 pair      |  south macro row
    y   0 +--------+-------------------+----------------------------------------------+
-         x 0     x 12                x 103                                        x 210
+         x 0     x 12                x 84                                         x 191
                   APB, clocks, resets and test pins on the south edge, x 20 to 110
 
 Outline
@@ -545,8 +545,8 @@ banks (estimate before routing). The first placement's utilization by region and
 FIFO and pins
 ~~~~~~~~~~~~~
 
-The two FIFO macros stand about 12 um in from the west edge at mid-height, the slot 0 half north (next to pipe 0) and
-the slot 1 half south, mirrored so that their pins face east towards the pipes. The input register and screen sit in the
+The two FIFO macros stand about 12 um in from the west edge at mid-height, the slot 0 half south (next to pipe 0) and
+the slot 1 half north, mirrored so that their pins face east towards the pipes. The input register and screen sit in the
 strip between the pins and the macros, within the 418 ps input budget.
 
 .. list-table:: Pins by edge
@@ -560,11 +560,11 @@ strip between the pins and the macros, within the 418 ps input budget.
    * - west
      - ``shot_data[127:0]``, ``shot_valid``, ``shot_ready``
      - 130
-     - y 20 to 111, bit 0 at the north end and ascending southwards, so slot 0 faces its FIFO half
+     - y 20 to 111, bit 0 at the south end and ascending northwards, so slot 0 faces its FIFO half
    * - east
      - ``dens_data[255:0]``, ``dens_valid``, ``dens_last``, ``dens_ready``
      - 259
-     - y 34 to 97 (the middle band), bit 0 at the north end, next to the banks of block rows 0 and 1
+     - y 34 to 97 (the middle band), bit 0 at the south end and ascending northwards
    * - south
      - APB (81), ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
