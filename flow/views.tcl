@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: the abstract LEF, and the timing view of the corner in VIEW_CORNER
+# Hand-off views of the routed block: the abstract LEF, and the timing view and parasitics of the corner in VIEW_CORNER
 # Each corner's view is written in a run of its own. With both corners loaded, the fast view took the slow
 # corner's clock-to-output and hid hold misses at the level above.
 
@@ -7,14 +7,20 @@ set corners [list $corner]
 source [file dirname [info script]]/platform.tcl
 load_stage finish
 
+set views $flow_dir/views
+file mkdir $views
+
+# Parasitics of this corner
+# The kit's extraction rules hold one process model, so both corners get the same wire values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/sdb_$corner.spef
+read_spef $views/sdb_$corner.spef
+
 # Functional constraints without the port driver, which the integrating level supplies
 set ::clock_tree_built 1
 set ::sdb_timing_views 1
 read_sdc constraints/sdb_func.sdc
-read_spef $flow_dir/route/sdb_final.spef
 
-set views $flow_dir/views
-file mkdir $views
 write_timing_model -corner $corner -library_name sdb_$corner $views/sdb_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sdb.lef
