@@ -38,11 +38,19 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
 	cat $@
 
-# Hand-off timing view of one corner, and the abstract LEF with the slow one
-$(FLOW_DIR)/views/sdb_%.lib: $(FLOW_DIR)/finish/sdb.odb flow/views.tcl $(SDC_FILES)
+# Hand-off timing view and parasitics of one corner, and the abstract LEF with the slow one
+$(FLOW_DIR)/views/sdb_%.lib: $(FLOW_DIR)/finish/sdb.odb flow/views.tcl flow/platform.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/views.tcl \
 	    > $(FLOW_DIR)/views/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/views/$*.log; exit 1)
+	test -s $@
+	test -s $(FLOW_DIR)/views/sdb_$*.spef
+
+# Constraints of one mode at one corner as read on the routed layout: sdb_MODE_CORNER.sdc
+$(FLOW_DIR)/views/sdb_%.sdc: $(FLOW_DIR)/views/sdb_$$(lastword $$(subst _, ,$$*)).lib flow/mode_sdc.tcl $(SDC_FILES)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) FLOW_DIR=$(FLOW_DIR) \
+	    $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/mode_sdc.tcl > $(FLOW_DIR)/views/$*.log 2>&1 \
+	    || (tail -30 $(FLOW_DIR)/views/$*.log; exit 1)
 	test -s $@
 
 # Equivalence of the final netlist and the RTL
