@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
-    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
+    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture handoff \
+    handoff-fails FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -72,6 +73,22 @@ $(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_pict
 # Liberty view of each corner
 views: $(FLOW_DIR)/views/sdb_slow.lib $(FLOW_DIR)/views/sdb_fast.lib
 	test -s $(FLOW_DIR)/views/sdb.lef
+
+# Hand-off folder: the routed database, GDS, DEF, LEF, netlist, and the Liberty, SPEF and SDC of each corner and
+# mode, with a manifest that names the commit
+HANDOFF := build/handoff
+HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(FLOW_DIR)/views/sdb_$(mode)_$(corner).sdc))
+
+handoff: finish views $(HANDOFF_MODE_SDC)
+	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(FLOW_DIR)
+
+# A folder with one view empty and the rest missing must fail on every file
+handoff-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/handoff.py tests/cases/handoff_bad > $(CHECKS_OUT)/handoff_bad.log
+	grep -x 'FAIL  sdb.lef is empty' $(CHECKS_OUT)/handoff_bad.log
+	grep -x 'FAIL  sdb_fast.spef is missing' $(CHECKS_OUT)/handoff_bad.log
+	grep -x '1 passed, 15 failed' $(CHECKS_OUT)/handoff_bad.log
 
 # Routing demand by region of the floorplan, from the global route's guides
 congestion: $(FLOW_DIR)/grt/congestion_map.rpt
