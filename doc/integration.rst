@@ -1,0 +1,399 @@
+Magway-SDB integration notes
+============================
+
+Magway-SDB is hardened as one flat block, top module ``sdb``, with its own power grid up to M9, its own two clock
+trees and 18 register files inside. The chip places it as a hard macro, lands bumps on its M9 straps, and connects
+the shot bus on the west edge, the density bus on the east edge, and APB, clocks, resets and test pins on the south
+edge. Nothing is routed over it, since every layer from M1 to M9 is blocked in its abstract. These notes give what the
+chip needs from the block and what the block needs from the chip. The ports' behaviour is given in the interface
+specification (Magway-SDB interface), and the design in the specification.
+
+Figures marked *layout* come from the flow run of commit 2147edb (``make finish``, ``make views``,
+``make clock-report CLOCK_STAGE=finish``, ``make scan-shift``) and from the sign-off's power and ir checks on that
+layout. That run gave an outline of 191.214 x 120.96 um, and setup and hold met in the flow's timer at +11.8 ps
+and +17.2 ps. They will be replaced by the figures of the signed-off run.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the routed layout and its views and copies them into ``build/handoff/``, which is never
+committed. A missing or empty file fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``sdb.odb``, ``sdb.def``
+     - routed database with fill, and its DEF
+   * - ``sdb.gds``
+     - GDS with the kit's cells merged. The register files have no layout in the kit and stay empty cells.
+   * - ``sdb.lef``
+     - abstract, every layer blocked over the whole outline, signal pins on the edges, and VDD and VSS pins on every
+       M9 strap of their own rail as well as at the outline
+   * - ``sdb.v``
+     - routed netlist without fill cells, scan inserted
+   * - ``sdb_slow.lib``, ``sdb_fast.lib``
+     - timing views of the functional mode at the slow and the fast corner
+   * - ``sdb_slow.spef``, ``sdb_fast.spef``
+     - parasitics of each corner
+   * - ``sdb_MODE_CORNER.sdc``
+     - constraints of the ``func``, ``shift`` and ``bist`` modes, as read on the routed layout at each corner
+   * - ``sdb_layout.sdc``
+     - constraints of the layout flow, with ``scan_en`` and ``test_mode`` free
+   * - ``manifest.txt``
+     - every file with its size and the commit that it was built from. A working tree that differs from that commit
+       is named as modified, with the files that differ.
+
+Each Liberty view, each SPEF and each mode's SDC is written in a session that loads only its own corner. With both
+corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at the chip level.
+The kit's extraction rules hold one process model, so the two SPEF files carry the same wire values. Two extractions
+of the same layout differ in the last digit of a few hundred values.
+
+The SDC files are written after the clock tree is built, so every port delay counts from a reference pin in the
+block's tree (see Port budgets). That pin differs between corners, which is why each mode has a file for each corner.
+The times are in ps and the loads in fF.
+
+Outline and pins
+----------------
+
+The outline is 191.214 x 120.96 um (*layout*). Every signal pin is a 0.2 x 0.024 um rectangle on the die edge, placed
+by ``flow/pins.py`` in bit order along each edge. On the west and east edges bit 0 is the southernmost pin of its bus,
+and on the south edge the pins run west to east in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 30 14 40
+
+   * - edge
+     - layer
+     - pins, in order
+     - span (um)
+     - notes
+   * - west
+     - M4
+     - ``shot_data[0]`` to ``shot_data[127]``, ``shot_valid``, ``shot_ready`` (130)
+     - y 2.22 to 118.76
+     - 0.432 um pitch. ``shot_data[64:0]`` lie south of the shot FIFO (y 2.22 to 30.20) and the rest north of it
+       (y 90.78 to 118.76), since the FIFO register files stand against the edge.
+   * - east
+     - M4
+     - ``dens_data[0]`` to ``dens_data[255]``, ``dens_valid``, ``dens_last``, ``dens_ready`` (259)
+     - y 35.68 to 85.26
+     - 0.192 to 0.24 um pitch, between the two register file rows
+   * - south
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``clk_apb``, ``rst_apb_n``, ``clk_core``,
+       ``rst_core_n``, ``apb_paddr[0:11]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0:31]``,
+       ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr`` (119)
+     - x 8.27 to 76.04
+     - at least 0.48 um apart, in the gaps between the block's M5 straps
+   * - north
+     - 
+     - none
+     -
+     -
+
+Note that the pin table in the specification, section Floorplan, puts bit 0 at the north end of the west and east
+edges. The layout follows the pin script, and the DEF and LEF are what the chip must match.
+
+Clocks
+------
+
+Both clocks enter as ports on the south edge and are asynchronous to each other. The block has no generated clock.
+``clk_core`` feeds 11 clock gates (one a pipe, one a bank, one for the drain) and the ungated registers, and its tree
+also reaches the read and write clocks of the 18 register files. ``test_mode`` opens every gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - period, ``func`` and ``bist``
+     - period, ``shift``
+     - insertion, port to register clock pins (*layout*)
+   * - ``clk_core``
+     - 740.7 ps (1.35 GHz)
+     - 10 ns
+     - 380.7 to 399.5 ps, mean 392.2 ps at SS (late), 179.2 to 188.7 ps at FF (early), 11,572 sinks
+   * - ``clk_apb``
+     - 10 ns
+     - 10 ns
+     - 93.9 to 95.0 ps at SS (late), 42.0 to 42.8 ps at FF (early), 82 sinks
+
+The insertion figures include the 5% derates. The skew over every register and register file is 18.7 ps on
+``clk_core`` and 1.1 ps on ``clk_apb``, against the tree's bound of 30 ps (``make clock-check``). The chip's tree must
+reach ``clk_core`` about 390 ps earlier than its own registers at the slow corner so that the shot and density
+buses see a balanced clock (see Port budgets). Both clocks must run during either reset.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are active low. Each asserts asynchronously in its own domain and is released
+through a two-flop reset synchronizer there (``sdb_reset_sync``). The other domain samples it through a two-flop
+synchronizer (``sdb_sync``) and clears its end of the register access toggle pair, including the two delay flops of
+each ``sdb_toggle_sync``. The slowest thing a reset must clear is that APB end, which takes four ``clk_apb`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - reset
+     - minimum
+     - a reset of this domain alone
+   * - ``rst_core_n``
+     - 40 ns
+     - ``shot_ready`` and ``dens_valid`` fall at once. The open tile, the FIFO, the pipes and any drain are lost,
+       the counters, STATUS and BIST_FAIL are cleared and a running BIST is abandoned. After the release the core
+       clears both tile buffers for 128 core cycles (95 ns) before ``shot_ready`` rises. SCRATCH keeps its value. A
+       core-backed APB access pending at the reset completes with ``apb_pslverr``.
+   * - ``rst_apb_n``
+     - 40 ns
+     - ``apb_pready`` falls at once and an access in progress is abandoned. SCRATCH returns to 0. The core keeps
+       running, and shots, tiles, counters and BIST go on.
+
+The 40 ns are four ``clk_apb`` periods with both clocks running, and hold for either reset alone or both together,
+in any order. In ``test_mode`` each reset pin drives its own domain's resets directly, without the synchronizer.
+The reset pins are timed as asynchronous inputs, bounded by one core period (740 ps) to every register, clock gate and
+register file, so the chip needs no timed relation between a reset pin and a clock.
+
+Port budgets
+------------
+
+Every port budget is an outside delay, counted from the mean clock arrival at the block's registers, not from the
+clock pin. In the SDC this is a ``-reference_pin`` on a register of that clock whose arrival is closest to the mean
+at every corner. The chip's part of each path (its register, wires and clock) must fit in the outside delay measured
+from that arrival, so the chip's tree must match the block's insertion given under Clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - ports
+     - clock
+     - outside delay, ``func`` and ``bist``
+     - block's part
+   * - ``shot_data``, ``shot_valid`` in, ``shot_ready`` out
+     - ``clk_core``
+     - 300 ps (min 0)
+     - 418.7 ps, pin to input register or output register to pin
+   * - ``dens_ready`` in, ``dens_data``, ``dens_valid``, ``dens_last`` out
+     - ``clk_core``
+     - 330 ps (min 0)
+     - 388.7 ps
+   * - ``apb_*``
+     - ``clk_apb``
+     - 5 ns (min 0)
+     - 4,978 ps
+   * - ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``clk_core``
+     - 300 ps (min 0)
+     -
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_apb``
+     - 5 ns (min 0)
+     -
+   * - every port in ``shift``
+     - its chain's clock
+     - 3 ns (min 0)
+     - 6,978 ps
+   * - ``rst_core_n``, ``rst_apb_n``, ``test_mode``, ``scan_en``
+     -
+     - not budgeted
+     - asynchronous or static
+
+Each budget assumes a BUFx4 driver and a 4 fF load at the pin, which the mode SDC files set. The Liberty views leave
+the driver out, so the chip's own driver counts once. The hold side of every budget is 0 ps, so the chip's data must
+not change before the clock edge reaches the block's registers.
+
+For example, the slow view gives ``shot_data[0]`` a setup of -122 ps and a hold of +216 ps against the edge at the
+``clk_core`` pin, and ``dens_valid`` a clock-to-output of 563 ps. Both follow from the 392 ps of insertion. A chip
+whose tree reaches the block's ``clk_core`` pin at the same time as its own registers would miss hold on the shot
+bus, which is why the chip's tree has to allow for the block's insertion.
+
+Power
+-----
+
+The block has two supplies, VDD (0.7 V nominal) and VSS, on M1 and M2 rails, M5, M6 and M7 straps every 5.4 um a
+rail, and M8 and M9 straps 1.75 um wide every 50/9 um (5.556 um), alternating between the rails. Each rail has its own
+array of 16 um bumps at a 50 um pitch about the die centre, VSS offset by (25, 25) um from VDD, and a bump is kept
+only where it lies wholly on the die. That gives 8 bumps a rail on this outline, each over three M9 straps of its
+own rail only.
+
+.. list-table:: Bump centres on the outline of 191.214 x 120.96 um (*layout*, ``flow/floorplan.py``)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 33.107, 83.107, 133.107, 183.107
+     - 47.98, 97.98
+   * - VSS
+     - 8.107, 58.107, 108.107, 158.107
+     - 22.98, 72.98
+
+The bump places move with the outline. ``make power-sources`` copies the feed points of each bump (every 2 um along
+each M9 strap under it) into the sign-off's power sources, and CI checks that copy against the floorplan.
+
+IR drop
+-------
+
+The specification limits the static drop to 3% per rail at 1.25 times the virus power, which is 2.4% at the virus
+power, because a static drop scales with current. Sign-off measures the block's drop from the M9 feed points under
+its bumps to every cell and register file supply pin, with ideal supplies at those points, and holds the block to the
+whole limit there. At the chip the drops of the two levels add, so the limit is shared out. We give the block the
+drop that it measured, scaled to 1.25 times the virus power, and leave the rest of the 3% to the chip.
+
+.. list-table:: Static drop per rail of 0.7 V at TT (*layout*, ``signoff run signoff/sdb.toml --only power,ir``)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - rail
+     - block, at virus power
+     - block, at 1.25 times
+     - left for the chip at 1.25 times
+   * - VDD
+     - 1.22% (8.5 mV)
+     - 1.52% (10.7 mV)
+     - 1.48% (10.3 mV)
+   * - VSS
+     - 1.43% (10.0 mV)
+     - 1.78% (12.5 mV)
+     - 1.22% (8.5 mV)
+
+Whatever the chip drops between its supply and these bumps (package, bumps and any top-level metal) must stay within
+the last column, with the block at 1.25 times the virus power. A later change to the block's grid or power must keep
+its drop within the third column. The worst points were a clock buffer at (9.9, 58.1) um on VDD and one at
+(147.7, 118.8) um on VSS. The virus power was 84.8 mW at TT (*layout*), with each register file drawing the
+specification's fixed figure (1.8 mW for a 128x64 and 1.0 mW for a 64x64).
+
+Scan and test pins
+------------------
+
+Every functional flop is a scan flop (ASAP7 ``SDFH``, which has only an inverted output). Only the flops of the two
+reset synchronizers stay out of the chains. There are 16 chains, stitched in placement order, and no chain crosses a
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - chains
+     - clock
+     - flops each
+     - notes
+   * - 0 to 14
+     - ``clk_core``
+     - 768 or 769
+     - 5 chains of 768 and 10 of 769 (*layout*, ``build/flow/stitch/chains.rpt``)
+   * - 15
+     - ``clk_apb``
+     - 80
+     - the APB slave's registers
+
+Every flop inverts, so a chain of odd length delivers the inverse of what was shifted in. Shift runs with
+``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz, and a pattern load takes 769 shifts (7.7 us). In
+functional use and BIST both pins must be tied to 0. ``make scan-shift`` shifts a random pattern through every chain
+of the stitched netlist, and all 16 chains passed (*layout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pin
+     - use
+   * - ``test_mode``
+     - 1 in scan. Opens every clock gate and hands each reset pin straight to its domain's resets.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - chain i, i = 0 to 15. Outside shift they are timed like the functional pins of their clock.
+
+Memory BIST
+-----------
+
+BIST is started and read over APB. A write of 1 to BIST_CTRL bit 0 closes the input, waits until every unit is
+idle, and runs March C- on all 18 register files in parallel at the core clock, about 800 core cycles. It leaves
+every word at zero. A tile that was open when BIST started is lost and flagged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - address
+     - register
+     - use
+   * - 0x010
+     - STATUS
+     - [0] core_ready, [1] bist_busy, [2] bist_done, [3] bist_fail, [4] tile_lost
+   * - 0x014
+     - BIST_CTRL
+     - write bit 0 to start (ignored while bist_busy), reads 0
+   * - 0x018
+     - BIST_FAIL
+     - bit 2b + k for bank b buffer k (bits 15:0), bit 16 for FIFO slot 0, bit 17 for FIFO slot 1
+
+The chip polls STATUS until bist_busy is low and bist_done is set, then reads BIST_FAIL. Two runs of the testbench
+show BIST working from APB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - bench run
+     - what it shows
+   * - ``+test=bist``
+     - a clean BIST ends with bist_done, no fail bit and BIST_FAIL at 0, including a start during traffic, a second
+       start while busy and a start during the post-reset clear
+   * - ``+test=bist_fault +ram_fault_64=5:7``
+     - with bit 7 of word 5 stuck in each FIFO register file model, BIST ends with bist_fail and BIST_FAIL at
+       0x0003_0000
+
+The sign-off's gatesim check runs every bench run, both BIST runs among them, on the synthesized netlist and on the
+final routed netlist, from three random start states and from all ones. The sign-off run that ran them is named in
+the README's targets table.
+
+Timing views and corners
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - view
+     - corner
+     - use
+   * - ``sdb_slow.lib``
+     - SS, 0.63 V, 100 C
+     - setup, functional mode
+   * - ``sdb_fast.lib``
+     - FF, 0.77 V, 0 C
+     - hold, functional mode
+
+Sign-off times the block in every mode at SS, TT and FF with 5% derates on cells and nets. The hand-off views cover
+the functional mode at the slow and fast corners, which bound the chip's paths to the block. The ``bist`` mode uses
+the same port budgets as ``func``, and ``shift`` runs at 10 ns. The views leave out the exceptions that end on a list
+of pins (the reset pins' bounds), so they may be tighter than the block on the reset pins.
+
+The register files have only a typical view (0.7 V, 25 C), which sign-off and the views use at every corner with
+twice the cells' derate (10%). Every figure that rests on them is an estimate: the bank read paths and the register
+file clock pins in both timing views, the register files' part of the power, and so of the drop, and the
+BIST run, whose faults come from the register files' simulation models. Before tape-out the views of the real
+memories replace these, and the block must be timed and analysed again.
+
+Sign-off record
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - where it stands
+   * - final sign-off run
+     - The run name and commit are in the README's targets table, and the run record is under ``runs/``.
+   * - figures in these notes
+     - from the flow run of commit 2147edb, to be replaced by those of the signed-off run

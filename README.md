@@ -5,7 +5,8 @@ against the cells of its 4 x 4-cell window, the covered area of every cell is ad
 tile held in 16 two-port register files, and a closed tile streams out east as 256 beats of 256 bits while
 the next one accumulates. The block is one flat level, top module `sdb`, in ASAP7 at 1.35 GHz, with full
 scan, clock gating and memory BIST over APB. The specification is `doc/spec.rst`, the behaviour at the ports
-and registers `doc/interface.rst`, and the review of the plan `doc/design_review.rst`.
+and registers `doc/interface.rst`, the review of the plan `doc/design_review.rst`, and what the chip needs to place
+the block `doc/integration.rst`.
 
 ![Routed layout, M2 to M4](runs/freeze-route.png)
 
@@ -68,7 +69,8 @@ there. A clean-clone run takes about half an hour on 15 cores.
 | `make regs-unit`, `make regs-unit-fails` | the register crossing bench: reset sweeps with path delays and late captures |
 | `make bench-four-state`, `make bench-random-start`, `make bench-pipes1` | the same runs in four states, from random start states, and on the one-pipe build |
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, and on to the routed GDS, DEF, netlist, SPEF and SDC under `build/flow/` |
-| `make views` | the hand-off abstract LEF and a Liberty view of each corner |
+| `make views` | the hand-off abstract LEF, and a Liberty view and SPEF of each corner |
+| `make handoff` | the hand-off folder `build/handoff/`: database, GDS, DEF, LEF, netlist, Liberty, SPEF and each mode's SDC, with a manifest |
 | `make equiv` | the final netlist against the RTL |
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
@@ -93,7 +95,7 @@ simulation and equivalence tools that `tools/README.rst` names, with their versi
 | `signoff/` | sign-off configuration, locked limits, bump feed points and the list of open items |
 | `scripts/`, `tests/` | own checks, unit benches and test cases |
 | `runs/` | run table and records |
-| `doc/` | specification, interface and plan review |
+| `doc/` | specification, interface, plan review and integration notes |
 
 ## Open items
 
