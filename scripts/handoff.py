@@ -19,7 +19,7 @@ CONTENTS = [
     ("sdb.odb", "finish/sdb.odb", "routed database with fill"),
     ("sdb.gds", "route/sdb_final.gds", "GDS with the kit's cells merged (the register files have no layout)"),
     ("sdb.def", "route/sdb_final.def", "routed DEF"),
-    ("sdb.lef", "views/sdb.lef", "abstract LEF"),
+    ("sdb.lef", "views/sdb.lef", "abstract LEF, with VDD and VSS pins on their M9 straps"),
     ("sdb.v", "route/sdb_final.v", "routed netlist without fill cells"),
 ]
 for corner, pvt in CORNERS.items():
