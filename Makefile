@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
-    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
+    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture \
+    ir-map ir-map-fails FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -121,6 +122,21 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
+
+# Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
+# checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)
+IR_RUN ?= build/so-ir
+ir-map: $(FLOW_DIR)/finish/sdb.odb
+	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def signoff/sdb.limits.toml $(FLOW_DIR)/ir_map \
+	    --plan $(FLOW_DIR)/floorplan/plan.json
+
+# A run whose VDD pins drop 6.5 mV where its report says 3.5 mV must fail on VDD alone
+ir-map-fails:
+	@mkdir -p $(FLOW_DIR)
+	! $(PYTHON) flow/ir_map.py tests/cases/ir_map_bad tests/cases/ir_map_bad/sdb.def signoff/sdb.limits.toml \
+	    $(FLOW_DIR)/ir_map_bad > $(FLOW_DIR)/ir_map_bad.log
+	grep -x 'FAIL  VDD worst drop 6.500 mV at first, sign-off 3.50 mV at first' $(FLOW_DIR)/ir_map_bad.log
+	test $$(grep -c '^FAIL' $(FLOW_DIR)/ir_map_bad.log) -eq 1
 
 # Bump feed points for the sign-off's drop analysis, from the floorplan of this netlist
 power-sources: $(FLOW_DIR)/floorplan/sdb.odb

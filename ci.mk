@@ -43,8 +43,10 @@ flow-gate-fails:
 	! $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate_bad --pending /dev/null > $(FLOW_DIR)/flow_gate_bad.log
 	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
 
-# Own checks: unknown outputs after reset, the SLVT share of the placed layout and the power comparison's bad case
+# Own checks: unknown outputs after reset, the SLVT share of the placed layout, and the bad cases of the power
+# comparison and the drop map
 ci-checks:
 	$(MAKE) four-state-reset four-state-reset-fails
 	$(MAKE) slvt-share slvt-share-fails
 	$(MAKE) power-compare-fails
+	$(MAKE) ir-map-fails

@@ -59,7 +59,7 @@ barrier case, the sign-off command's lock, design, bench, mutant and coverage ch
 through detailed routing and the GDS, the flow's exit bars (router markers, slack, unrouted nets), the
 equivalence proof of the final netlist, the scan shift through every chain, the clock check, the floorplan and
 scan target check on the placed and routed layouts, the early sign-off on the placed layout, and the
-four-state reset, SLVT and power comparison checks. Each own check also runs once on a bad input and must fail
+four-state reset, SLVT and power comparison checks, and the drop map's bad case. Each own check also runs once on a bad input and must fail
 there. A clean-clone run takes about half an hour on 15 cores.
 
 | target | what it does |
@@ -74,6 +74,7 @@ there. A clean-clone run takes about half an hour on 15 cores.
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
 | `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound, routing demand by region |
 | `make power-compare` | virus power against the sustained workload's, both by the sign-off's power check on the routed layout |
+| `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
 `signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
