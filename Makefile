@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
     scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture \
-    ir-map ir-map-fails FORCE
+    ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -122,6 +122,12 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
+
+# Floorplan of the routed layout: cell density, register files by unit and pins by edge
+floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
+
+$(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
+	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@
 
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)

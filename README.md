@@ -75,6 +75,7 @@ there. A clean-clone run takes about half an hour on 15 cores.
 | `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound, routing demand by region |
 | `make power-compare` | virus power against the sustained workload's, both by the sign-off's power check on the routed layout |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
+| `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
 `signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
