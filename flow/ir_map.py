@@ -177,9 +177,10 @@ def draw(path, die, grids, worst, plan, macros, scale_mv):
     canvas.save(path, (-4, -42, bar_width + 4, height + 12), 1400)
 
 
-def write_report(path, supply, power_mw, signoff_power_mw, summary, worst):
+def write_report(path, run, supply, power_mw, signoff_power_mw, summary, worst):
     supply_mv = supply * 1000.0
-    lines = ["Static drop of each rail at the virus power, from the sign-off's per-pin voltages",
+    lines = [f"Static drop of each rail at the virus power, written by flow/ir_map.py from the per-pin voltages of "
+             f"the sign-off run in {run}",
              f"supply {supply:.2f} V, power {power_mw:.2f} mW summed over instances "
              f"(sign-off {signoff_power_mw:.2f} mW)",
              f"At {LIMIT_SCALE} x the virus power the drop is {LIMIT_SCALE} x the drop below, by the linearity of a "
@@ -233,7 +234,7 @@ def main():
                             f"at {signoff_name}")
         worst[rail] = worst_instances(names, xs, ys, drops, power)
         grids[rail] = drop_grid(xs, ys, drops, die[2], die[3])
-    write_report(os.path.join(args.out, "worst.rpt"), SUPPLY, power_mw, signoff_power_mw, summary, worst)
+    write_report(os.path.join(args.out, "worst.rpt"), args.run, SUPPLY, power_mw, signoff_power_mw, summary, worst)
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
