@@ -94,9 +94,6 @@ class Canvas:
     def box(self, layer, x0, y0, x1, y1):
         self.cell.shapes(layer).insert(db.DBox(x0, y0, x1, y1))
 
-    def region(self, layer, region):
-        self.cell.shapes(layer).insert(region)
-
     def text(self, layer, string, x, y, size, align="left", vertical=False):
         """Text size um high with its baseline at y, aligned left, centre or right on x."""
         halign = {"left": db.HAlign.HAlignLeft, "centre": db.HAlign.HAlignCenter, "right": db.HAlign.HAlignRight}[align]
