@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
     scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture handoff \
-    handoff-fails FORCE
+    handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -139,6 +139,27 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    -rd aspect=$$($(PYTHON) -c 'import json; p = json.load(open("$(FLOW_DIR)/floorplan/plan.json")); print(p["height"] / p["width"])') \
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
+
+# Floorplan of the routed layout: cell density, register files by unit and pins by edge
+floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
+
+$(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
+	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@
+
+# Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
+# checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)
+IR_RUN ?= build/so-ir
+ir-map: $(FLOW_DIR)/finish/sdb.odb
+	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def signoff/sdb.limits.toml $(FLOW_DIR)/ir_map \
+	    --plan $(FLOW_DIR)/floorplan/plan.json
+
+# A run whose VDD pins drop 6.5 mV where its report says 3.5 mV must fail on VDD alone
+ir-map-fails:
+	@mkdir -p $(FLOW_DIR)
+	! $(PYTHON) flow/ir_map.py tests/cases/ir_map_bad tests/cases/ir_map_bad/sdb.def signoff/sdb.limits.toml \
+	    $(FLOW_DIR)/ir_map_bad > $(FLOW_DIR)/ir_map_bad.log
+	grep -x 'FAIL  VDD worst drop 6.500 mV at first, sign-off 3.50 mV at first' $(FLOW_DIR)/ir_map_bad.log
+	test $$(grep -c '^FAIL' $(FLOW_DIR)/ir_map_bad.log) -eq 1
 
 # Bump feed points for the sign-off's drop analysis, from the floorplan of this netlist
 power-sources: $(FLOW_DIR)/floorplan/sdb.odb

@@ -16,3 +16,4 @@ ir-grid,signoff --only power ir,not measured,not measured,not measured,0,0,not r
 freeze-signoff,signoff,+18.0 (func SS),0,+16.9 (FF every mode),0,0,10224 (cells),whole run on the layout of commit ce8a3e9 (RTL of 495bc41); 25 checks pass; ir (VSS feed point off the grid) exceptions (dead reset bound) sdc (scan port budgets) record fail; VDD 1.23%; 85.1 mW; see freeze-signoff.rst
 freeze-fixes,signoff --only power ir exceptions sdc,same as freeze-signoff,0,same as freeze-signoff,0,0,10224 (cells),same layout byte for byte after the fixes of commit 1657b2e; power 83.2 mW; ir passes (VDD 1.23%, VSS 1.39%); exceptions pass; sdc fails on the scan ports' [0, 0] ns budget
 repeatability,finish (five builds),+11.3 (flow SS),0,+8.0 (flow),0,0,not recorded,two clean clones and one under env -i of commit e06e2d4 and two incremental builds: every stage byte-identical; see repeatability.rst
+ir-map,signoff --only power ir,not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 2147edb at 84.84 mW; drop 1.22% VDD (8.53 mV) and 1.43% VSS (9.99 mV); at 1.25 x by linearity 1.52% and 1.78% against 3%; hot spots at the far ends of the bank channels and on the FIFO wall and not in the strip; see ir-map.rst
