@@ -9,8 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
-    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
+    scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -40,7 +40,8 @@ stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
-finish_inputs = $(FLOW_DIR)/drt/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
+finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 
 # Outline, macro slots and bumps from the synthesized area
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
@@ -51,7 +52,7 @@ $(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floor
 	$(PYTHON) flow/pins.py $< $(FLOW_DIR)/floorplan/plan.json $@
 
 synth: $(FLOW_DIR)/synth/sdb_synth.v
-floorplan macros pins taps pdn scan place stitch cts grt drt: %: $(FLOW_DIR)/%/sdb.odb
+floorplan macros pins taps pdn scan place stitch cts grt drt eco: %: $(FLOW_DIR)/%/sdb.odb
 ir: $(FLOW_DIR)/ir/ir.rpt
 
 # Fill and the final views, the GDS merged from the kit's cells, and a picture of the routed layout

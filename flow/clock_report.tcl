@@ -7,8 +7,10 @@ load_stage $stage
 set ::clock_tree_built 1
 read_sdc constraints/sdb_flow.sdc
 set_wire_rc -clock -layer M5
-if {$stage in {drt finish}} {
-    read_spef [expr {$stage eq "drt" ? "$flow_dir/drt/sdb.spef" : "$flow_dir/route/sdb_final.spef"}]
+if {$stage eq "finish"} {
+    read_spef $flow_dir/route/sdb_final.spef
+} elseif {$stage in {drt eco}} {
+    read_spef $flow_dir/$stage/sdb.spef
 } elseif {$stage eq "grt"} {
     estimate_parasitics -global_routing
 } else {

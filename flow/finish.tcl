@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/reports.tcl
-load_stage drt
+load_stage eco
 set ::clock_tree_built 1
 read_sdc constraints/sdb_flow.sdc
 set reports $flow_dir/finish

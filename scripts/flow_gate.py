@@ -91,7 +91,8 @@ def main():
             failed += 1
             print(f"FAIL  {text}")
 
-    markers = count_markers(f"{args.flow_dir}/drt/drc.rpt")
+    # The ECO stage routes last, and copies the detailed route's report when it changes nothing.
+    markers = count_markers(f"{args.flow_dir}/eco/drc.rpt")
     judge("flow_router_drc", markers == 0, f"router DRC markers: {markers}")
 
     summary = read_summary(f"{args.flow_dir}/finish/summary.rpt")
