@@ -23,7 +23,7 @@ $(FLOW_DIR)/synth/sdb_synth.v: $(FLOW_DIR)/synth/inputs.sha
 $(FLOW_DIR)/%/sdb.odb: $(FLOW_DIR)/%/inputs.sha
 	FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/$*.tcl > $(FLOW_DIR)/$*/$*.log 2>&1 \
 	    || (tail -30 $(FLOW_DIR)/$*/$*.log; exit 1)
-	grep -E '^(macros|scan|Design area|\[ERROR)' $(FLOW_DIR)/$*/$*.log | tail -5 || true
+	grep -E '^(macros|scan|eco|Design area|\[ERROR)' $(FLOW_DIR)/$*/$*.log | tail -6 || true
 
 # Reports on a saved stage that write no database
 $(FLOW_DIR)/ir/ir.rpt: $(FLOW_DIR)/ir/inputs.sha
@@ -36,6 +36,12 @@ $(FLOW_DIR)/ir/ir.rpt: $(FLOW_DIR)/ir/inputs.sha
 $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/clock_report.tcl \
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
+	cat $@
+
+# Core reset to the port flags on a saved routed stage
+$(FLOW_DIR)/%/reset_ports.rpt: $(FLOW_DIR)/%/sdb.odb flow/reset_ports.tcl $(SDC_FILES)
+	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/reset_ports.tcl \
+	    > $(FLOW_DIR)/$*/reset_ports.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/reset_ports.log; exit 1)
 	cat $@
 
 # Hand-off timing view of one corner, and the abstract LEF with the slow one
