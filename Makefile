@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
-    scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
+    reset-ports scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -83,6 +83,10 @@ $(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
 # Insertion delay and skew of each clock on a saved stage from cts on
 CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
+
+# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
+RESET_STAGE ?= finish
+reset-ports: $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v

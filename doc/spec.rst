@@ -363,6 +363,62 @@ time, so a 40 ns pulse leaves no stale toggle in flight. In ``test_mode`` each d
 bypassed and the pin drives its resets directly, while the other domain still samples it through its two flops, so the
 pulse itself must contain four ``clk_apb`` edges, which 40 ns holds in any phase. Both clocks must run during a reset.
 
+Reset to the port flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside shift, ``rst_core_n`` reaches ``shot_ready`` and ``dens_valid`` only through the asynchronous reset pin of
+the second flop of each port's ``sdb_reset_sync`` (``DFFASRHQNx1_ASAP7_75t_R``), then its bypass gate and the AND
+after the port flop. The kit models that flop's state inverted, so in its Liberty view the reset is a ``preset``
+arc from ``RESETN`` to ``QN``:
+
+.. code-block:: text
+
+   ff (IQN,IQNN) {
+     clear : "!SETN";
+     preset : "!RESETN";
+   ...
+   pin (QN) {
+     function : "IQN";
+     timing () {
+       related_pin : "RESETN";
+       timing_sense : negative_unate;
+       timing_type : preset;
+
+The arc exists, but the timer follows preset and clear arcs only when a setting of the timing engine turns them
+on. No SDC command does that, and sign-off times with them off, so a ``set_max_delay`` from ``rst_core_n`` to
+these ports matches no path and the constraints give none. The path is therefore not timed. The ports' recovery
+checks at ``RESETN`` and the clocked paths from ``QN`` to the ports are timed as usual.
+
+The bench stands in for the missing bound. At every ``clk_core`` edge after the core reset falls, except an edge at
+the same instant, it fails a run in which ``shot_ready`` or ``dens_valid`` is high while ``rst_core_n`` is low
+(the port rules in ``tb/sdb_tb.sv``). The ``resets`` run (``+test=resets``) asserts the core reset 0.3 and 0.55 of a
+period after an edge in traffic, alone, with the APB reset, overlapping it and in each cycle of a core-backed APB
+transfer. The ``bist`` run adds a core reset during the post-reset clear. The ``resets`` run passes in Verilator on
+the frozen RTL (``tb/run_bench.py verilator --only test=resets``, commit 2147edb). Note that the bench has no
+delays, so it shows the gating and not the time that the reset takes.
+
+``make reset-ports`` reads that time on a routed layout with the arcs turned on. On the final layout of commit
+fe63807 at the slow corner it gave:
+
+.. list-table:: Reset to the port flags at SS, preset arcs followed
+   :header-rows: 1
+
+   * - port
+     - ``RESETN`` to ``QN``
+     - ``rst_core_n`` to port
+     - one core period less the port's output budget
+   * - ``shot_ready``
+     - 114.8 ps
+     - 376.9 ps
+     - 440 ps
+   * - ``dens_valid``
+     - 105.3 ps
+     - 459.0 ps
+     - 410 ps
+
+``dens_valid`` would miss such a bound by 49.0 ps. Its synchronizer takes the reset 102 ps after the ``shot_ready``
+one does, through two more buffers of the reset net.
+
 BIST
 ----
 

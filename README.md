@@ -107,9 +107,12 @@ Open at the commit of this README:
   flop's D pin swapped, the checker ended with no answer (exit 2) after its 900 s budget. It now swaps the
   gate behind `apb_pready`, where the difference shows within a few cycles of reset, and ends as a difference
   (exit 1) in about six minutes.
-- The core reset reaches `shot_ready` and `dens_valid` through the asynchronous clear of the port
-  synchronizers, which the timer does not follow, so that path carries no timed bound. The bench's reset runs
-  show both ports falling in the cycle of the reset.
+- The core reset reaches `shot_ready` and `dens_valid` through the preset arcs of the port synchronizers,
+  which the timer follows only under a setting that no SDC command gives, so that path carries no timed bound.
+  The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. With the arcs
+  followed (`make reset-ports`), `dens_valid` takes 459.0 ps at SS on the layout of commit fe63807, 49.0 ps
+  over the 410 ps that a bound of one core period would leave beside its port budget (the specification,
+  section Reset to the port flags).
 - The virus against sustained comparison was made on the grid run's layout (commit 3dca9df), not on the layout
   at freeze, and the virus leads by 7% only.
 - The flow does not repeat exactly between builds. A clean-clone CI run of commit 1657b2e gave +11.3 ps of
