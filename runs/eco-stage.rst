@@ -110,8 +110,7 @@ Not checked
 -----------
 
 No whole sign-off ran on this layout, so drc, antenna, routing, power, ir, the netlist bench runs and the rest
-are unchecked after the stage. Repeatability was checked by rerunning the stage on the same detailed route (the
-same DEF three times) and by one rebuild from ``cts`` on, whose detailed route placed the same cells. Two clean
-builds from nothing were not compared. The global route's overflow after its incremental pass is not given in
+are unchecked after the stage. A second clean build of commit 3df6113 into another folder gave the same DEF,
+byte for byte, at every stage from placement to the final layout, the ECO's included. The global route's overflow after its incremental pass is not given in
 the log (10 before its own reroute pass). Figures that touch the register files are estimates, since their
 views are typical only.
