@@ -9,9 +9,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt finish views ir early clock-report scan-shift \
-    scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture handoff \
-    handoff-fails ir-map ir-map-fails floorplan-picture FORCE
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
+    reset-ports scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture \
+    handoff handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -42,7 +42,8 @@ stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
-finish_inputs = $(FLOW_DIR)/drt/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
+finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 
 # Outline, macro slots and bumps from the synthesized area
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
@@ -53,7 +54,7 @@ $(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floor
 	$(PYTHON) flow/pins.py $< $(FLOW_DIR)/floorplan/plan.json $@
 
 synth: $(FLOW_DIR)/synth/sdb_synth.v
-floorplan macros pins taps pdn scan place stitch cts grt drt: %: $(FLOW_DIR)/%/sdb.odb
+floorplan macros pins taps pdn scan place stitch cts grt drt eco: %: $(FLOW_DIR)/%/sdb.odb
 ir: $(FLOW_DIR)/ir/ir.rpt
 
 # Fill and the final views, the GDS merged from the kit's cells, and a picture of the routed layout
@@ -100,6 +101,10 @@ $(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
 # Insertion delay and skew of each clock on a saved stage from cts on
 CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
+
+# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
+RESET_STAGE ?= finish
+reset-ports: $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v
