@@ -18,3 +18,4 @@ freeze-fixes,signoff --only power ir exceptions sdc,same as freeze-signoff,0,sam
 repeatability,finish (five builds),+11.3 (flow SS),0,+8.0 (flow),0,0,not recorded,two clean clones and one under env -i of commit e06e2d4 and two incremental builds: every stage byte-identical; see repeatability.rst
 ir-map,signoff --only power ir,not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 2147edb at 84.84 mW; drop 1.22% VDD (8.53 mV) and 1.43% VSS (9.99 mV); at 1.25 x by linearity 1.52% and 1.78% against 3%; hot spots at the far ends of the bank channels and on the FIFO wall and not in the strip; see ir-map.rst
 eco-stage,signoff --only slack electrical,+17.8 (func SS),0,+18.0 (FF every mode),10 before the incremental reroute pass; none given after,0,15333,ECO stage after detailed route (commit fe63807): 1236 hold buffers and 178 resized cells on the route's SPEF at both corners; FF hold +15.0 to +18.0 and SS setup +17.7 to +17.8 against the layout of 2147edb; see eco-stage.rst
+clean-signoff,make signoff (clean clone),+17.7 (func SS),0,+15.0 (FF every mode),0,0,10158,clean checkout of commit fabb7bc: SIGNOFF PASS (27 checks) and the eight own steps pass; 84.84 mW; VDD 1.22% and VSS 1.43%; see clean-signoff.rst
