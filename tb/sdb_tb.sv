@@ -32,6 +32,9 @@ module sdb_tb;
   localparam int STATUS_DRAINING = 5;
 
   localparam int CLEAR_CYCLES = 128;
+  // A virus tile and its marker take about as long as the drain of the tile before and the swap, so the
+  // drain runs nearly throughout. The shot FIFO takes up the few cycles in which the pipes wait at the barrier.
+  localparam int VIRUS_TILE_BEATS = 258;
   localparam int LATENCY_LIMIT = 22;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real RESET_MIN_NS = 4 * APB_PERIOD_NS;
@@ -116,6 +119,8 @@ module sdb_tb;
   longint      stall_cycles = 0;
   bit          ready_before = 1'b0;
   longint      ready_fall_cycle = 0;
+  realtime     first_drain_ns = -1.0;
+  realtime     last_accept_ns = -1.0;
 
   int          ready_permille = 1000;
   int          drop_start [$];
@@ -335,6 +340,7 @@ module sdb_tb;
     if (shot_valid && shot_ready) begin
       int kept;
       kept = ref_accept(shot_data, cycle);
+      last_accept_ns = $realtime;
       beats_retired++;
       accept_cycles.push_back(cycle);
       accept_shots.push_back(kept);
@@ -381,6 +387,7 @@ module sdb_tb;
         end
       end
       if (dens_ready) begin
+        if (first_drain_ns < 0.0) first_drain_ns = $realtime;
         check_beat(dens_data, dens_last);
         out_beat++;
         if (out_beat == TILE_BEATS) begin
@@ -534,6 +541,27 @@ module sdb_tb;
     swap_before = (probe_swap === 1'b1);
   end
 `endif
+
+  // Port vectors
+  // With +vectors every clock edge prints the inputs that it samples, and the outputs as they stand before
+  // it, for the hand-off of a run's stimulus.
+  bit print_vectors = 1'b0;
+
+  initial print_vectors = $test$plusargs("vectors");
+
+  always @(posedge clk_core) begin
+    if (print_vectors) begin
+      $display("VECTOR C %0.3f %b %b %032h %b %b %b", $realtime, rst_core_n, shot_valid, shot_data, dens_ready,
+               shot_ready, dens_valid);
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (print_vectors) begin
+      $display("VECTOR A %0.3f %b %b %b %b %03h %08h %b %08h", $realtime, rst_apb_n, apb_psel, apb_penable,
+               apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_prdata);
+    end
+  end
 
   // APB master
 
@@ -715,6 +743,8 @@ module sdb_tb;
     rst_core_n = 1'b1;
     checks_armed = 1'b1;
     scratch_model = '0;
+    first_drain_ns = -1.0;
+    last_accept_ns = -1.0;
     wait_core_ready();
   endtask
 
@@ -743,6 +773,13 @@ module sdb_tb;
     end
     repeat (64) @(posedge clk_core);
     if (dens_valid === 1'b1) fail($sformatf("%s: dens_valid with no tile closed", what));
+  endtask
+
+  // The power window runs from the first drained beat to the last accepted one, when both pipes retire
+  // and a drain runs. Reset, the clear after it and the last tile's drain lie outside.
+  task automatic print_power_window();
+    $display("FIGURE power_window_start_ns %0.3f", first_drain_ns);
+    $display("FIGURE power_window_end_ns %0.3f", last_accept_ns);
   endtask
 
   // Shot generators
@@ -806,17 +843,37 @@ module sdb_tb;
     return random_shot();
   endfunction
 
-  // A 3-cell square whose window starts on word column `word_column` with non-zero fractions
-  function automatic slot_t virus_shot(int word_column);
-    int x;
-    int y;
-    x = (4 * word_column) * CELL_UNITS + $urandom_range(255, 1);
-    y = $urandom_range(60, 0) * CELL_UNITS + $urandom_range(255, 1);
-    return make_shot(SHAPE_RECTANGLE, CUT_NE, x, y, 3 * CELL_UNITS, 3 * CELL_UNITS);
+  // Virus shots
+  // Each pipe alternates between two forms, a trapezoid and a rectangle, that scripts/virus_pair.py picked
+  // so that most bits of the decode, clip, depth, square and area registers flip from one shot to the next
+  // (seed 1 for pipe 0, seed 2 for pipe 1). Each window starts on a word column and sends all four of its
+  // words. In beat n pipe 0 takes word columns of parity n mod 2 and pipe 1 the others, so every bank takes
+  // one update a cycle, from the two pipes in turn. Even beats give a word its first shot and odd beats give
+  // the word first shot five steps before its second, so that reads of empty and of filled words alternate,
+  // and the even and odd banks sum different forms, so that the drained beats flip as well. The steps
+  // alternate between the low and the high half of a bank, so that the address bits flip too.
+  function automatic int virus_word(int step);
+    step = (step + 128) % 128;
+    return (step % 2 == 0) ? step / 2 : 127 - step / 2;
   endfunction
 
-  function automatic beat_t virus_beat();
-    return make_beat(virus_shot(2 * $urandom_range(7, 0)), virus_shot(2 * $urandom_range(7, 0) + 1));
+  function automatic slot_t virus_shot(int beat, int pipe);
+    int word;
+    int x;
+    int y;
+    word = (beat % 2 == 0) ? virus_word(beat / 2) : virus_word(beat / 2 - 5);
+    x = 4 * (2 * (word % 8) + (beat + pipe) % 2) * CELL_UNITS;
+    y = 4 * (word / 8) * CELL_UNITS;
+    case ({pipe[0], beat[0]})
+      2'b00: return make_shot(SHAPE_TRAPEZOID, CUT_NW, x + 128, y + 254, 767, 642);
+      2'b01: return make_shot(SHAPE_RECTANGLE, CUT_SE, x + 81, y + 207, 684, 736);
+      2'b10: return make_shot(SHAPE_TRAPEZOID, CUT_SW, x + 239, y + 205, 768, 567);
+      default: return make_shot(SHAPE_RECTANGLE, CUT_NE, x + 2, y + 167, 765, 756);
+    endcase
+  endfunction
+
+  function automatic beat_t virus_beat(int beat);
+    return make_beat(virus_shot(beat, 0), virus_shot(beat, 1));
   endfunction
 
   task automatic send_random_tile(int beats, int empty_permille = 100);
@@ -858,6 +915,7 @@ module sdb_tb;
     $display("FIGURE pipe_rate_permille %0d", rate);
     note($sformatf("%0d shots in %0d cycles at %0d pipes", shots, cycles, PIPES));
     if (rate < 750) fail($sformatf("sustained rate %0d per 1000 cycles per pipe, below 750", rate));
+    print_power_window();
     check_counters("sustained");
   endtask
 
@@ -867,7 +925,7 @@ module sdb_tb;
     power_on_reset();
     ready_permille = 1000;
     for (int t = 0; t < tiles; t++) begin
-      for (int b = 0; b < 271; b++) send(virus_beat());
+      for (int b = 0; b < VIRUS_TILE_BEATS; b++) send(virus_beat(b));
       send_marker();
     end
     wait (beats_retired > 0);
@@ -879,6 +937,7 @@ module sdb_tb;
     wait_idle("virus", 20000);
     stall_forbidden = 1'b0;
     if (stall_cycles != 0) fail($sformatf("virus: the input stalled in %0d cycles", stall_cycles));
+    print_power_window();
     check_counters("virus");
   endtask
 
@@ -898,7 +957,7 @@ module sdb_tb;
     wait_idle("latency, one beat");
 
     // full-rate beats without bank conflicts straight before the marker
-    for (int b = 0; b < 12; b++) send(virus_beat());
+    for (int b = 0; b < 12; b++) send(virus_beat(b));
     send_marker();
     wait_idle("latency, twelve beats");
 
