@@ -80,3 +80,25 @@ clock-check-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/clock_check.py tests/cases/clock_report_bad.rpt > $(CHECKS_OUT)/clock_check_bad.log
 	grep -x '1 passed, 3 failed' $(CHECKS_OUT)/clock_check_bad.log
+
+# Power windows of the virus and sustained runs, from the FIGURE lines that the bench prints
+POWER_WINDOW_OUT := build/power-window
+BENCH_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.v)
+.PHONY: power-window power-window-check power-window-check-fails
+power-window: $(POWER_WINDOW_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py write --out $(POWER_WINDOW_OUT)
+
+$(POWER_WINDOW_OUT)/windows.json: $(BENCH_SOURCES) scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_OUT)
+
+# The committed windows must be the bench's
+power-window-check: $(POWER_WINDOW_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT)
+
+# A virus file that still holds the window of an older virus must fail on that file alone
+power-window-check-fails: $(POWER_WINDOW_OUT)/windows.json
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT) --virus tests/cases/power_window_bad.toml \
+	    > $(CHECKS_OUT)/power_window_bad.log
+	grep -E '^FAIL  tests/cases/power_window_bad.toml: 401.400 to 1396.000 ns, the bench' $(CHECKS_OUT)/power_window_bad.log
+	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/power_window_bad.log

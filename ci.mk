@@ -12,10 +12,11 @@ ci: ci-model ci-units ci-function ci-layout ci-checks
 ci-model:
 	$(PYTHON) -m pytest -q -c model/pytest.ini model
 
-# Register crossing bench and the marker barrier run, each with its bad case
+# Register crossing bench, the marker barrier run and the committed power windows, each with its bad case
 ci-units:
 	$(MAKE) regs-unit regs-unit-fails
 	$(MAKE) bench-barrier-fails
+	$(MAKE) power-window-check power-window-check-fails
 
 # Lock, design, bench, mutants and coverage by the sign-off command
 ci-function: register-file-views
