@@ -48,7 +48,8 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/register_fil
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/register_file_views.py $< $@
 
-# Virus power against the sustained workload's, each by the sign-off's power check on the routed layout
+# Virus power against the sustained workload's, in total and by group, each by the sign-off's power check on the
+# routed layout
 POWER_COMPARE_OUT := build/power-compare
 POWER_JOBS ?= 4
 power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
@@ -61,13 +62,14 @@ power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
 	cat $(POWER_COMPARE_OUT).txt
 
 # The virus averaged over its whole run, reset and idle tail included, falls below the sustained window and
-# must fail
+# must fail. These reports carry the total alone, so every group fails too.
 power-compare-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/power_compare.py tests/cases/power_compare_bad/virus.json \
 	    tests/cases/power_compare_bad/sustained.json > $(CHECKS_OUT)/power_compare_bad.log
 	grep -x 'FAIL  virus 69.60 mW above sustained 78.61 mW (0.89 times)' $(CHECKS_OUT)/power_compare_bad.log
-	grep -x '2 passed, 1 failed' $(CHECKS_OUT)/power_compare_bad.log
+	grep -x 'FAIL  clock: a report has no clock_power_mw' $(CHECKS_OUT)/power_compare_bad.log
+	grep -x '2 passed, 5 failed' $(CHECKS_OUT)/power_compare_bad.log
 
 # Skew and insertion of every register and register file of each clock on the routed layout
 .PHONY: clock-check clock-check-fails

@@ -7,6 +7,11 @@ import re
 import sys
 
 
+# Power groups of the sign-off's report, each of which the virus must lead
+GROUPS = (("macro_power_mw", "register files"), ("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
+          ("combinational_power_mw", "combinational"))
+
+
 def read_power(path, run):
     """Power figures of one report, or the reason that it can't serve."""
     try:
@@ -46,12 +51,11 @@ def main():
         print(f"FAIL  {error}")
         return 1
 
-    names = ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
-             "workload_ns", "workload_energy_nj")
-    print(f"{'figure':24} {'virus':>10} {'sustained':>10}")
-    for name in names:
-        print(f"{name:24} {virus['figures'].get(name, float('nan')):10.2f} "
-              f"{sustained['figures'].get(name, float('nan')):10.2f}")
+    print(f"{'figure':24} {'virus':>10} {'sustained':>10} {'ratio':>6}")
+    for name in ("power_mw",) + tuple(name for name, _ in GROUPS) + ("workload_ns", "workload_energy_nj"):
+        first = virus["figures"].get(name, float("nan"))
+        second = sustained["figures"].get(name, float("nan"))
+        print(f"{name:24} {first:10.2f} {second:10.2f} {first / second if second else float('nan'):6.2f}")
 
     results = []
     same = virus["layout"] == sustained["layout"] and bool(virus["layout"])
@@ -61,6 +65,13 @@ def main():
     higher = virus["power_mw"] > sustained["power_mw"]
     results.append((higher, f"virus {virus['power_mw']:.2f} mW above sustained {sustained['power_mw']:.2f} mW "
                             f"({virus['power_mw'] / sustained['power_mw']:.2f} times)"))
+    for name, group in GROUPS:
+        if name not in virus["figures"] or name not in sustained["figures"]:
+            results.append((False, f"{group}: a report has no {name}"))
+            continue
+        first = virus["figures"][name]
+        second = sustained["figures"][name]
+        results.append((first > second, f"{group}: virus {first:.2f} mW above sustained {second:.2f} mW"))
     for passed, text in results:
         print(f"{'PASS' if passed else 'FAIL'}  {text}")
     failed = sum(1 for passed, _ in results if not passed)
