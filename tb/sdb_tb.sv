@@ -847,11 +847,12 @@ module sdb_tb;
   // Each pipe alternates between two forms, a trapezoid and a rectangle, that scripts/virus_pair.py picked
   // so that most bits of the decode, clip, depth, square and area registers flip from one shot to the next
   // (seed 1 for pipe 0, seed 2 for pipe 1). Each window starts on a word column and sends all four of its
-  // words. In beat n pipe 0 takes word columns of parity n mod 2 and pipe 1 the others, so every bank takes
-  // one update a cycle, from the two pipes in turn. Even beats give a word its first shot and odd beats give
-  // the word first shot five steps before its second, so that reads of empty and of filled words alternate,
-  // and the even and odd banks sum different forms, so that the drained beats flip as well. The steps
-  // alternate between the low and the high half of a bank, so that the address bits flip too.
+  // words. In every beat the two pipes take the two word columns of one bank word, so every bank takes one
+  // update a cycle. Even beats give a word its first shot and odd beats give the word first shot five steps
+  // before its second, so that reads of empty and of filled words alternate. Which pipe takes the even
+  // column changes with the beat and with the word, so that neighbouring words of a bank, and the drained
+  // beats, sum different forms. The steps alternate between the low and the high half of a bank, so that
+  // the address bits flip too.
   function automatic int virus_word(int step);
     step = (step + 128) % 128;
     return (step % 2 == 0) ? step / 2 : 127 - step / 2;
@@ -862,7 +863,7 @@ module sdb_tb;
     int x;
     int y;
     word = (beat % 2 == 0) ? virus_word(beat / 2) : virus_word(beat / 2 - 5);
-    x = 4 * (2 * (word % 8) + (beat + pipe) % 2) * CELL_UNITS;
+    x = 4 * (2 * (word % 8) + (beat + pipe + word) % 2) * CELL_UNITS;
     y = 4 * (word / 8) * CELL_UNITS;
     case ({pipe[0], beat[0]})
       2'b00: return make_shot(SHAPE_TRAPEZOID, CUT_NW, x + 128, y + 254, 767, 642);
