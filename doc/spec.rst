@@ -679,14 +679,14 @@ from 16 to 768 and positions drawn uniformly, in full beats, 2,048 shots to a ti
 rate per pipe is measured once the pipeline is in steady state.
 
 The virus is built to load every bank and both pipes at once. Each window starts on a word column, covers at least 12
-of its 16 cells and sends all four of its words. In each beat one slot takes an even word column and the other an odd
-one, and the two trade parities from beat to beat, so that every bank takes one update a cycle from the two pipes in
-turn. Each pipe alternates between two shot forms, a trapezoid and a rectangle, picked by a search over legal full
-windows with a model of the pipe registers. Between its two forms, pipe 0 flips 871 and pipe 1 853 of the 1,790
-decode, clip, depth, square, area and pack register bits, where shots of the rate model flip about 410. Even beats
-give a bank word its first shot and odd beats the second shot of a word hit five steps before, so that reads of empty
-and of filled words alternate, and the bank addresses step between the two halves of a bank. Even and odd banks sum
-different pairs of forms, so that consecutive drained beats differ too. A marker every 259 beats keeps a drain running
-for all but a few cycles of each tile, and the shot FIFO takes up the cycles in which the pipes wait at the marker
-barrier. The power and IR analysis of sign-off runs on the virus, and the sustained workload's power is computed in
-the same way to compare.
+of its 16 cells and sends all four of its words. In each beat the two slots take the two word columns of one bank
+word, one even and one odd, so that every bank takes one update a cycle. Each pipe alternates between two shot forms,
+a trapezoid and a rectangle, picked by a search over legal full windows with a model of the pipe registers. Between
+its two forms, pipe 0 flips 871 and pipe 1 853 of the 1,790 decode, clip, depth, square, area and pack register bits,
+where shots of the rate model flip about 410. Even beats give a bank word its first shot and odd beats the second shot
+of a word hit five steps before, so that reads of empty and of filled words alternate, and the bank addresses step
+between the two halves of a bank. Which slot takes the even column changes with the beat and with the word, so that
+neighbouring words of a bank sum different pairs of forms and the drain's reads differ from beat to beat. A marker
+every 259 beats keeps a drain running for all but a few cycles of each tile, and the shot FIFO takes up the cycles in
+which the pipes wait at the marker barrier. The power and IR analysis of sign-off runs on the virus, and the sustained
+workload's power is computed in the same way to compare.
