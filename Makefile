@@ -125,3 +125,8 @@ picture: $(FLOW_DIR)/place/sdb.odb
 # Bump feed points for the sign-off's drop analysis, from the floorplan of this netlist
 power-sources: $(FLOW_DIR)/floorplan/sdb.odb
 	cp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
+
+# Hand-off vectors of the virus on the final netlist: port stimulus, and the activity of its power window
+.PHONY: virus-vectors
+virus-vectors: $(FLOW_DIR)/finish/sdb.odb
+	$(PYTHON) scripts/virus_vectors/run.py $(FLOW_DIR)/route/sdb_final.v build/virus-vectors
