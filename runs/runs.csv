@@ -15,3 +15,4 @@ two-corner-closure,signoff --only slack electrical constrained,+18.2 (func SS),0
 ir-grid,signoff --only power ir,not measured,not measured,not measured,0,0,not recorded,register file power from the specification alone; virus window 401.4 to 1396 ns; M8/M9 straps 1.75 um; drop 1.86% VDD and 1.73% VSS at 84.5 mW; sustained 78.6 mW (commit 3dca9df); see ir-grid.rst
 freeze-signoff,signoff,+18.0 (func SS),0,+16.9 (FF every mode),0,0,10224 (cells),whole run on the layout of commit ce8a3e9 (RTL of 495bc41); 25 checks pass; ir (VSS feed point off the grid) exceptions (dead reset bound) sdc (scan port budgets) record fail; VDD 1.23%; 85.1 mW; see freeze-signoff.rst
 freeze-fixes,signoff --only power ir exceptions sdc,same as freeze-signoff,0,same as freeze-signoff,0,0,10224 (cells),same layout byte for byte after the fixes of commit 1657b2e; power 83.2 mW; ir passes (VDD 1.23%, VSS 1.39%); exceptions pass; sdc fails on the scan ports' [0, 0] ns budget
+virus,signoff --only power,not measured,not measured,not measured,not measured,not measured,not recorded,layout of commit 2147edb; new virus (commit 3dd84d1) 93.27 mW against sustained 78.79 mW (1.18 times) and the old virus 84.84 mW; register files 31.26; clock 10.50; sequential 27.56; combinational 23.95 mW (sustained 31.14; 9.63; 21.69; 16.33); window 391.83 to 1338.29 ns from the bench; see virus.rst

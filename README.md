@@ -40,7 +40,7 @@ a review finding or a failing test.
 | outline | about 1.6:1 | 191.268 x 120.96 um (1.58:1) | `make floorplan`, 495bc41 |
 | SLVT share | at most 28% of cells | 0% (the flow reads no SLVT view) | `make slvt-share`, 1657b2e |
 | static IR at the virus power | 2.4% per rail (3% at 1.25 times) | VDD 1.23%, VSS 1.39% at 83.2 mW | freeze-fixes, 1657b2e |
-| virus power above the sustained workload's | | virus 85.1 mW at freeze; 84.5 against 78.6 mW on the grid run's layout | freeze-signoff, ce8a3e9; ir-grid, 3dca9df |
+| virus power above the sustained workload's | | 93.27 against 78.79 mW (1.18 times), ahead in register file, clock, sequential and combinational power | virus, 3dd84d1 on the layout of 2147edb |
 | clock skew over every register and register file | 30 ps (tree bound) | clk_core 21.3 ps, 346 to 368 ps of insertion; clk_apb 2.3 ps | `make clock-check`, 1657b2e |
 | router DRC | 0 | 0 | `make flow-gate`, 1657b2e |
 | equivalence of the final netlist and the RTL | proved | proved in 22 s; sign-off equiv and rtl pass | `make equiv`, 1657b2e |
@@ -54,13 +54,13 @@ unchanged, and counts the virus's activity over the span in which both pipes ret
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's tests, the register crossing bench and the marker
-barrier case, the sign-off command's lock, design, bench, mutant and coverage checks, the flow at full size
-through detailed routing and the GDS, the flow's exit bars (router markers, slack, unrouted nets), the
-equivalence proof of the final netlist, the scan shift through every chain, the clock check, the floorplan and
-scan target check on the placed and routed layouts, the early sign-off on the placed layout, and the
-four-state reset, SLVT and power comparison checks. Each own check also runs once on a bad input and must fail
-there. A clean-clone run takes about half an hour on 15 cores.
+The test command is `make ci`. It runs the model's tests, the register crossing bench, the marker barrier
+case, the check that the committed power windows are the bench's, the sign-off command's lock, design, bench,
+mutant and coverage checks, the flow at full size through detailed routing and the GDS, the flow's exit bars
+(router markers, slack, unrouted nets), the equivalence proof of the final netlist, the scan shift through
+every chain, the clock check, the floorplan and scan target check on the placed and routed layouts, the early
+sign-off on the placed layout, and the four-state reset, SLVT and power comparison checks. Each own check also
+runs once on a bad input and must fail there. A clean-clone run takes about half an hour on 15 cores.
 
 | target | what it does |
 |---|---|
@@ -73,7 +73,9 @@ there. A clean-clone run takes about half an hour on 15 cores.
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
 | `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound, routing demand by region |
-| `make power-compare` | virus power against the sustained workload's, both by the sign-off's power check on the routed layout |
+| `make power-compare` | virus power against the sustained workload's, in total and by group, both by the sign-off's power check on the routed layout |
+| `make power-window`, `make power-window-check` | the virus and sustained power windows that the bench prints, written into or checked against `signoff/sdb_virus.toml` and `signoff/sdb_sustained.toml` |
+| `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
 `signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
@@ -110,8 +112,9 @@ Open at the commit of this README:
 - The core reset reaches `shot_ready` and `dens_valid` through the asynchronous clear of the port
   synchronizers, which the timer does not follow, so that path carries no timed bound. The bench's reset runs
   show both ports falling in the cycle of the reset.
-- The virus against sustained comparison was made on the grid run's layout (commit 3dca9df), not on the layout
-  at freeze, and the virus leads by 7% only.
+- The virus now draws 93.3 mW (`runs/virus.rst`), 10% more than the 84.8 mW of the old virus, and the ir
+  check has not been run at that power yet. The register files lead the sustained workload by 0.12 mW only,
+  since each draws the specification's fixed figure.
 - The flow does not repeat exactly between builds. A clean-clone CI run of commit 1657b2e gave +11.3 ps of
   setup and +8.0 ps of hold in the flow's timer, against +10.3 and +18.0 ps in the working build whose layout
   was signed off, so the sign-off figures above belong to that build's layout.
