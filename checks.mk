@@ -53,7 +53,8 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/register_fil
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/register_file_views.py $< $@
 
-# Virus power against the sustained workload's, each by the sign-off's power check on the routed layout
+# Virus power against the sustained workload's, in total and by group, each by the sign-off's power check on the
+# routed layout
 POWER_COMPARE_OUT := build/power-compare
 POWER_JOBS ?= 4
 power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
@@ -66,13 +67,14 @@ power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
 	cat $(POWER_COMPARE_OUT).txt
 
 # The virus averaged over its whole run, reset and idle tail included, falls below the sustained window and
-# must fail
+# must fail. These reports carry the total alone, so every group fails too.
 power-compare-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/power_compare.py tests/cases/power_compare_bad/virus.json \
 	    tests/cases/power_compare_bad/sustained.json > $(CHECKS_OUT)/power_compare_bad.log
 	grep -x 'FAIL  virus 69.60 mW above sustained 78.61 mW (0.89 times)' $(CHECKS_OUT)/power_compare_bad.log
-	grep -x '2 passed, 1 failed' $(CHECKS_OUT)/power_compare_bad.log
+	grep -x 'FAIL  clock: a report has no clock_power_mw' $(CHECKS_OUT)/power_compare_bad.log
+	grep -x '2 passed, 5 failed' $(CHECKS_OUT)/power_compare_bad.log
 
 # Skew and insertion of every register and register file of each clock on the routed layout
 .PHONY: clock-check clock-check-fails
@@ -85,3 +87,25 @@ clock-check-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/clock_check.py tests/cases/clock_report_bad.rpt > $(CHECKS_OUT)/clock_check_bad.log
 	grep -x '1 passed, 3 failed' $(CHECKS_OUT)/clock_check_bad.log
+
+# Power windows of the virus and sustained runs, from the FIGURE lines that the bench prints
+POWER_WINDOW_OUT := build/power-window
+BENCH_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.v)
+.PHONY: power-window power-window-check power-window-check-fails
+power-window: $(POWER_WINDOW_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py write --out $(POWER_WINDOW_OUT)
+
+$(POWER_WINDOW_OUT)/windows.json: $(BENCH_SOURCES) scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_OUT)
+
+# The committed windows must be the bench's
+power-window-check: $(POWER_WINDOW_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT)
+
+# A virus file that still holds the window of an older virus must fail on that file alone
+power-window-check-fails: $(POWER_WINDOW_OUT)/windows.json
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT) --virus tests/cases/power_window_bad.toml \
+	    > $(CHECKS_OUT)/power_window_bad.log
+	grep -E '^FAIL  tests/cases/power_window_bad.toml: 401.400 to 1396.000 ns, the bench' $(CHECKS_OUT)/power_window_bad.log
+	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/power_window_bad.log
