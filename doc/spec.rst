@@ -395,7 +395,7 @@ Clocking and constraints
 
 ``clk_core`` clocks everything except the APB slave and its crossing end, which run on ``clk_apb``. Both clock pins are
 on the south edge. The core tree feeds the 11 clock gates and the ungated flops. Clock buffers are kept out of the strip
-x 85 to 115 um where the tree allows, because the virus current and the routing both gather there.
+where the pipes meet the bank field, because the virus current and the routing both gather there (see Clock structure).
 
 .. list-table:: Timing budgets
    :header-rows: 1
@@ -575,6 +575,57 @@ strip between the pins and the macros, within the 418 ps input budget.
      -
 
 Along each edge the pins are in bit order. The east pin span offers 1,312 M4 tracks for 259 pins.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk_core`` tree starts from a trunk that the flow places itself, and the tree builder builds the rest. Every
+position below is computed in the tree stage from the placed design and from the floorplan's region boxes, so the
+structure follows the outline. The figures are those of the outline at RTL freeze as the flow builds it, 191.214 x
+120.96 um.
+
+``clk_core`` enters on the south edge at x 29.05 um, below the pipe region. The root buffer stands on the pin in the
+first row, and from it the trunk splits into two taps. The sinks are divided by the centre line of the strip (x 81.3
+um): the two pipe gates and the ungated registers and FIFO macros west of that line go to the pipe tap, and the eight
+bank gates, the drain gate, the 32 clock pins of the bank register files and the ungated registers east of it go to
+the field tap. Each tap is placed at the mean position of its sinks.
+
+.. list-table:: Trunk of clk_core
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - cell
+     - position, um
+     - drives
+   * - root
+     - 29.05, 1.0
+     - both taps, 46 um and 145 um of trunk away
+   * - pipe tap
+     - 24.8, 42.4
+     - 716 sinks, the pipe gates among them
+   * - field tap
+     - 122.2, 53.0
+     - 144 sinks, in the middle band, from where the tree reaches both macro rows through the bank channels
+
+Each clock gate is moved to the mean position of the registers that it clocks, and a gate whose mean falls in the
+strip goes 1 um beyond its nearer edge. The pipe gates then sit at x 50 in the pipe region and the drain gate near the
+east edge (180, 62). Each bank gate sits in the middle band or in a bank channel. Many bank registers lie at the west
+end of the field, so four of the bank gates sit in the westmost channel (x 97 to 100).
+
+The root, the taps and the trunk nets are held, and the tree builder builds everything below them on the whole
+clock, with a skew bound of 30 ps (4% of the 740.7 ps period). It balances every gated branch against the ungated
+registers, and it places its own root buffer in front of the held one only if the pin net is left free, so the pin
+net is held as well. The pipes' gated branches are the deepest, so the pipe gates hang close to the pipe tap and the
+field side is padded to meet them.
+
+The strip runs from 18 um west to 12 um east of the bank field's west edge, x 66.3 to 96.3 um. While the tree is
+built, a placement blockage covers it, so no tree cell is placed there, and the registers inside it are reached by
+leaf wires from either side. A register in the middle of the strip is 15 um from the nearest place where a leaf
+buffer may stand. The blockage is removed before timing repair.
+
+The insertion delay is about half of the period. On the routed layout of the clock structure run, ``clk_core``
+reaches its sinks 350.6 to 371.5 ps after the pin at the slow corner, with a skew of 20.9 ps. ``clk_apb`` keeps
+the tree builder's own tree from its pin.
 
 Power grid and IR
 -----------------
