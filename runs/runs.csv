@@ -15,3 +15,4 @@ two-corner-closure,signoff --only slack electrical constrained,+18.2 (func SS),0
 ir-grid,signoff --only power ir,not measured,not measured,not measured,0,0,not recorded,register file power from the specification alone; virus window 401.4 to 1396 ns; M8/M9 straps 1.75 um; drop 1.86% VDD and 1.73% VSS at 84.5 mW; sustained 78.6 mW (commit 3dca9df); see ir-grid.rst
 freeze-signoff,signoff,+18.0 (func SS),0,+16.9 (FF every mode),0,0,10224 (cells),whole run on the layout of commit ce8a3e9 (RTL of 495bc41); 25 checks pass; ir (VSS feed point off the grid) exceptions (dead reset bound) sdc (scan port budgets) record fail; VDD 1.23%; 85.1 mW; see freeze-signoff.rst
 freeze-fixes,signoff --only power ir exceptions sdc,same as freeze-signoff,0,same as freeze-signoff,0,0,10224 (cells),same layout byte for byte after the fixes of commit 1657b2e; power 83.2 mW; ir passes (VDD 1.23%, VSS 1.39%); exceptions pass; sdc fails on the scan ports' [0, 0] ns budget
+clock-structure,signoff --only slack electrical clocks power ir,+18.1 (func SS),0,+15.6 (FF every mode),0,not run,15395,clk_core trunk placed by query (root on the pin; pipe and field taps; gates at the middle of their registers; blockage over the strip); routed insertion 350.6 to 371.5 ps and skew 20.9 ps against 380.7 to 399.5 and 18.7 with the stock tree; no tree cell in the strip against 123; drop 1.24% VDD and 1.37% VSS at 85.9 mW (stock 1.22% and 1.43%); commit 715eac8; see clock-structure.rst
