@@ -20,3 +20,4 @@ ir-map,signoff --only power ir,not measured,not measured,not measured,not measur
 eco-stage,signoff --only slack electrical,+17.8 (func SS),0,+18.0 (FF every mode),10 before the incremental reroute pass; none given after,0,15333,ECO stage after detailed route (commit fe63807): 1236 hold buffers and 178 resized cells on the route's SPEF at both corners; FF hold +15.0 to +18.0 and SS setup +17.7 to +17.8 against the layout of 2147edb; see eco-stage.rst
 clean-signoff,make signoff (clean clone),+17.7 (func SS),0,+15.0 (FF every mode),0,0,10158,clean checkout of commit fabb7bc: SIGNOFF PASS (27 checks) and the eight own steps pass; 84.84 mW; VDD 1.22% and VSS 1.43%; see clean-signoff.rst
 virus,signoff --only power,not measured,not measured,not measured,not measured,not measured,not recorded,layout of commit 2147edb; new virus (commit 3dd84d1) 93.27 mW against sustained 78.79 mW (1.18 times) and the old virus 84.84 mW; register files 31.26; clock 10.50; sequential 27.56; combinational 23.95 mW (sustained 31.14; 9.63; 21.69; 16.33); window 391.83 to 1338.29 ns from the bench; see virus.rst
+clock-structure,signoff --only slack electrical clocks power ir,+18.1 (func SS),0,+15.6 (FF every mode),0,not run,15395,clk_core trunk placed by query (root on the pin; pipe and field taps; gates at the middle of their registers; blockage over the strip); routed insertion 350.6 to 371.5 ps and skew 20.9 ps against 380.7 to 399.5 and 18.7 with the stock tree; no tree cell in the strip against 123; drop 1.24% VDD and 1.37% VSS at 85.9 mW (stock 1.22% and 1.43%); commit 715eac8; see clock-structure.rst
