@@ -24,12 +24,12 @@ they are.
    * - shot pipes, parameter ``PIPES``
      - 2 (1 accepted)
    * - instances
-     - about 58,000 at ``PIPES=2``, the maximum of the parameter (58,148 synthesized cells at RTL freeze), and
+     - about 58,000 at ``PIPES=2``, the maximum of the parameter (58,053 synthesized cells at RTL freeze), and
        about 40,600 at ``PIPES=1``
    * - memory macros
      - 16 ``fakeregfile_128x64`` (banks), 2 ``fakeregfile_64x64`` (shot FIFO)
    * - outline
-     - 191.268 x 120.96 um (23,136 um2, 1.58 : 1), 62% starting utilization
+     - 191.214 x 120.96 um (23,129 um2, 1.58 : 1), 62% starting utilization
    * - marker to first output beat
      - 16 cycles planned, 22 allowed
    * - sustained rate
@@ -494,7 +494,7 @@ Floorplan
          |  reg   | O  pipe 0         +----------------------------------------------+
    y  34 |        |                   | B4 pair  | B5 pair  | B6 pair  | B7 pair      |  south macro row
    y   0 +--------+-------------------+----------------------------------------------+
-         x 0     x 12                x 84                                         x 191
+         x 0     x 10                x 84                                         x 191
                   APB, clocks, resets and test pins on the south edge, x 20 to 110
 
 Outline
@@ -517,9 +517,9 @@ Outline
    * - at 1.6 : 1
      - 209.2 x 130.8 um, taken as 210 x 131 um (27,510 um2, 61.7%)
 
-The outline is fixed from the synthesis area at RTL freeze, the RTL of commit 495bc41. Its netlist has 58,148
-cells and 13,398 um2 of area, register files included, well below the estimate above. The cells (8,536 um2), the
-area that scan adds (846 um2) and the macros (4,962 um2) at 62% give a die of 191.268 x 120.96 um, 23,136 um2
+The outline follows from the synthesis area of the RTL frozen at commit 495bc41. Its netlist has 58,053
+cells and 13,393 um2 of area, register files included, well below the estimate above. The cells (8,531 um2), the
+area that scan adds (846 um2) and the macros (4,962 um2) at 62% give a die of 191.214 x 120.96 um, 23,129 um2
 at 1.58 : 1. Its height sits on a 2.16 um grid, where rows and M4 tracks meet, so that the north macro row stands on
 the register files' pin grid.
 
@@ -601,7 +601,7 @@ banks (estimate before routing). The first placement's utilization by region and
 FIFO and pins
 ~~~~~~~~~~~~~
 
-The two FIFO macros stand about 12 um in from the west edge at mid-height, the slot 0 half south (next to pipe 0) and
+The two FIFO macros stand about 9.5 um in from the west edge at mid-height, the slot 0 half south (next to pipe 0) and
 the slot 1 half north, mirrored so that their pins face east towards the pipes. The input register and screen sit in the
 strip between the pins and the macros, within the 418 ps input budget.
 
@@ -689,7 +689,7 @@ Power grid and IR
 
 Power comes down from bumps above the block through M8 and M9 straps 1.75 um wide, the widest the layers allow,
 with each rail's straps every 50/9 um, so that every pad stands over three straps of its own rail. From there M7, M6
-and M5 straps every 5.4 um a rail reach the M2 and M1 rails. Between x 85 and 115 um, where the pipes meet the bank
+and M5 straps every 5.4 um a rail reach the M2 and M1 rails. Between x 66.3 and 96.3 um, where the pipes meet the bank
 field, the virus current is highest and routing is most crowded, so the M5 and M7 straps are doubled there, at the
 quarter points of the pattern (M5 only where it keeps clear of the south edge pins). Each bank channel gets an M5
 strap of both rails at each macro wall, since the macro halo removes the regular strap there. Each macro gets M5
@@ -697,11 +697,11 @@ straps over its M4 supply pins, and the FIFO pair's grids join across the gap be
 M1 to M7.
 
 Each rail has its own array of 16 um pads at a 50 um pitch. The two arrays are placed about the die centre and
-offset by (25, 25) um, and a pad is kept when it lies entirely on the die. On the outline at RTL freeze (191.268 x
+offset by (25, 25) um, and a pad is kept when it lies entirely on the die. On the outline at RTL freeze (191.214 x
 120.96 um) that keeps 8 pads a rail. The flow writes them, with feed points every 2 um along each of the pad's own
 straps, to the sign-off's power sources.
 
-.. list-table:: Bump pads on the outline at RTL freeze (centres, um)
+.. list-table:: Bump pads on the outline at RTL freeze (x of the middle strap under each pad, y of its centre, um)
    :header-rows: 1
    :widths: 15 45 40
 
@@ -709,10 +709,10 @@ straps, to the sign-off's power sources.
      - x
      - y
    * - VDD
-     - 33.134, 83.134, 133.134, 183.134
+     - 33.107, 83.111, 133.115, 183.119
      - 47.98, 97.98
    * - VSS
-     - 8.134, 58.134, 108.134, 158.134
+     - 8.105, 58.109, 108.113, 158.117
      - 22.98, 72.98
 
 Sign-off feeds each rail at the M9 strap points under its pads. The block is one level, so the whole limit applies
@@ -756,7 +756,7 @@ Budgets
    * - cells at ``PIPES=2``
      - about 85,000 planned: pipes 2 x 28,000, queues 7,500, banks 12,000, drain 2,000, input and FIFO control
        1,500, BIST and wrappers 3,000, APB and crossings 2,500
-     - 58,148 synthesized at RTL freeze, because one pipe came to about 16,400 cells, not 28,000
+     - 58,053 synthesized at RTL freeze, because one pipe came to about 16,400 cells, not 28,000
    * - cells at ``PIPES=1``
      - about 55,000 planned
      - about 40,600 synthesized
