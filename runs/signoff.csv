@@ -1,17 +1,19 @@
 name,figure,value
-sdb,bench_cycles,2714
+sdb,bench_cycles,2633
 sdb,bench_pipe_rate_permille,914
+sdb,bench_power_window_end_ns,1338.29
+sdb,bench_power_window_start_ns,391.83
 sdb,bench_tile_latency_cycles,14
-sdb,cell_area_um2,10158.1
+sdb,cell_area_um2,10412.8
 sdb,core_area_um2,23129.2
 sdb,die_area_um2,23129.2
 sdb,excepted_endpoints,1662
 sdb,exceptions,11
-sdb,hold_slack_ns,0.014964
+sdb,hold_slack_ns,0.019212
 sdb,max_delays_ns,0.74
 sdb,period_ns,0.7407
-sdb,power_mw,84.8407
-sdb,setup_slack_ns,0.017683
+sdb,power_mw,94.8644
+sdb,setup_slack_ns,0.018072
 sdb,synth_cells,58035
 sdb,timed_endpoints,74951
-sdb,wire_length_um,431796
+sdb,wire_length_um,435117
