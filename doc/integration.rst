@@ -9,9 +9,11 @@ chip needs from the block and what the block needs from the chip. The ports' beh
 specification (Magway-SDB interface), and the design in the specification.
 
 Figures marked *layout* come from the flow run of commit 2147edb (``make finish``, ``make views``,
-``make clock-report CLOCK_STAGE=finish``, ``make scan-shift``) and from the sign-off's power and ir checks on that
-layout. That run gave an outline of 191.214 x 120.96 um, and setup and hold met in the flow's timer at +11.8 ps
-and +17.2 ps. They will be replaced by the figures of the signed-off run.
+``make clock-report CLOCK_STAGE=finish``, ``make scan-shift``), before the clock structure of ``clk_core`` and the
+ECO stage. Figures marked *signed off* come from the final sign-off run, a clean checkout of commit 778f62c
+(``runs/final-signoff.rst``). On the signed-off layout the core clock's insertion is about 30 ps shorter than the
+*layout* figures below, so the port clock-to-output and input figures given for commit 2147edb are about 30 ps
+long; the hand-off views of that layout (``make handoff``) give the exact ones.
 
 Hand-off views
 --------------
@@ -112,19 +114,19 @@ also reaches the read and write clocks of the 18 register files. ``test_mode`` o
    * - clock
      - period, ``func`` and ``bist``
      - period, ``shift``
-     - insertion, port to register clock pins (*layout*)
+     - insertion, port to register clock pins (*signed off*)
    * - ``clk_core``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 380.7 to 399.5 ps, mean 392.2 ps at SS (late), 179.2 to 188.7 ps at FF (early), 11,572 sinks
+     - 350.8 to 371.7 ps, mean 361.9 ps at SS (late), 166.3 to 179.4 ps at FF (early), 11,572 sinks
    * - ``clk_apb``
      - 10 ns
      - 10 ns
-     - 93.9 to 95.0 ps at SS (late), 42.0 to 42.8 ps at FF (early), 82 sinks
+     - 94.1 to 95.4 ps at SS (late), 42.0 to 42.9 ps at FF (early), 82 sinks
 
-The insertion figures include the 5% derates. The skew over every register and register file is 18.7 ps on
-``clk_core`` and 1.1 ps on ``clk_apb``, against the tree's bound of 30 ps (``make clock-check``). The chip's tree must
-reach ``clk_core`` about 390 ps earlier than its own registers at the slow corner so that the shot and density
+The insertion figures include the 5% derates. The skew over every register and register file is 20.9 ps on
+``clk_core`` and 1.3 ps on ``clk_apb``, against the tree's bound of 30 ps (``make clock-check``). The chip's tree must
+reach ``clk_core`` about 360 ps earlier than its own registers at the slow corner so that the shot and density
 buses see a balanced clock (see Port budgets). Both clocks must run during either reset.
 
 Resets
@@ -247,7 +249,7 @@ its bumps to every cell and register file supply pin, with ideal supplies at tho
 whole limit there. At the chip the drops of the two levels add, so the limit is shared out. We give the block the
 drop that it measured, scaled to 1.25 times the virus power, and leave the rest of the 3% to the chip.
 
-.. list-table:: Static drop per rail of 0.7 V at TT (*layout*, ``signoff run signoff/sdb.toml --only power,ir``)
+.. list-table:: Static drop per rail of 0.7 V at TT (*signed off*)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -256,19 +258,19 @@ drop that it measured, scaled to 1.25 times the virus power, and leave the rest 
      - block, at 1.25 times
      - left for the chip at 1.25 times
    * - VDD
-     - 1.22% (8.5 mV)
-     - 1.52% (10.7 mV)
-     - 1.48% (10.3 mV)
+     - 1.41% (9.9 mV)
+     - 1.77% (12.4 mV)
+     - 1.23% (8.6 mV)
    * - VSS
-     - 1.43% (10.0 mV)
-     - 1.78% (12.5 mV)
-     - 1.22% (8.5 mV)
+     - 1.39% (9.7 mV)
+     - 1.74% (12.2 mV)
+     - 1.26% (8.8 mV)
 
 Whatever the chip drops between its supply and these bumps (package, bumps and any top-level metal) must stay within
 the last column, with the block at 1.25 times the virus power. A later change to the block's grid or power must keep
-its drop within the third column. The worst points were a clock buffer at (9.9, 58.1) um on VDD and one at
-(147.7, 118.8) um on VSS. The virus power was 84.8 mW at TT (*layout*), with each register file drawing the
-specification's fixed figure (1.8 mW for a 128x64 and 1.0 mW for a 64x64).
+its drop within the third column. The worst points are a clock leaf buffer at (9.9, 86.1) um on VDD and a cell at
+(0.3, 109.6) um on VSS, both at the west edge. The virus power is 94.86 mW at TT (*signed off*), with each register
+file drawing the specification's fixed figure (1.8 mW for a 128x64 and 1.0 mW for a 64x64).
 
 Scan and test pins
 ------------------
@@ -503,4 +505,4 @@ Sign-off record
    * - final sign-off run
      - The run name and commit are in the README's targets table, and the run record is under ``runs/``.
    * - figures in these notes
-     - from the flow run of commit 2147edb, to be replaced by those of the signed-off run
+     - marked *layout* (commit 2147edb) or *signed off* (commit 778f62c), as the opening section says
