@@ -21,6 +21,17 @@ The design is **signed off** at commit 778f62c. `make signoff` on a clean checko
 layout from the RTL to the GDS and gave `SIGNOFF PASS` with 28 checks passing, and all eight own steps passed
 (`runs/final-signoff.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty.
 
+## Release 1.0
+
+Release 1.0 is commit fa0602d, tagged `v1.0`. It holds the design of the final sign-off (commit 778f62c) and
+that run's figures. On a clean checkout of fa0602d, `make signoff SIGNOFF_RECORD=--release` rebuilt the layout,
+gave `SIGNOFF PASS` with 29 checks passing under the release bars (record included, nothing open), and all eight
+own steps passed (`runs/release-1.0.rst`). The release contains the RTL, constraints, flow, sign-off
+configuration and the documents. The hand-off is rebuilt from it with `make handoff` (routed database, GDS,
+abstract LEF, Liberty and SPEF of the slow and fast corners, netlist and each mode's SDC, with a manifest) and
+`make virus-vectors` (the virus's port stimulus and the activity of its power window). `doc/integration.rst`
+describes both.
+
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
 
@@ -111,8 +122,6 @@ simulation and equivalence tools that `tools/README.rst` names, with their versi
 
 Open at the commit of this README:
 
-- The release run (`make signoff SIGNOFF_RECORD=--release` on a clean checkout of the commit that holds the
-  record) had not yet ended when this README was written.
 - The core reset reaches `shot_ready` and `dens_valid` through the preset arcs of the port synchronizers,
   which the timer follows only under a setting that no SDC command gives, so that path carries no timed bound.
   The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. With the arcs
