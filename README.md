@@ -21,17 +21,6 @@ The design is **signed off** at commit 778f62c. `make signoff` on a clean checko
 layout from the RTL to the GDS and gave `SIGNOFF PASS` with 28 checks passing, and all eight own steps passed
 (`runs/final-signoff.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty.
 
-## Release 1.0
-
-Release 1.0 is commit fa0602d, tagged `v1.0`. It holds the design of the final sign-off (commit 778f62c) and
-that run's figures. On a clean checkout of fa0602d, `make signoff SIGNOFF_RECORD=--release` rebuilt the layout,
-gave `SIGNOFF PASS` with 29 checks passing under the release bars (record included, nothing open), and all eight
-own steps passed (`runs/release-1.0.rst`). The release contains the RTL, constraints, flow, sign-off
-configuration and the documents. The hand-off is rebuilt from it with `make handoff` (routed database, GDS,
-abstract LEF, Liberty and SPEF of the slow and fast corners, netlist and each mode's SDC, with a manifest) and
-`make virus-vectors` (the virus's port stimulus and the activity of its power window). `doc/integration.rst`
-describes both.
-
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
 
@@ -61,6 +50,17 @@ The layout's closure work is recorded in `runs/`: the clock structure of `clk_co
 stage (`runs/clock-structure.rst`), the post-route ECO stage (`runs/eco-stage.rst`), the drop map with its
 worst instances (`runs/ir-map.rst`), the virus (`runs/virus.rst`) and the repeatability builds
 (`runs/repeatability.rst`). Two clean builds give the same bytes at every stage.
+
+## Release 1.0
+
+Release 1.0 is commit fa0602d, tagged `v1.0`. It holds the design of the final sign-off (commit 778f62c) and
+that run's figures. On a clean checkout of fa0602d, `make signoff SIGNOFF_RECORD=--release` rebuilt the layout,
+gave `SIGNOFF PASS` with 29 checks passing under the release bars (record included, nothing open), and all eight
+own steps passed (`runs/release-1.0.rst`). The release contains the RTL, constraints, flow, sign-off
+configuration and the documents. The hand-off is rebuilt from it with `make handoff` (routed database, GDS,
+abstract LEF, Liberty and SPEF of the slow and fast corners, netlist and each mode's SDC, with a manifest) and
+`make virus-vectors` (the virus's port stimulus and the activity of its power window). `doc/integration.rst`
+describes both.
 
 ## Building and testing
 
