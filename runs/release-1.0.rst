@@ -31,4 +31,4 @@ power-compare                0
 The target took 59 minutes and ended with 8 passed, 0 failed. power-compare read the virus at 94.86 mW against
 80.01 mW for the sustained workload.
 
-The tag ``v1.0`` marks commit fa0602d.
+Release 1.0 is named by its commit, fa0602d. The repository carries no tag for it.

@@ -53,7 +53,7 @@ worst instances (`runs/ir-map.rst`), the virus (`runs/virus.rst`) and the repeat
 
 ## Release 1.0
 
-Release 1.0 is commit fa0602d, tagged `v1.0`. It holds the design of the final sign-off (commit 778f62c) and
+Release 1.0 is commit fa0602d. It holds the design of the final sign-off (commit 778f62c) and
 that run's figures. On a clean checkout of fa0602d, `make signoff SIGNOFF_RECORD=--release` rebuilt the layout,
 gave `SIGNOFF PASS` with 29 checks passing under the release bars (record included, nothing open), and all eight
 own steps passed (`runs/release-1.0.rst`). The release contains the RTL, constraints, flow, sign-off
