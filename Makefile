@@ -18,6 +18,7 @@ include tools/tools.mk
 include ci.mk
 include checks.mk
 include signoff.mk
+include eco.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

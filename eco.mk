@@ -1,0 +1,19 @@
+# Release 1.1: the patched copy of release 1.0's sources, which the ECO starts from.
+# rtl/, design.json and the release bench stay as released; eco/*.patch applies to a copy under build/.
+
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RELEASED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py tb/models/*.v model/*.py model/*.ini))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.sha: $(ECO_RELEASED) $(ECO_PATCHES) scripts/eco_copy.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
+	$(PYTHON) scripts/eco_copy.py $(ECO_SRC) $(ECO_PATCHES)
