@@ -121,3 +121,93 @@ review. A second reading of the plan against the requirements found R12 and R13.
      - the register crossing bench (``make regs-unit``): reset sweeps at 1,725 phases with path delays and late
        captures, and a check that each foreign reset changes only on its own clock; ``make regs-unit-fails`` shows
        the stale read with the extra flops taken out
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register SATURATED as a functional ECO on the routed database of release 1.0. Its plan
+was checked in the same way, case by case, against the RTL of release 1.0 and its routed database (design of commit
+778f62c). Positions, chain membership and clock insertion below are read from that database and its clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - A read of 0x030 never reaches the core. The APB side decodes its core-backed addresses in full, and 0x030 is not
+       among them, so the read completes at once with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 while
+       ``sdb_core_regs`` would answer word 0xC. The plan changes only the banks, the top level and the core registers.
+     - serious
+     - The RTL patch adds 0x030 to the APB side's core-backed decode. The ECO then also changes the ``clk_apb``
+       registers whose next state follows that decode (``req_toggle``, ``req_addr``, ``req_write``, ``req_wdata``,
+       ``pending``, ``pready_q``, ``pslverr_q``) and brings in their cones. The interface moves 0x030 out of the
+       unmapped addresses.
+     - ``+test=apb`` of the patched bench: a read of 0x030 completes without ``apb_pslverr`` and returns the model's
+       count, while 0x034 and the aliases of word 0xC (0x070, 0x0B0) still complete with ``apb_pslverr``. The
+       sign-off's equivalence check of the ECO netlist against the patched RTL.
+   * - R15
+     - A new flop stitched next to its nearest chain flop can join chain 15, the ``clk_apb`` chain. Around the
+       ``rsp_rdata`` flops (x 48 to 58 um, y 0 to 8 um) 45 of the 84 chain flops belong to chain 15, and for 6 of the
+       32 ``rsp_rdata`` flops the nearest chain flop is in ``u_apb_regs``. A counter bit placed beside its read mux
+       would shift from a ``clk_apb`` flop with an early insertion of 42 ps into a ``clk_core`` flop at 166 to 179 ps,
+       so a link of about 1 um fails hold in shift by about 100 ps (estimate from the two insertion delays). The hold
+       false path between the two clocks keeps the static timing from reporting it.
+     - serious
+     - New ``clk_core`` flops are stitched only into chains 0 to 14, as the specification's Scan section requires.
+     - an ECO check that lists each new flop with its chain, neighbours and clock and fails on a chain that holds both
+       clocks. Scan shift through every chain on the ECO layout.
+   * - R16
+     - Nearest-flop stitching piles the counter into one chain. Chains are stitched in placement order, so in the
+       counter area (x 57 to 69 um, y 0 to 15 um) 94 of the 131 chain flops belong to chain 5, and for 27 of the 32
+       ``shots_in_count`` bits the nearest chain flop is in chain 5. A SATURATED counter placed there makes chain 5
+       about 796 flops long against 768 for the shortest, a spread of 3.6% where the specification allows 2%
+       (15 flops).
+     - minor
+     - Each new flop goes to the shortest chain of its own domain among those with a flop within reach, so the core
+       chains stay within 768 to 783 flops. The ECO record gives the new lengths.
+     - the same ECO check, failing on a spread above 2% of the core chains. Scan shift through every chain with its
+       new length and inversion count.
+   * - R17
+     - The timing plan leaves out the hop from the bank field to ``u_core_regs``. The core registers sit at the south
+       edge (x 42 to 69 um, y 0 to 15 um), and the mean of the eight banks' flag registers is at (134.8, 62.7) um, so
+       140 um lie between the field and the ``rsp_rdata`` flops, and 210 um from bank 3. Wherever the ECO places
+       the counter, one stage carries that wire as well as its logic, either the 32-bit add or the read mux. The
+       existing counters are not the same form, since their event registers sit about 11 um from the count. The sum of
+       eight 3-bit counts also needs four carry-save levels and a 6-bit carry-propagate add, not three levels.
+     - serious
+     - The 6-bit sum is registered at the field centre and again beside ``u_core_regs``, so each long wire runs
+       between two registers without logic. SATURATED then lags the bank writes by four core cycles, and the
+       interface and the bench state four.
+     - setup at SS in ``func`` and ``bist`` on the ECO layout, with the new paths listed in the ECO record. The bench
+       phase that reads SATURATED in mid-traffic against the write stage of every counted addition.
+   * - R18
+     - The cut points of the imported cones cannot be found by net name. In the routed database every register output
+       net is anonymous. Bank 0's ``s2_valid`` drives net ``_011408_`` from its QN pin and ``s2_carry[1]`` drives
+       ``_001213_``, and no net carries either register's name.
+     - minor
+     - Cut points map by instance and pin: the same-named register's QN pin in both netlists (both use QN flops),
+       and macro and port pins by name. An unresolved cut point stops the ECO.
+     - the ECO script's own check that every cut point resolves, with a committed bad case that fails. The sign-off's
+       equivalence check of the ECO netlist.
+   * - R19
+     - The post-route repair adds cells that the patch's synthesis does not. In release 1.0, 2,740 of the 11,610
+       scan inputs are driven through a hold buffer (24%). About 62 new scan links at that share bring about 15 hold
+       buffers, beyond a ``cells_added`` goal taken from synthesis alone.
+     - minor
+     - The goals on ``cells_added`` and ``nets_rerouted`` are the synthesis figure plus a stated bound for the
+       repair's buffers (one per new scan link and new functional path), each with its reason. The ECO record gives
+       synthesis and repair apart.
+     - the ``cells_added`` and ``nets_rerouted`` goals of the ECO's sign-off configuration
+   * - R20
+     - Removing every filler before placement and filling again afterwards replaces 242,667 start instances, the
+       fillers of the routed database. The ``frozen`` comparison sees them as start cells removed and cells added,
+       which neither the ``except`` list nor the ``cells_added`` goal allows for, unless fill is left out of it.
+     - minor
+     - Only the fillers on the sites that the new cells take are removed, and only those gaps are filled again. The
+       removed fillers are listed in ``except`` with their reason.
+     - the ``frozen`` check of the ECO's sign-off configuration (placement, ``cells_removed``)
