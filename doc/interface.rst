@@ -376,13 +376,31 @@ The slave is APB with a 12-bit byte address and 32-bit data on ``clk_apb``. Only
      - TILES_DONE
      - RO
      - tiles whose beat 255 was taken
+   * - 0x030
+     - SATURATED
+     - RO
+     - lane additions in the banks whose true sum exceeded 65535 (release 1.1 only; unmapped in release 1.0)
 
 STATUS bits: core_ready is high once the core is out of reset and its post-reset clear is done. bist_busy is high from
 the start write until BIST ends. bist_done is set when BIST ends and cleared at the next start. bist_fail is the OR of
 BIST_FAIL. tile_lost is set when BIST began with an open tile (a shot accepted since the last marker) and is cleared at
 the next BIST. draining is high while a tile is being sent.
 
-The four counters are 32 bits wide, wrap, and are cleared by the core reset alone.
+The counters are 32 bits wide, wrap, and are cleared by the core reset alone.
+
+SATURATED is present in release 1.1, the ECO build, and nowhere else. Every bank update adds its four 16-bit lanes to
+the stored word, and each lane whose true sum (stored value plus update) exceeds 65535 adds one to SATURATED, while the
+cell keeps 65535. A lane that adds 0 never counts, and every non-zero addition to a cell that already holds 65535
+does. An update that takes its operand from one of the two writes still in flight to its word counts in the same way
+as one that reads the macro, because it adds to the same saturated value. Drain clears, the post-reset clear and BIST
+add nothing. At most 32 lanes count in one core cycle, so under full saturation the count wraps after about 99 ms.
+
+SATURATED lags the bank writes by four core cycles. A read whose request the core serves in cycle m returns every
+counted addition whose write to the bank was in cycle m - 4 or earlier, and none later. From the ports, a read that
+reaches the core after the banks have been idle for four cycles returns the exact count of all additions so far. The
+order in which a bank serves two updates of one cell is free (see Requests that meet), and the count can depend on it.
+For example, 32768, 32768 and 1 added to an empty cell count 2 in that order and 1 when the 1 comes first. The final
+cell value is the same in every order.
 
 Access rules:
 
@@ -463,7 +481,9 @@ Requests that meet
    * - case
      - outcome
    * - both pipes update the same word in one cycle, or any two shots add to the same cell
-     - the bank serves them one after the other, and the saturating sum of non-negative values is the same in any order
+     - the bank serves them one after the other, and the saturating sum of non-negative values is the same in any order.
+       SATURATED (release 1.1) counts the additions in the order served, so it may take any value that some order
+       gives
    * - a marker is taken while updates of its tile are still queued in the pipes or banks
      - every update of a shot taken before the marker lands in the closing tile, and no update of a later shot does
    * - a tile closes while the previous tile is still draining
