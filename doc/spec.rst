@@ -798,3 +798,49 @@ neighbouring words of a bank sum different pairs of forms and the drain's reads 
 every 259 beats keeps a drain running for all but a few cycles of each tile, and the shot FIFO takes up the cycles in
 which the pipes wait at the marker barrier. The power and IR analysis of sign-off runs on the virus, and the sustained
 workload's power is computed in the same way to compare.
+
+Release 1.1: saturation count
+-----------------------------
+
+The host flags over-dense tiles by the number of cell sums that clip at 65535, which release 1.1 counts in the
+register SATURATED (see the interface). We add it as a functional ECO on the routed database of release 1.0, so that
+chip integration keeps the released layout, pins and timing views except where the change touches them.
+
+The count starts at each bank's write stage, where ``s2_valid`` and the four lane carries ``s2_carry`` already say
+which lanes clipped. The bank registers the number of clipped lanes (0 to 4) on the free-running core clock, because
+on its own gated clock the register would hold its last value while the bank is stopped and count it again in every
+cycle. The eight bank counts travel from the bank field to the core registers at the south edge, about 140 um from
+the middle of the field and up to 210 um from the farthest bank. The sum is therefore registered twice, once beside the
+field and once beside the counter, so that each long wire runs between two registers with no logic on it, and the
+32-bit add and the read mux keep the form of the existing counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - register
+     - flops
+     - contents
+   * - ``g_bank[b].u_bank.saturated_lanes``
+     - 8 x 3
+     - clipped lanes of bank b's write stage in the previous cycle
+   * - ``u_core_regs.saturated_total``
+     - 6
+     - sum of the eight bank counts (0 to 32)
+   * - ``u_core_regs.saturated_event``
+     - 6
+     - the same sum one cycle later, beside the counter
+   * - ``u_core_regs.saturated_count``
+     - 32
+     - SATURATED
+
+An addition written to its bank in cycle n reaches ``saturated_count`` at the edge that ends cycle n + 3, so a read
+served in cycle m sees every addition written up to cycle m - 4. The APB side adds 0x030 to its core-backed decode,
+and the core's read mux takes ``saturated_count`` at word 0xC.
+
+The ECO keeps the start database as it is wherever the change does not reach. The patch is synthesized with the
+unchanged script, so registers keep their names, and the fan-in cones of the new registers, of ``rsp_rdata`` and of
+the ``clk_apb`` registers that follow the decode are brought into the database, cut at register, macro and port pins.
+Gates that lose every load are removed. Each new flop becomes a scan flop in the shortest core chain near it, takes its
+clock from the nearest leaf of the ungated ``clk_core`` tree, and is placed on free sites with every start cell fixed.
+Only new nets and nets that gained or lost pins are routed again. The rules are listed with the patch in ``eco/``.
