@@ -26,8 +26,8 @@ SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 # Content stamps: a stage reruns only when the bytes of its inputs change, whatever their times.
 $(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@(echo "PIPES=$(PIPES)"; sha256sum $($*_inputs)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); (echo "PIPES=$(PIPES)"; sha256sum $($*_inputs)) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth_inputs = $(SYNTH_SOURCES) tools/synth.tcl $(SDC_FILES)
 floorplan_inputs = $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/floorplan.tcl flow/platform.tcl \
