@@ -1368,25 +1368,41 @@ module sdb_tb;
     expect_read(ADDR_STATUS, 32'h1, "STATUS after traffic");
     expect_read(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after traffic");
 
-    // The core takes a request two to three of its cycles after the toggle. At a 5.5 ns core period that
-    // is always after the next APB edge, so the APB end must hold the write data until the acknowledge.
+    // The core acts on a request at its fifth edge after the toggle, 4 to 5 of its periods later. At 2.7 and
+    // 3.3 ns that edge falls in the next APB cycle, and at 5.5 ns in the one after, so the APB end must hold
+    // the write data from the toggle to the acknowledge. Bit 0 alone decides whether a write starts BIST.
     begin
       real fast_period_ns;
+      real slow_periods_ns [3];
+      logic [31:0] starts [3];
       logic [31:0] status;
+      logic [31:0] idle_status;
       fast_period_ns = core_period_ns;
-      core_period_ns = 5.5;
-      repeat (4) @(posedge clk_core);
-      for (int i = 0; i < 4; i++) begin
-        expect_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE, "BIST_CTRL without bit 0, slow core clock");
-        expect_read(ADDR_STATUS, 32'h1, "STATUS after BIST_CTRL without bit 0, slow core clock");
-        expect_read(ADDR_SHOTS_IN, ref_shots_in, "SHOTS_IN, slow core clock");
+      slow_periods_ns = '{5.5, 3.3, 2.7};
+      starts = '{32'h0000_0001, 32'hFFFF_FFFF, 32'h8000_0001};
+      idle_status = 32'h1;
+      foreach (slow_periods_ns[n]) begin
+        string clock;
+        clock = $sformatf("core clock at %0.1f ns", slow_periods_ns[n]);
+        core_period_ns = slow_periods_ns[n];
+        repeat (4) @(posedge clk_core);
+        for (int i = 0; i < 4; i++) begin
+          expect_write(ADDR_BIST_CTRL, (i == 3) ? 32'h0 : 32'hFFFF_FFFE, {"BIST_CTRL without bit 0, ", clock});
+          expect_read(ADDR_STATUS, idle_status, {"STATUS after BIST_CTRL without bit 0, ", clock});
+          expect_read(ADDR_SHOTS_IN, ref_shots_in, {"SHOTS_IN, ", clock});
+        end
+        expect_write(ADDR_BIST_CTRL, starts[n], {"BIST_CTRL start, ", clock});
+        bist_lost = tile_open;
+        bist_pending = 1'b1;
+        read_status(status);
+        if (!status[STATUS_BIST_BUSY]) begin
+          fail($sformatf("no BIST after a start of 0x%08h, %s: STATUS 0x%08h", starts[n], clock, status));
+        end
+        core_period_ns = fast_period_ns;
+        wait_bist_end(status);
+        check_bist_status(status, 1'b0, {"a BIST started with the ", clock});
+        idle_status = 32'h5;
       end
-      start_bist("BIST_CTRL start, slow core clock");
-      read_status(status);
-      if (!status[STATUS_BIST_BUSY]) fail($sformatf("no BIST after a start with a slow core clock: 0x%08h", status));
-      core_period_ns = fast_period_ns;
-      wait_bist_end(status);
-      check_bist_status(status, 1'b0, "a BIST started with a slow core clock");
     end
   endtask
 
@@ -1672,6 +1688,43 @@ module sdb_tb;
       send_marker();
       wait_idle("after the reset after BIST");
       check_counters("after the reset after BIST");
+    end
+
+    // An APB reset alone after a BIST start that was the only core-backed access since the last reset. The core
+    // end has acknowledged it, so its toggle differs from the cleared request toggle, and the reset must clear
+    // both ends without serving the start again. STATUS is not polled in between, because a read would become
+    // the last request; the end of BIST shows at shot_ready instead.
+    begin
+      int count;
+      int ready_low;
+      pulse_reset(1'b0, 1'b1);
+      repeat (2) @(posedge clk_apb);
+      start_bist("BIST_CTRL start as the only access before an APB reset");
+      count = 0;
+      while (shot_ready === 1'b1 && count < 200) begin
+        @(posedge clk_core);
+        count++;
+      end
+      if (shot_ready === 1'b1) fail("shot_ready stayed high after a BIST start");
+      wait_core_ready();
+      ref_clear_tile();
+      tile_open = 1'b0;
+      bist_pending = 1'b0;
+      repeat (20) @(posedge clk_core);
+      ready_low = 0;
+      fork
+        pulse_reset(1'b0, 1'b1);
+        for (int i = 0; i < 1500; i++) begin
+          @(posedge clk_core);
+          if (shot_ready !== 1'b1) ready_low++;
+        end
+      join
+      if (ready_low != 0) fail($sformatf("shot_ready low for %0d cycles after an APB reset alone", ready_low));
+      read_status(status);
+      check_bist_status(status, 1'b0, "an APB reset after a completed BIST start");
+      send_random_tile(20, 0);
+      wait_idle("after an APB reset after a completed BIST start");
+      check_counters("after an APB reset after a completed BIST start");
     end
 
     // a reset in each cycle of a BIST start; whatever reached the core must not run twice
