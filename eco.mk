@@ -17,3 +17,9 @@ $(ECO_DIR)/src.sha: $(ECO_RELEASED) $(ECO_PATCHES) scripts/eco_copy.py FORCE
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
 	$(PYTHON) scripts/eco_copy.py $(ECO_SRC) $(ECO_PATCHES)
+
+# Reference model of the patched copy against its hand-worked counts. Its tests read the project's test cases.
+.PHONY: eco-model
+eco-model: eco-src
+	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
+	$(PYTHON) -m pytest -q -c $(ECO_SRC)/model/pytest.ini $(ECO_SRC)/model
