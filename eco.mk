@@ -36,3 +36,15 @@ bench-eco-four-state: eco-src
 	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
 	python3 $(ECO_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(ECO_SRC)/design.json \
 	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
+
+# With lane 3 of every bank left out of the count, the saturation case must come out short
+bench-eco-fails: eco-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	rm -rf $(ECO_BENCH_OUT)/lane-bad
+	$(PYTHON) scripts/eco_copy.py $(ECO_BENCH_OUT)/lane-bad/src $(ECO_PATCHES) tests/cases/saturated_lane_missed.patch \
+	    > $(ECO_BENCH_OUT)/lane-bad.log
+	! python3 $(ECO_BENCH_OUT)/lane-bad/src/tb/run_bench.py "$(SIM4_COMMAND)" \
+	    --design $(ECO_BENCH_OUT)/lane-bad/src/design.json --out $(ECO_BENCH_OUT)/lane-bad/four-state --jobs 1 \
+	    --only test=saturation >> $(ECO_BENCH_OUT)/lane-bad.log
+	grep -E 'BENCH FAIL: .*SATURATED after the saturation case: read 0x[0-9a-f]{8}, expected 0x000002dc' \
+	    $(ECO_BENCH_OUT)/lane-bad/four-state/logs/test-saturation.log
