@@ -240,7 +240,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
  
    // Ports
  
-@@ -149,6 +152,20 @@
+@@ -149,6 +152,21 @@
    bit          bist_pending = 1'b0;
    bit          bist_lost = 1'b0;
  
@@ -257,11 +257,12 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
 +  longint      beat_saturated_q [$];
 +  longint      drained_saturated = 0;
 +  longint      drained_history [8];
++  longint      first_beat_cycle = -1;
 +
    typedef struct {
      longint cycle;
      bit     free;
-@@ -159,6 +176,68 @@
+@@ -159,6 +177,68 @@
  
    function automatic void ref_clear_tile();
      foreach (acc[i]) acc[i] = 0;
@@ -330,7 +331,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
    endfunction
  
    function automatic void ref_core_reset();
-@@ -171,6 +250,11 @@
+@@ -171,6 +251,11 @@
      ref_tiles_done = 0;
      tile_open = 1'b0;
      bist_pending = 1'b0;
@@ -342,7 +343,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
    endfunction
  
    function automatic void ref_add_shot(slot_t slot);
-@@ -192,6 +276,7 @@
+@@ -192,6 +277,7 @@
            if (column < TILE_CELLS && row < TILE_CELLS) begin
              acc[row * TILE_CELLS + column] = (acc[row * TILE_CELLS + column] + value > CELL_MAX) ?
                                               CELL_MAX : acc[row * TILE_CELLS + column] + value;
@@ -350,7 +351,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
            end else begin
              clipped = 1'b1;
            end
-@@ -216,7 +301,20 @@
+@@ -216,7 +302,20 @@
      info.cycle = marker_cycle;
      info.free = (expected_q.size() == 0) && !draining;
      marker_q.push_back(info);
@@ -372,7 +373,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
      ref_clear_tile();
      tile_open = 1'b0;
    endfunction
-@@ -229,8 +327,7 @@
+@@ -229,8 +328,7 @@
      slots[1] = beat[127:64];
      kept = 0;
      if (bist_pending) begin
@@ -382,7 +383,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
        bist_pending = 1'b0;
      end
      if (slots[0][1:0] == OPCODE_MARKER && slots[1][1:0] != OPCODE_EMPTY) begin
-@@ -276,6 +373,7 @@
+@@ -276,6 +374,7 @@
        return;
      end
      expected = expected_q.pop_front();
@@ -390,7 +391,15 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
      if (data !== expected) begin
        for (int lane = 0; lane < 16; lane++) begin
          if (data[16 * lane +: 16] !== expected[16 * lane +: 16]) begin
-@@ -407,6 +505,7 @@
+@@ -388,6 +487,7 @@
+       end
+       if (dens_ready) begin
+         if (first_drain_ns < 0.0) first_drain_ns = $realtime;
++        if (out_beat == 0) first_beat_cycle = cycle;
+         check_beat(dens_data, dens_last);
+         out_beat++;
+         if (out_beat == TILE_BEATS) begin
+@@ -407,6 +507,7 @@
      end
      if (draining) drain_edge++;
      core_reset_seen = 1'b0;
@@ -398,7 +407,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
  
      // sink drive
      if (draining) begin
-@@ -664,11 +763,74 @@
+@@ -664,11 +765,74 @@
      if (error) fail("STATUS read gave pslverr");
    endtask
  
@@ -473,7 +482,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
    endtask
  
    // A BIST start loses the open tile; the reference drops it at the next beat taken or at the end
-@@ -691,8 +853,7 @@
+@@ -691,8 +855,7 @@
        end
      end while (status[STATUS_BIST_BUSY] || (done && !status[STATUS_BIST_DONE]));
      if (bist_pending) begin
@@ -483,7 +492,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
        bist_pending = 1'b0;
      end
    endtask
-@@ -918,6 +1079,7 @@
+@@ -918,6 +1081,7 @@
      if (rate < 750) fail($sformatf("sustained rate %0d per 1000 cycles per pipe, below 750", rate));
      print_power_window();
      check_counters("sustained");
@@ -491,7 +500,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
    endtask
  
    task automatic run_virus();
-@@ -940,6 +1102,7 @@
+@@ -940,6 +1104,7 @@
      if (stall_cycles != 0) fail($sformatf("virus: the input stalled in %0d cycles", stall_cycles));
      print_power_window();
      check_counters("virus");
@@ -499,7 +508,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
    endtask
  
    task automatic run_latency();
-@@ -1307,6 +1470,8 @@
+@@ -1307,6 +1472,8 @@
      if (apb_last_cycles > 8) fail($sformatf("TILES_DONE write: %0d wait states, at most 6 expected", apb_last_cycles - 2));
      expect_read(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL reads 0");
      expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
@@ -508,7 +517,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
      check_counters("after reset");
  
      // SCRATCH holds every bit both ways
-@@ -1331,8 +1496,8 @@
+@@ -1331,8 +1498,8 @@
      if (!completed || error || data !== 32'h2468_ACE0) fail($sformatf("back-to-back SCRATCH read gave 0x%08h", data));
  
      // unmapped addresses answer with pslverr and zero, and writes to them change nothing
@@ -519,7 +528,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
      foreach (unmapped[i]) begin
        expect_read(unmapped[i], 32'h0, $sformatf("read of unmapped 0x%03h", unmapped[i]), '1, 1'b1);
        if (apb_last_cycles != 3) fail($sformatf("unmapped 0x%03h: %0d wait states, 1 expected", unmapped[i], apb_last_cycles - 2));
-@@ -1350,6 +1515,7 @@
+@@ -1350,6 +1517,7 @@
      expect_write(ADDR_SHOTS_DROPPED, 32'h1234, "write to SHOTS_DROPPED");
      expect_write(ADDR_CLIPPED_SHOTS, 32'h1234, "write to CLIPPED_SHOTS");
      expect_write(ADDR_TILES_DONE, 32'h1234, "write to TILES_DONE");
@@ -527,7 +536,7 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
      expect_read(ADDR_ID, ID_VALUE, "ID after a write");
      expect_read(ADDR_STATUS, 32'h1, "STATUS after writes");
      expect_read(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL after a write");
-@@ -1803,10 +1969,128 @@
+@@ -1803,10 +1971,154 @@
      check_counters("model, against the bench's reference");
    endtask
  
@@ -622,6 +631,32 @@ diff -ruN -x __pycache__ a/tb/sdb_tb.sv b/tb/sdb_tb.sv
 +    read_saturated_until_idle("saturation case after an APB reset", previous);
 +    expect_read(ADDR_SATURATED, 2 * expected, "SATURATED after the case twice, an APB reset between");
 +    check_counters("saturation case twice");
++
++    // A read that starts SATURATED_LAG - 1 cycles after a tile's first beat is taken must hold the additions to
++    // that beat's cells, written just before the marker. The core clock is slowed, so that the request reaches the
++    // core within a few of its cycles and a longer lag shows.
++    begin
++      real fast_period_ns;
++      longint drained;
++      fast_period_ns = core_period_ns;
++      core_period_ns = 5.5;
++      repeat (4) @(posedge clk_core);
++      first_beat_cycle = -1;
++      for (int b = 0; b < 8; b++) begin
++        send(make_beat(make_shot(SHAPE_RECTANGLE, CUT_NE, 0, 0, 768, 768), make_shot(SHAPE_RECTANGLE, CUT_NE, 0, 0, 768, 768)));
++      end
++      send_marker();
++      wait (first_beat_cycle >= 0);
++      repeat (SATURATED_LAG - 1) @(posedge clk_core);
++      #0.1;
++      drained = drained_history[first_beat_cycle % 8];
++      read_saturated_in_traffic("a read just after the first beat", previous);
++      note($sformatf("SATURATED %0d in a read from %0d core cycles after the first beat was taken, %0d drained then",
++                     previous, SATURATED_LAG - 1, drained));
++      core_period_ns = fast_period_ns;
++      wait_idle("a read just after the first beat");
++      check_counters("a read just after the first beat");
++    end
 +
 +    // a core reset in mid-count and a read in the first cycle after it
 +    foreach (beats[i]) send(beats[i]);
