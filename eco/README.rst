@@ -29,3 +29,27 @@ the plan's review (the design review's Release 1.1 table):
   moves.
 - The goals on cells added and nets rerouted are the patch's synthesis figures plus a stated allowance for the
   post-route repair's buffers.
+
+Bench and model
+---------------
+
+``bench.patch`` makes the testbench and the reference model count SATURATED. Because the order in which a bank
+serves two additions to one cell is free, the reference keeps every addition to each cell of the open tile and
+bounds the count by the smallest values first and the largest first. Every run checks SATURATED wherever it checks
+the other counters, and accepts any count between the two bounds summed over the cells. The saturation case in
+``tests/cases`` gives every cell one value only, so its count (732) is exact.
+
+A read in traffic can only be bounded from the ports. It must hold the additions to the cells of every beat taken
+before it started and no more than those of the shots taken before it ended. The tightest such read starts three
+core cycles after a tile's first beat with the core clock slowed to 5.5 ns. It fails on copies whose count lags by
+17 or 24 cycles and passes up to 16, so a lag a few cycles off the stated four, or one cycle short, does not show
+at the ports.
+
+=============================  ====================================================================
+Target                         What it runs
+=============================  ====================================================================
+``make eco-model``             the copy's model tests
+``make bench-eco``             the copy's 12 bench runs in Verilator
+``make bench-eco-four-state``  the same runs in four states
+``make bench-eco-fails``       a copy that leaves lane 3 of every bank out, which must fail
+=============================  ====================================================================
