@@ -6,6 +6,24 @@ SIGNOFF_EARLY ?= build/signoff-early
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Routed layout that the views, the hand-off and the reset report read. Another folder with the same route/ files
+# can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
+VIEW_CORNERS := slow fast
+
+# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF
+RESET_STAGE ?= finish
+ifeq ($(RESET_STAGE),finish)
+RESET_ODB := $(LAYOUT_ODB)
+RESET_SPEF := $(LAYOUT_DIR)/route/sdb_final.spef
+RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports.rpt
+else
+RESET_ODB := $(FLOW_DIR)/$(RESET_STAGE)/sdb.odb
+RESET_SPEF := $(FLOW_DIR)/$(RESET_STAGE)/sdb.spef
+RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+endif
+
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
@@ -73,16 +91,16 @@ $(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_pict
 
 # Hand-off views beside the GDS, DEF, netlist, SPEF and SDC that finish writes: the abstract LEF and a
 # Liberty view of each corner
-views: $(FLOW_DIR)/views/sdb_slow.lib $(FLOW_DIR)/views/sdb_fast.lib
-	test -s $(FLOW_DIR)/views/sdb.lef
+views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib)
+	test -s $(LAYOUT_DIR)/views/sdb.lef
 
 # Hand-off folder: the routed database, GDS, DEF, LEF, netlist, and the Liberty, SPEF and SDC of each corner and
 # mode, with a manifest that names the commit
-HANDOFF := build/handoff
-HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(FLOW_DIR)/views/sdb_$(mode)_$(corner).sdc))
+HANDOFF ?= build/handoff
+HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(mode)_$(corner).sdc))
 
-handoff: finish views $(HANDOFF_MODE_SDC)
-	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(FLOW_DIR)
+handoff: $(LAYOUT_ODB) $(LAYOUT_DIR)/route/sdb_final.gds views $(HANDOFF_MODE_SDC)
+	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(LAYOUT_DIR) --database $(LAYOUT_ODB)
 
 # A folder with one view empty and the rest missing must fail on every file
 handoff-fails:
@@ -103,8 +121,7 @@ CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 
 # Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
-RESET_STAGE ?= finish
-reset-ports: $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+reset-ports: $(RESET_REPORT)
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v

@@ -4,11 +4,10 @@
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set corners [list $corner]
-source [file dirname [info script]]/platform.tcl
-load_stage finish
-read_spef $flow_dir/views/sdb_$corner.spef
+source [file dirname [info script]]/layout_corner.tcl
+set views $::env(LAYOUT_DIR)/views
+read_spef $views/sdb_$corner.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/sdb_$mode.sdc
-write_sdc $flow_dir/views/sdb_${mode}_$corner.sdc
+write_sdc $views/sdb_${mode}_$corner.sdc

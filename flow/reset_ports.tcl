@@ -1,13 +1,12 @@
-# Core reset to shot_ready and dens_valid through the port synchronizers' preset arcs, on a routed stage
+# Core reset to shot_ready and dens_valid through the port synchronizers' preset arcs, on a routed database
 
-source [file dirname [info script]]/platform.tcl
-set stage $::env(STAGE)
-load_stage $stage
+set corner slow
+source [file dirname [info script]]/layout_corner.tcl
 set ::clock_tree_built 1
 set sdb_mode func
 source constraints/sdb_common.sdc
-read_spef [expr {$stage eq "finish" ? "$flow_dir/route/sdb_final.spef" : "$flow_dir/$stage/sdb.spef"}]
-set report $flow_dir/$stage/reset_ports.rpt
+read_spef $::env(RESET_SPEF)
+set report $::env(RESET_REPORT)
 
 # The bound that a constraint would give, once as sign-off times it and once with the arcs followed
 set ports [get_ports {shot_ready dens_valid}]

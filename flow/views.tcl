@@ -3,15 +3,13 @@
 # corner's clock-to-output and hid hold misses at the level above.
 
 set corner $::env(VIEW_CORNER)
-set corners [list $corner]
-source [file dirname [info script]]/platform.tcl
-load_stage finish
+source [file dirname [info script]]/layout_corner.tcl
 
-set views $flow_dir/views
+set views $::env(LAYOUT_DIR)/views
 file mkdir $views
 
 # Parasitics of this corner
-# The kit's extraction rules hold one process model, so both corners get the same wire values.
+# The kit's extraction rules hold one process model, so every corner gets the same wire values.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/sdb_$corner.spef
 read_spef $views/sdb_$corner.spef

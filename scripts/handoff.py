@@ -14,9 +14,10 @@ MODES = {
     "bist": "memory BIST at the functional clocks",
 }
 
-# Hand-off file, its source in the flow folder, and what it is
+# Hand-off file, its source in the layout folder, and what it is
+DATABASE = "finish/sdb.odb"
 CONTENTS = [
-    ("sdb.odb", "finish/sdb.odb", "routed database with fill"),
+    ("sdb.odb", DATABASE, "routed database with fill"),
     ("sdb.gds", "route/sdb_final.gds", "GDS with the kit's cells merged (the register files have no layout)"),
     ("sdb.def", "route/sdb_final.def", "routed DEF"),
     ("sdb.lef", "views/sdb.lef", "abstract LEF, with VDD and VSS pins on their M9 straps"),
@@ -58,12 +59,12 @@ def source_state(root):
     return commit, changes
 
 
-def collect(flow_dir, folder):
+def collect(flow_dir, database, folder):
     failed = 0
     for name, source, _ in CONTENTS:
-        path = os.path.join(flow_dir, source)
+        path = database if database and source == DATABASE else os.path.join(flow_dir, source)
         if not os.path.isfile(path):
-            print(f"FAIL  {source} is missing in {flow_dir}")
+            print(f"FAIL  {path} is missing")
             failed += 1
             continue
         shutil.copyfile(path, os.path.join(folder, name))
@@ -85,10 +86,10 @@ def check(folder):
     return passed, failed
 
 
-def write_manifest(folder, commit, changes):
+def write_manifest(folder, commit, changes, layout):
     state = f"{commit} modified" if changes else commit
     width = max(len(name) for name, _, _ in CONTENTS)
-    lines = [f"Hand-off views of sdb, built from commit {state}", ""]
+    lines = [f"Hand-off views of sdb, built from commit {state}", f"Layout: {layout}", ""]
     if changes:
         lines += ["The working tree differed from that commit:"] + [f"    {change}" for change in changes] + [""]
     lines += [f"{'file'.ljust(width)}  {'bytes':>10}  {'commit':<21}  what it is"]
@@ -103,7 +104,8 @@ def write_manifest(folder, commit, changes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
-    parser.add_argument("--flow-dir", help="copy the views from this flow folder first")
+    parser.add_argument("--flow-dir", help="copy the views from this layout folder first")
+    parser.add_argument("--database", help="routed database, if not the layout folder's finish/sdb.odb")
     parser.add_argument("--root", default=".", help="repository whose commit the manifest names")
     args = parser.parse_args()
 
@@ -112,13 +114,14 @@ def main():
         if os.path.isdir(args.folder):
             shutil.rmtree(args.folder)
         os.makedirs(args.folder)
-        failed += collect(args.flow_dir, args.folder)
+        failed += collect(args.flow_dir, args.database, args.folder)
 
     passed, missing = check(args.folder)
     failed += missing
     if args.flow_dir and not failed:
         commit, changes = source_state(args.root)
-        write_manifest(args.folder, commit, changes)
+        layout = f"{args.flow_dir}, database {args.database or os.path.join(args.flow_dir, DATABASE)}"
+        write_manifest(args.folder, commit, changes, layout)
         if changes:
             print(f"note: the working tree differs from commit {commit}, and the manifest says modified")
         passed += 1
