@@ -38,25 +38,26 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
 	cat $@
 
-# Core reset to the port flags on a saved routed stage
-$(FLOW_DIR)/%/reset_ports.rpt: $(FLOW_DIR)/%/sdb.odb flow/reset_ports.tcl $(SDC_FILES)
-	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/reset_ports.tcl \
-	    > $(FLOW_DIR)/$*/reset_ports.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/reset_ports.log; exit 1)
+# Core reset to the port flags on a routed database and its SPEF
+$(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/layout_corner.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	LAYOUT_ODB=$(RESET_ODB) RESET_SPEF=$(RESET_SPEF) RESET_REPORT=$@ $(PNR) -threads $(TOOL_THREADS) -no_splash \
+	    -exit flow/reset_ports.tcl > $(@D)/reset_ports.log 2>&1 || (tail -30 $(@D)/reset_ports.log; exit 1)
 	cat $@
 
 # Hand-off timing view and parasitics of one corner, and the abstract LEF with the slow one
-$(FLOW_DIR)/views/sdb_%.lib: $(FLOW_DIR)/finish/sdb.odb flow/views.tcl flow/platform.tcl $(SDC_FILES)
+$(LAYOUT_DIR)/views/sdb_%.lib: $(LAYOUT_ODB) flow/views.tcl flow/layout_corner.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/views.tcl \
-	    > $(FLOW_DIR)/views/$*.log 2>&1 || (tail -30 $(FLOW_DIR)/views/$*.log; exit 1)
+	VIEW_CORNER=$* LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_ODB=$(LAYOUT_ODB) $(PNR) -threads $(TOOL_THREADS) -no_splash \
+	    -exit flow/views.tcl > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
 	test -s $@
-	test -s $(FLOW_DIR)/views/sdb_$*.spef
+	test -s $(@D)/sdb_$*.spef
 
 # Constraints of one mode at one corner as read on the routed layout: sdb_MODE_CORNER.sdc
-$(FLOW_DIR)/views/sdb_%.sdc: $(FLOW_DIR)/views/sdb_$$(lastword $$(subst _, ,$$*)).lib flow/mode_sdc.tcl $(SDC_FILES)
-	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) FLOW_DIR=$(FLOW_DIR) \
-	    $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/mode_sdc.tcl > $(FLOW_DIR)/views/$*.log 2>&1 \
-	    || (tail -30 $(FLOW_DIR)/views/$*.log; exit 1)
+$(LAYOUT_DIR)/views/sdb_%.sdc: $(LAYOUT_DIR)/views/sdb_$$(lastword $$(subst _, ,$$*)).lib flow/mode_sdc.tcl $(SDC_FILES)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) LAYOUT_DIR=$(LAYOUT_DIR) \
+	    LAYOUT_ODB=$(LAYOUT_ODB) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/mode_sdc.tcl \
+	    > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
 	test -s $@
 
 # Equivalence of the final netlist and the RTL
