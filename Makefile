@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
 LAYOUT_DIR ?= $(FLOW_DIR)
 LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 
 # Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF
 RESET_STAGE ?= finish
@@ -107,8 +107,8 @@ handoff-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/handoff.py tests/cases/handoff_bad > $(CHECKS_OUT)/handoff_bad.log
 	grep -x 'FAIL  sdb.lef is empty' $(CHECKS_OUT)/handoff_bad.log
-	grep -x 'FAIL  sdb_fast.spef is missing' $(CHECKS_OUT)/handoff_bad.log
-	grep -x '1 passed, 15 failed' $(CHECKS_OUT)/handoff_bad.log
+	grep -x 'FAIL  sdb_typical.spef is missing' $(CHECKS_OUT)/handoff_bad.log
+	grep -x '1 passed, 20 failed' $(CHECKS_OUT)/handoff_bad.log
 
 # Routing demand by region of the floorplan, from the global route's guides
 congestion: $(FLOW_DIR)/grt/congestion_map.rpt

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-CORNERS = {"slow": "SS, 0.63 V, 100 C", "fast": "FF, 0.77 V, 0 C"}
+CORNERS = {"slow": "SS, 0.63 V, 100 C", "typical": "TT, 0.7 V, 25 C", "fast": "FF, 0.77 V, 0 C"}
 MODES = {
     "func": "functional mode",
     "shift": "scan shift, both clocks at 10 ns",
@@ -39,7 +39,7 @@ MANIFEST = "manifest.txt"
 
 NOTES = """\
 Units are ps and fF in the Liberty views and SDC files, and um in the LEF and DEF.
-The kit's extraction rules hold one process model, so sdb_slow.spef and sdb_fast.spef carry the same wire
+The kit's extraction rules hold one process model, so the SPEF files of the three corners carry the same wire
 values, each extracted in a session that loads only its own corner. Two extractions of the same layout differ
 in the last digit of a few hundred values and in the numbering of some coupling nodes.
 Each Liberty view was written in a session that loads only its own corner, from the functional SDC without the
