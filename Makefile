@@ -6,8 +6,8 @@ SIGNOFF_EARLY ?= build/signoff-early
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Routed layout that the views, the hand-off and the reset report read. Another folder with the same route/ files
-# can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
+# Routed layout that the views, the hand-off, the port figures and the reset report read. Another folder with the
+# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
 LAYOUT_DIR ?= $(FLOW_DIR)
 LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
 VIEW_CORNERS := slow typical fast
@@ -28,7 +28,8 @@ endif
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
-    reset-ports scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture \
+    reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+    check-floorplan-routed check-floorplan-fails picture \
     handoff handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
@@ -109,6 +110,24 @@ handoff-fails:
 	grep -x 'FAIL  sdb.lef is empty' $(CHECKS_OUT)/handoff_bad.log
 	grep -x 'FAIL  sdb_typical.spef is missing' $(CHECKS_OUT)/handoff_bad.log
 	grep -x '1 passed, 20 failed' $(CHECKS_OUT)/handoff_bad.log
+
+# Setup, hold and clock-to-output of every port bus in each corner's view, at the budgets' 4 fF load
+port-figures: $(LAYOUT_DIR)/views/port_figures.rpt
+
+$(LAYOUT_DIR)/views/port_figures.rpt: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib) \
+    scripts/port_figures.py
+	$(PYTHON) scripts/port_figures.py $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib) > $@.new
+	mv $@.new $@
+	cat $@
+
+# A view without one hold arc, one early output arc and one clock's tree path must fail on those three alone
+port-figures-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/port_figures.py tests/cases/port_figures_bad.lib > $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: shot_valid has hold arcs on 0 of 1 bits' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: dens_valid has early arcs on 0 of 1 bits' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: clk_apb has no clock tree path' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x '3 failed' $(CHECKS_OUT)/port_figures_bad.log
 
 # Routing demand by region of the floorplan, from the global route's guides
 congestion: $(FLOW_DIR)/grt/congestion_map.rpt
