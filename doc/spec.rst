@@ -398,8 +398,9 @@ transfer. The ``bist`` run adds a core reset during the post-reset clear. The ``
 the frozen RTL (``tb/run_bench.py verilator --only test=resets``, commit 2147edb). Note that the bench has no
 delays, so it shows the gating and not the time that the reset takes.
 
-``make reset-ports`` reads that time on a routed layout with the arcs turned on. On the final layout of commit
-fe63807 at the slow corner it gave:
+``make reset-ports`` reads that time on a routed layout with the arcs turned on (``LAYOUT_DIR`` names another
+layout folder). On the released layout, the routed layout of commit 778f62c that release 1.0 (commit fa0602d)
+holds, run at commit 8c1fa8b at the slow corner, it gave:
 
 .. list-table:: Reset to the port flags at SS, preset arcs followed
    :header-rows: 1
@@ -409,16 +410,17 @@ fe63807 at the slow corner it gave:
      - ``rst_core_n`` to port
      - one core period less the port's output budget
    * - ``shot_ready``
-     - 114.8 ps
-     - 376.9 ps
+     - 117.1 ps
+     - 386.2 ps
      - 440 ps
    * - ``dens_valid``
-     - 105.3 ps
-     - 459.0 ps
+     - 104.5 ps
+     - 470.0 ps
      - 410 ps
 
-``dens_valid`` would miss such a bound by 49.0 ps. Its synchronizer takes the reset 102 ps after the ``shot_ready``
-one does, through two more buffers of the reset net.
+``dens_valid`` would miss such a bound by 60.0 ps. Its synchronizer takes the reset 101.8 ps after the
+``shot_ready`` one does, through two more buffers of the reset net. The earlier layout of commit fe63807 gave
+459.0 ps.
 
 BIST
 ----
