@@ -11,9 +11,9 @@ specification (Magway-SDB interface), and the design in the specification.
 Figures marked *layout* come from the flow run of commit 2147edb (``make finish``, ``make views``,
 ``make clock-report CLOCK_STAGE=finish``, ``make scan-shift``), before the clock structure of ``clk_core`` and the
 ECO stage. Figures marked *signed off* come from the final sign-off run, a clean checkout of commit 778f62c
-(``runs/final-signoff.rst``). On the signed-off layout the core clock's insertion is about 30 ps shorter than the
-*layout* figures below, so the port clock-to-output and input figures given for commit 2147edb are about 30 ps
-long; the hand-off views of that layout (``make handoff``) give the exact ones.
+(``runs/final-signoff.rst``). Figures marked *released* come from the hand-off views of that same routed layout,
+the one that release 1.0 (commit fa0602d) holds, written by ``make views port-figures`` at commit 39a9eb9
+(``runs/handoff-views.rst``). The port figures under Port budgets are of this kind.
 
 Hand-off views
 --------------
@@ -36,9 +36,9 @@ committed. A missing or empty file fails the target.
        M9 strap of their own rail as well as at the outline
    * - ``sdb.v``
      - routed netlist without fill cells, scan inserted
-   * - ``sdb_slow.lib``, ``sdb_fast.lib``
-     - timing views of the functional mode at the slow and the fast corner
-   * - ``sdb_slow.spef``, ``sdb_fast.spef``
+   * - ``sdb_slow.lib``, ``sdb_typical.lib``, ``sdb_fast.lib``
+     - timing views of the functional mode at the slow, typical and fast corners
+   * - ``sdb_slow.spef``, ``sdb_typical.spef``, ``sdb_fast.spef``
      - parasitics of each corner
    * - ``sdb_MODE_CORNER.sdc``
      - constraints of the ``func``, ``shift`` and ``bist`` modes, as read on the routed layout at each corner
@@ -48,10 +48,17 @@ committed. A missing or empty file fails the target.
      - every file with its size and the commit that it was built from. A working tree that differs from that commit
        is named as modified, with the files that differ.
 
-Each Liberty view, each SPEF and each mode's SDC is written in a session that loads only its own corner. With both
+Each Liberty view, each SPEF and each mode's SDC is written in a session that loads only its own corner. With two
 corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at the chip level.
-The kit's extraction rules hold one process model, so the two SPEF files carry the same wire values. Two extractions
-of the same layout differ in the last digit of a few hundred values.
+The kit's extraction rules hold one process model, so the three SPEF files carry the same wire values. Two
+extractions of the same layout differ in the last digit of a few hundred values.
+
+The views, the hand-off, the port figures and the reset report read the layout in ``build/flow`` by default.
+``LAYOUT_DIR`` points them at another folder with the same ``route/`` files (``sdb_final.def``, ``.v``, ``.spef``,
+``.sdc`` and ``.gds``) and the database ``route/sdb_final.odb``, or the one that ``LAYOUT_ODB`` names, for
+example ``make handoff LAYOUT_DIR=build/eco HANDOFF=build/handoff-eco``. The views then go into that folder's
+``views/``. A copy of the released layout in another folder gave the same views, SDC files, port figures and
+reset report byte for byte.
 
 The SDC files are written after the clock tree is built, so every port delay counts from a reference pin in the
 block's tree (see Port budgets). That pin differs between corners, which is why each mode has a file for each corner.
@@ -209,10 +216,98 @@ Each budget assumes a BUFx4 driver and a 4 fF load at the pin, which the mode SD
 the driver out, so the chip's own driver counts once. The hold side of every budget is 0 ps, so the chip's data must
 not change before the clock edge reaches the block's registers.
 
-For example, the slow view gives ``shot_data[0]`` a setup of -122 ps and a hold of +216 ps against the edge at the
-``clk_core`` pin, and ``dens_valid`` a clock-to-output of 563 ps. Both follow from the 392 ps of insertion. A chip
-whose tree reaches the block's ``clk_core`` pin at the same time as its own registers would miss hold on the shot
-bus, which is why the chip's tree has to allow for the block's insertion.
+``make port-figures`` reads each bus's worst bit from the three views, at an ideal edge on the clock and data
+pins and the budgets' 4 fF on the outputs, and writes ``views/port_figures.rpt`` beside them. Setup and hold count
+against the edge at the block's clock pin, and a clock-to-output runs from that edge to the output pin. The times
+are the views' own, without the 5% derates (see Timing views and corners). On the released layout it gave
+(*released*, ps):
+
+.. list-table:: Inputs, worst bit
+   :header-rows: 1
+   :widths: 22 12 11 11 11 11 11 11
+
+   * - port
+     - clock
+     - setup SS
+     - hold SS
+     - setup TT
+     - hold TT
+     - setup FF
+     - hold FF
+   * - ``shot_data``
+     - ``clk_core``
+     - -75.3
+     - 215.8
+     - -68.1
+     - 164.0
+     - -62.2
+     - 130.5
+   * - ``shot_valid``
+     - ``clk_core``
+     - -118.0
+     - 222.8
+     - -91.4
+     - 165.8
+     - -75.1
+     - 130.1
+   * - ``dens_ready``
+     - ``clk_core``
+     - -10.3
+     - 224.0
+     - -14.9
+     - 165.4
+     - -12.0
+     - 130.9
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+     - ``clk_apb``
+     - 516.1
+     - 5.3
+     - 342.5
+     - 9.1
+     - 245.6
+     - 7.5
+
+.. list-table:: Outputs, earliest and latest bit
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - port
+     - clock
+     - clock-to-output SS
+     - clock-to-output TT
+     - clock-to-output FF
+   * - ``shot_ready``
+     - ``clk_core``
+     - 558.0 to 630.8
+     - 392.8 to 436.3
+     - 294.7 to 327.2
+   * - ``dens_data``
+     - ``clk_core``
+     - 461.5 to 581.6
+     - 325.2 to 398.9
+     - 246.5 to 294.8
+   * - ``dens_valid``
+     - ``clk_core``
+     - 548.1 to 588.9
+     - 386.2 to 410.6
+     - 291.7 to 312.9
+   * - ``dens_last``
+     - ``clk_core``
+     - 485.5 to 582.7
+     - 343.6 to 408.2
+     - 260.8 to 308.5
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``clk_apb``
+     - 215.3 to 359.0
+     - 145.7 to 240.1
+     - 106.0 to 174.6
+
+The insertion from each clock pin to the registers' rising edge is 315.0 to 345.7 ps for ``clk_core`` and 69.5 to
+74.5 ps for ``clk_apb`` in the slow view, 224.2 to 246.8 and 49.5 to 53.0 ps in the typical one, and 171.7 to 190.4
+and 37.8 to 40.7 ps in the fast one. The negative setup and the long hold of the shot bus follow from that
+insertion. A chip whose tree reaches the block's ``clk_core`` pin at the same time as its own registers would miss
+hold on the shot bus, which is why the chip's tree has to allow for the block's insertion. The ECO build gives its
+own figures with ``make port-figures LAYOUT_DIR=...``.
 
 Power
 -----
@@ -371,19 +466,33 @@ Timing views and corners
    * - ``sdb_slow.lib``
      - SS, 0.63 V, 100 C
      - setup, functional mode
+   * - ``sdb_typical.lib``
+     - TT, 0.7 V, 25 C
+     - typical timing, functional mode, at the corner that sign-off also times
    * - ``sdb_fast.lib``
      - FF, 0.77 V, 0 C
      - hold, functional mode
 
 Sign-off times the block in every mode at SS, TT and FF with 5% derates on cells and nets. The hand-off views cover
-the functional mode at the slow and fast corners, which bound the chip's paths to the block. The ``bist`` mode uses
-the same port budgets as ``func``, and ``shift`` runs at 10 ns. The views leave out the exceptions that end on a list
-of pins (the reset pins' bounds), so they may be tighter than the block on the reset pins.
+the functional mode at the same three corners, from the kit's libraries of each corner and its one set of extraction
+rules, as sign-off reads them. The ``bist`` mode uses the same port budgets as ``func``, and ``shift`` runs at 10 ns.
+The views leave out the exceptions that end on a list of pins (the reset pins' bounds), so they may be tighter than
+the block on the reset pins.
+
+Note that the views hold no timing derate. The model writer leaves out the SDC's derates, so every arc is the
+block's nominal time at its corner. We compared the typical view with the sign-off's TT timing of the same layout
+(``runs/handoff-views.rst``). At the sign-off's clock-pin slew and port driver, the view's clock-to-output is 9 to
+23 ps shorter than the sign-off's late arrival at the outputs and 4 to 23 ps later than its early one. With 5%
+added to the late and taken off the early arcs, the two agree within 5 ps on every ``clk_core`` output and within
+7 ps on the APB outputs. The chip must therefore apply the same 5% derates to the block's arcs at every corner. The
+setup and hold arcs of the inputs are checks, which a derate on cell delays does not reach. In the block's own
+timing at TT the derates take 29 ps off the shot bus's worst setup slack, so a chip that closes against the views
+with less than that margin on the shot and density buses must time the block flat.
 
 The register files have only a typical view (0.7 V, 25 C), which sign-off and the views use at every corner with
-twice the cells' derate (10%). Every figure that rests on them is an estimate: the bank read paths and the register
-file clock pins in both timing views, the register files' part of the power, and so of the drop, and the
-BIST run, whose faults come from the register files' simulation models. Before tape-out the views of the real
+twice the cells' derate (10%) in sign-off. Every figure that rests on them is an estimate: the bank read paths and the
+register file clock pins in the three timing views, the register files' part of the power, and so of the drop, and
+the BIST run, whose faults come from the register files' simulation models. Before tape-out the views of the real
 memories replace these, and the block must be timed and analysed again.
 
 Virus vectors
@@ -505,4 +614,5 @@ Sign-off record
    * - final sign-off run
      - The run name and commit are in the README's targets table, and the run record is under ``runs/``.
    * - figures in these notes
-     - marked *layout* (commit 2147edb) or *signed off* (commit 778f62c), as the opening section says
+     - marked *layout* (commit 2147edb), *signed off* (commit 778f62c) or *released* (views of the layout of
+       commit 778f62c, written at commit 39a9eb9), as the opening section says

@@ -43,7 +43,8 @@ The kit's extraction rules hold one process model, so the SPEF files of the thre
 values, each extracted in a session that loads only its own corner. Two extractions of the same layout differ
 in the last digit of a few hundred values and in the numbering of some coupling nodes.
 Each Liberty view was written in a session that loads only its own corner, from the functional SDC without the
-port driver, which the integrating level supplies.
+port driver, which the integrating level supplies. The views hold no timing derate: the integrating level applies
+the 5% derates of the block's SDC to their arcs (doc/integration.rst, section Timing views and corners).
 The port delays of each mode's SDC count from a reference pin of that corner's clock tree, so each mode has a
 file for each corner.
 The register files have a typical view only, so every figure that rests on them is an estimate.

@@ -84,8 +84,9 @@ share and the virus against sustained power, and fails if any of them fails. It 
 | `make regs-unit`, `make regs-unit-fails` | the register crossing bench: reset sweeps with path delays and late captures |
 | `make bench-four-state`, `make bench-random-start`, `make bench-pipes1` | the same runs in four states, from random start states, and on the one-pipe build |
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, and on to the routed GDS, DEF, netlist, SPEF and SDC under `build/flow/` |
-| `make views` | the hand-off abstract LEF, and a Liberty view and SPEF of each corner |
+| `make views` | the hand-off abstract LEF, and a Liberty view and SPEF of the slow, typical and fast corners |
 | `make handoff` | the hand-off folder `build/handoff/`: database, GDS, DEF, LEF, netlist, Liberty, SPEF and each mode's SDC, with a manifest |
+| `make port-figures` | setup, hold and clock-to-output of every port bus and each clock's insertion, read from the three views |
 | `make equiv` | the final netlist against the RTL |
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
@@ -97,6 +98,7 @@ share and the virus against sustained power, and fails if any of them fails. It 
 | `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge |
 | `make signoff` | the sign-off of the level, as above |
 | `make reset-ports` | the core reset's path to `shot_ready` and `dens_valid` with the preset arcs followed |
+| `LAYOUT_DIR=...` | runs `views`, `handoff`, `port-figures` and `reset-ports` on another routed layout folder with the same `route/` files (default `build/flow`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
 `signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
@@ -133,4 +135,8 @@ Open at the commit of this README:
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
   by 0.12 mW only. The hand-off VCD of the virus window (`make virus-vectors`) also holds the bench's own
   variables and takes about 480 MB.
+- The hand-off Liberty views hold no timing derate, because the model writer leaves out the SDC's 5% derates.
+  At TT the typical view's latest clock-to-output times are 9 to 23 ps shorter than the sign-off's arrivals,
+  and the chip must apply the derates to the block's arcs (`doc/integration.rst`, section Timing views and
+  corners, and `runs/handoff-views.rst`).
 - The ECO stage buys little: 1,270 hold buffers for a few ps of fast-corner hold, most of them on scan links.
