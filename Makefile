@@ -207,6 +207,14 @@ power-sources: $(FLOW_DIR)/floorplan/sdb.odb
 	cp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 
 # Hand-off vectors of the virus on the final netlist: port stimulus, and the activity of its power window
-.PHONY: virus-vectors
+.PHONY: virus-vectors virus-scope-fails
 virus-vectors: $(FLOW_DIR)/finish/sdb.odb
 	$(PYTHON) scripts/virus_vectors/run.py $(FLOW_DIR)/route/sdb_final.v build/virus-vectors
+
+# A dump with a bench counter beside the design must fail on that counter alone
+virus-scope-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/virus_vectors/vcd_scope.py tests/cases/vcd_scope_bad.vcd sdb_tb.dut \
+	    > $(CHECKS_OUT)/vcd_scope_bad.log
+	grep -x 'FAIL  sdb_tb.cycle lies outside sdb_tb.dut' $(CHECKS_OUT)/vcd_scope_bad.log
+	grep -x '1 variables under sdb_tb.dut, 1 outside' $(CHECKS_OUT)/vcd_scope_bad.log

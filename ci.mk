@@ -45,9 +45,9 @@ flow-gate-fails:
 	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
 
 # Own checks: unknown outputs after reset, the SLVT share of the placed layout, and the bad cases of the power
-# comparison, the hand-off folder, the port figures and the drop map
+# comparison, the hand-off folder, the port figures, the virus dump's scope and the drop map
 ci-checks:
 	$(MAKE) four-state-reset four-state-reset-fails
 	$(MAKE) slvt-share slvt-share-fails
-	$(MAKE) power-compare-fails handoff-fails port-figures-fails
+	$(MAKE) power-compare-fails handoff-fails port-figures-fails virus-scope-fails
 	$(MAKE) ir-map-fails

@@ -11,6 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.dirname(HERE))
 from cell_models import model_files, run  # noqa: E402
+from vcd_scope import outside  # noqa: E402
 
 PERIOD_NS = 0.7407
 
@@ -37,7 +38,8 @@ def main():
     start_ns, end_ns = committed_window(args.window)
 
     # The bench without its queue probes, which reach inside the RTL's hierarchy
-    sources = [os.path.join(ROOT, "tb", "sdb_ref_pkg.sv"), os.path.join(ROOT, "tb", "sdb_tb.sv"),
+    sources = [os.path.join(HERE, "bench_untraced.vlt"),
+               os.path.join(ROOT, "tb", "sdb_ref_pkg.sv"), os.path.join(ROOT, "tb", "sdb_tb.sv"),
                os.path.join(HERE, "virus_dump.sv"), os.path.abspath(args.netlist)]
     sources += model_files(args.netlist, work, "virus_vectors")
     run(["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -81,9 +83,13 @@ def main():
                os.path.join(work, "dump.log"), ROOT, "virus_vectors")
     if not re.search(r"^DUMP END ", text, re.M) or not os.path.getsize(dump):
         sys.exit(f"virus_vectors: no activity dump, see {work}/dump.log")
+    inside, stray = outside(dump, "sdb_tb.dut")
+    if stray or not inside:
+        sys.exit(f"virus_vectors: {len(stray)} dumped variables lie outside sdb_tb.dut, such as {stray[:3]}")
 
     print(f"{ports}: {core} core edges, {apb} APB edges")
-    print(f"{dump}: activity of sdb from {start_ns:.3f} to {end_ns:.3f} ns, {os.path.getsize(dump) >> 20} MB")
+    print(f"{dump}: activity of sdb from {start_ns:.3f} to {end_ns:.3f} ns, {inside} variables under sdb_tb.dut, "
+          f"{os.path.getsize(dump) >> 20} MB")
     return 0
 
 
