@@ -511,8 +511,10 @@ with cell models built from the kit's Liberty files and no delays, and writes tw
 - ``sdb_virus_ports.txt``, the stimulus at the ports for the whole run, from power-on reset to the last
   counter read, in the text format below.
 - ``sdb_virus_window.vcd``, the value changes over the power window alone of every net of ``sdb``, under
-  the scope ``sdb_tb.dut``, for power and drop analysis in other tools. It also holds the bench's own
-  variables, and takes about 480 MB.
+  the scope ``sdb_tb.dut``, for power and drop analysis in other tools. It holds the design's 808,256
+  variables and nothing of the bench, and the run fails if a variable lies outside that scope. On the
+  released layout it takes 475 MB (``make virus-vectors`` at commit 210cbfb). Nearly all of that is the
+  design's own activity, since the bench's 109 variables took 0.4 MB of the earlier dump.
 
 The run must pass the bench's own checks on the netlist, and the window that it prints must equal the one in
 ``signoff/sdb_virus.toml``, or no file is written. Neither file is committed, since both follow from the

@@ -1,11 +1,12 @@
-Hand-off views, port figures and reset report on the released layout
-====================================================================
+Hand-off views, port figures, reset report and virus VCD on the released layout
+===============================================================================
 
 Release 1.0 (commit fa0602d) holds the routed layout of commit 778f62c. Before this run the integration notes gave
 port figures from the layout of commit 2147edb, which predates the clock structure of ``clk_core`` and the ECO
 stage, and the reset report came from commit fe63807. We copied the release run's built flow folder into a build
 folder of our own and ran the hand-off targets on it, at commits 8c1fa8b (reset report) and 39a9eb9 (views,
-hand-off and port figures), with the place-and-route tool at 4 threads. The typical-corner view is new in this run.
+hand-off and port figures) and 210cbfb (virus VCD), with the place-and-route tool at 4 threads. The
+typical-corner view is new in this run.
 
 Start
 -----
@@ -150,3 +151,38 @@ Reset to the port flags
 ``dens_valid`` misses the 410 ps by 60.0 ps. Its synchronizer's ``RESETN`` sees the reset at 195.0 ps against
 93.2 ps for the ``shot_ready`` one, behind two more buffers (``rebuffer6`` and ``rebuffer10030``). The path is
 still untimed by sign-off and stays an open item.
+
+Virus VCD
+---------
+
+``make virus-vectors`` dumped the whole bench into the VCD of the power window, although the dump names
+``sdb_tb.dut``: the simulator writes every traced variable whatever scope ``$dumpvars`` is given. On the released
+layout that dump held 808,365 variables, of which 109 belong to the bench and its package, in 498,536,541 bytes.
+The bench's value changes took 385,354 bytes of them, so the size came from the design's own activity and
+not from the bench.
+
+A first attempt turned tracing off for the bench's source files. That also dropped the design's own nets, which
+the simulator inlines into the bench, and left 76,610 variables in 70 MB, so it was not kept. Tracing is now
+turned off for the bench's scope and on again for ``sdb_tb.dut``, and the run fails if any dumped variable lies
+outside that scope.
+
+.. list-table:: Virus VCD on the released layout
+   :header-rows: 1
+
+   * - run
+     - variables under ``sdb_tb.dut``
+     - variables outside
+     - bytes
+   * - before, scripts of commit c33ffb5
+     - 808,256
+     - 109
+     - 498,536,541
+   * - after, commit 210cbfb
+     - 808,256
+     - 0
+     - 498,130,263
+
+The port vectors of both runs are equal byte for byte, and both runs passed the bench's checks with the committed
+window (391.830 to 1338.290 ns). The run at commit 210cbfb wrote the same VCD byte for byte as a run of the same
+build files before its scope check was added, and its check found no variable outside. A build and run takes 19
+to 23 minutes with 8 compile jobs.

@@ -23,4 +23,4 @@ virus,signoff --only power,not measured,not measured,not measured,not measured,n
 clock-structure,signoff --only slack electrical clocks power ir,+18.1 (func SS),0,+15.6 (FF every mode),0,not run,15395,clk_core trunk placed by query (root on the pin; pipe and field taps; gates at the middle of their registers; blockage over the strip); routed insertion 350.6 to 371.5 ps and skew 20.9 ps against 380.7 to 399.5 and 18.7 with the stock tree; no tree cell in the strip against 123; drop 1.24% VDD and 1.37% VSS at 85.9 mW (stock 1.22% and 1.43%); commit 715eac8; see clock-structure.rst
 final-signoff,make signoff (clean clone),+18.1 (func SS),0,+19.2 (FF every mode),0,0,10413,clean checkout of commit 778f62c (ECO stage and clock structure and new virus): SIGNOFF PASS (28 checks) and the eight own steps pass; 94.86 mW against sustained 80.01; VDD 1.41% and VSS 1.39%; see final-signoff.rst
 release-1.0,make signoff --release (clean clone),+18.1 (func SS),0,+19.2 (FF every mode),0,0,10413,clean checkout of commit fa0602d under the release bars: SIGNOFF PASS (29 checks; record 20 of 20) and the eight own steps pass; tagged v1.0; see release-1.0.rst
-handoff-views,views and hand-off (released layout),not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 778f62c (release 1.0) copied from the release run; views at commit 39a9eb9: slow and fast byte for byte as released and a new typical view; the views hold no derate (TT clock-to-output 9 to 23 ps short of the sign-off's late arrivals and within 5 ps with 5% applied); reset-ports at commit 8c1fa8b: dens_valid 470.0 ps at SS; see handoff-views.rst
+handoff-views,views and hand-off (released layout),not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 778f62c (release 1.0) copied from the release run; views at commit 39a9eb9: slow and fast byte for byte as released and a new typical view; the views hold no derate (TT clock-to-output 9 to 23 ps short of the sign-off's late arrivals and within 5 ps with 5% applied); reset-ports at commit 8c1fa8b: dens_valid 470.0 ps at SS; virus VCD at commit 210cbfb: the design's 808256 variables alone in 475 MB (the bench had 109 in 0.4 MB); see handoff-views.rst

@@ -133,8 +133,7 @@ Open at the commit of this README:
 - The equivalence bad case swaps the gate behind `apb_pready`. With an AND2 at a flop's D pin swapped the
   checker ended with no answer (exit 2) after its 900 s budget.
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
-  by 0.12 mW only. The hand-off VCD of the virus window (`make virus-vectors`) also holds the bench's own
-  variables and takes about 480 MB.
+  by 0.12 mW only.
 - The hand-off Liberty views hold no timing derate, because the model writer leaves out the SDC's 5% derates.
   At TT the typical view's latest clock-to-output times are 9 to 23 ps shorter than the sign-off's arrivals,
   and the chip must apply the derates to the block's arcs (`doc/integration.rst`, section Timing views and
