@@ -6,11 +6,30 @@ SIGNOFF_EARLY ?= build/signoff-early
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Routed layout that the views, the hand-off, the port figures and the reset report read. Another folder with the
+# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
+VIEW_CORNERS := slow typical fast
+
+# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF
+RESET_STAGE ?= finish
+ifeq ($(RESET_STAGE),finish)
+RESET_ODB := $(LAYOUT_ODB)
+RESET_SPEF := $(LAYOUT_DIR)/route/sdb_final.spef
+RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports.rpt
+else
+RESET_ODB := $(FLOW_DIR)/$(RESET_STAGE)/sdb.odb
+RESET_SPEF := $(FLOW_DIR)/$(RESET_STAGE)/sdb.spef
+RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+endif
+
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
-    reset-ports scan-shift scan-shift-fails congestion check-floorplan check-floorplan-routed check-floorplan-fails picture \
+    reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+    check-floorplan-routed check-floorplan-fails picture \
     handoff handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
@@ -74,24 +93,42 @@ $(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_pict
 
 # Hand-off views beside the GDS, DEF, netlist, SPEF and SDC that finish writes: the abstract LEF and a
 # Liberty view of each corner
-views: $(FLOW_DIR)/views/sdb_slow.lib $(FLOW_DIR)/views/sdb_fast.lib
-	test -s $(FLOW_DIR)/views/sdb.lef
+views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib)
+	test -s $(LAYOUT_DIR)/views/sdb.lef
 
 # Hand-off folder: the routed database, GDS, DEF, LEF, netlist, and the Liberty, SPEF and SDC of each corner and
 # mode, with a manifest that names the commit
-HANDOFF := build/handoff
-HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(FLOW_DIR)/views/sdb_$(mode)_$(corner).sdc))
+HANDOFF ?= build/handoff
+HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(mode)_$(corner).sdc))
 
-handoff: finish views $(HANDOFF_MODE_SDC)
-	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(FLOW_DIR)
+handoff: $(LAYOUT_ODB) $(LAYOUT_DIR)/route/sdb_final.gds views $(HANDOFF_MODE_SDC)
+	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(LAYOUT_DIR) --database $(LAYOUT_ODB)
 
 # A folder with one view empty and the rest missing must fail on every file
 handoff-fails:
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/handoff.py tests/cases/handoff_bad > $(CHECKS_OUT)/handoff_bad.log
 	grep -x 'FAIL  sdb.lef is empty' $(CHECKS_OUT)/handoff_bad.log
-	grep -x 'FAIL  sdb_fast.spef is missing' $(CHECKS_OUT)/handoff_bad.log
-	grep -x '1 passed, 15 failed' $(CHECKS_OUT)/handoff_bad.log
+	grep -x 'FAIL  sdb_typical.spef is missing' $(CHECKS_OUT)/handoff_bad.log
+	grep -x '1 passed, 20 failed' $(CHECKS_OUT)/handoff_bad.log
+
+# Setup, hold and clock-to-output of every port bus in each corner's view, at the budgets' 4 fF load
+port-figures: $(LAYOUT_DIR)/views/port_figures.rpt
+
+$(LAYOUT_DIR)/views/port_figures.rpt: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib) \
+    scripts/port_figures.py
+	$(PYTHON) scripts/port_figures.py $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib) > $@.new
+	mv $@.new $@
+	cat $@
+
+# A view without one hold arc, one early output arc and one clock's tree path must fail on those three alone
+port-figures-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/port_figures.py tests/cases/port_figures_bad.lib > $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: shot_valid has hold arcs on 0 of 1 bits' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: dens_valid has early arcs on 0 of 1 bits' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x 'FAIL  sdb_bad: clk_apb has no clock tree path' $(CHECKS_OUT)/port_figures_bad.log
+	grep -x '3 failed' $(CHECKS_OUT)/port_figures_bad.log
 
 # Routing demand by region of the floorplan, from the global route's guides
 congestion: $(FLOW_DIR)/grt/congestion_map.rpt
@@ -104,8 +141,7 @@ CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 
 # Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
-RESET_STAGE ?= finish
-reset-ports: $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+reset-ports: $(RESET_REPORT)
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v
@@ -172,6 +208,14 @@ power-sources: $(FLOW_DIR)/floorplan/sdb.odb
 	cp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 
 # Hand-off vectors of the virus on the final netlist: port stimulus, and the activity of its power window
-.PHONY: virus-vectors
+.PHONY: virus-vectors virus-scope-fails
 virus-vectors: $(FLOW_DIR)/finish/sdb.odb
 	$(PYTHON) scripts/virus_vectors/run.py $(FLOW_DIR)/route/sdb_final.v build/virus-vectors
+
+# A dump with a bench counter beside the design must fail on that counter alone
+virus-scope-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/virus_vectors/vcd_scope.py tests/cases/vcd_scope_bad.vcd sdb_tb.dut \
+	    > $(CHECKS_OUT)/vcd_scope_bad.log
+	grep -x 'FAIL  sdb_tb.cycle lies outside sdb_tb.dut' $(CHECKS_OUT)/vcd_scope_bad.log
+	grep -x '1 variables under sdb_tb.dut, 1 outside' $(CHECKS_OUT)/vcd_scope_bad.log
