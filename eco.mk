@@ -40,3 +40,38 @@ ECO_SYNTH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(
 eco-synth: eco-src
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" $(ECO_DIR)/synth/sdb_synth.v
 
+# The change in the start database: new cones, swept gates, scan and clock of the new flops, placement and route
+# of the touched nets. It stands in for the detailed route of the ECO's own folder, so that the flow's post-route
+# repair and finish run on it unchanged: make eco, or FLOW_DIR=$(ECO_DIR) on the flow's own targets.
+ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY := $(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach vt,RVT LVT,$(wildcard $(ECO_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+        $(foreach group,SIMPLE AO OA,$(ECO_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+eco_change_inputs = $(ECO_START_DIR)/finish/sdb.odb $(ECO_START_DIR)/route/sdb_final.def $(ECO_START_DIR)/synth/sdb_synth.v $(ECO_DIR)/synth/sdb_synth.v \
+    eco/changes.py eco/eco.tcl eco/common.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+.PHONY: eco
+
+eco: start-check
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) finish
+
+$(ECO_DIR)/change/inputs.sha: FORCE | eco-synth
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(eco_change_inputs) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_DIR)/drt/sdb.odb: $(ECO_DIR)/change/inputs.sha
+	@mkdir -p $(@D)
+	$(PYTHON) eco/changes.py $(ECO_START_DIR)/synth/sdb_synth.v $(ECO_DIR)/synth/sdb_synth.v $(ECO_DIR)/change \
+	    --start-def $(ECO_START_DIR)/route/sdb_final.def --liberty $(ECO_LIBERTY) > $(ECO_DIR)/change/changes.log || (tail -5 $(ECO_DIR)/change/changes.log; exit 1)
+	grep -E '^changes: [0-9]|^changes: cones' $(ECO_DIR)/change/changes.log
+	ECO_START_DIR=$(ECO_START_DIR) FLOW_DIR=$(ECO_DIR) $(PNR_SCRIPT) eco/eco.tcl > $(ECO_DIR)/drt/eco.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/drt/eco.log; exit 1)
+	grep '^eco:' $(ECO_DIR)/drt/eco.log
+
+# Post-route repair of the change, in place of the flow's repair stage
+ECO_HOLD_MARGIN ?= 5
+$(ECO_DIR)/eco/sdb.odb: $(ECO_DIR)/drt/sdb.odb eco/repair.tcl eco/common.tcl
+	@mkdir -p $(@D)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_DIR=$(ECO_DIR) $(PNR_SCRIPT) eco/repair.tcl > $(ECO_DIR)/eco/repair.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/eco/repair.log; exit 1)
+	grep '^repair:' $(ECO_DIR)/eco/repair.log
