@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 FLOW_DIR ?= build/flow
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_NETLIST ?= $(FLOW_DIR)/synth/sdb_synth.v
 
@@ -55,12 +55,13 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/register_fil
 
 # Virus power against the sustained workload's, in total and by group, each by the sign-off's power check on the
 # routed layout
-POWER_COMPARE_OUT := build/power-compare
+POWER_COMPARE_OUT ?= build/power-compare
 POWER_JOBS ?= 4
+SIGNOFF_CONFIG ?= signoff/sdb.toml
 power-compare: $(FLOW_DIR)/finish/sdb.odb register-file-views
-	signoff run signoff/sdb.toml --only power --out $(POWER_COMPARE_OUT)/virus -j $(POWER_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_COMPARE_OUT)/virus -j $(POWER_JOBS) \
 	    > $(POWER_COMPARE_OUT)-virus.log
-	signoff run signoff/sdb.toml --only power -D workload=sustained --out $(POWER_COMPARE_OUT)/sustained \
+	signoff run $(SIGNOFF_CONFIG) --only power -D workload=sustained --out $(POWER_COMPARE_OUT)/sustained \
 	    -j $(POWER_JOBS) > $(POWER_COMPARE_OUT)-sustained.log
 	$(PYTHON) scripts/power_compare.py $(POWER_COMPARE_OUT)/virus/report.json \
 	    $(POWER_COMPARE_OUT)/sustained/report.json > $(POWER_COMPARE_OUT).txt || (cat $(POWER_COMPARE_OUT).txt; exit 1)

@@ -49,10 +49,14 @@ ECO_LIBERTY := $(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
         $(foreach group,SIMPLE AO OA,$(ECO_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 eco_change_inputs = $(ECO_START_DIR)/finish/sdb.odb $(ECO_START_DIR)/route/sdb_final.def $(ECO_START_DIR)/synth/sdb_synth.v $(ECO_DIR)/synth/sdb_synth.v \
     eco/changes.py eco/eco.tcl eco/common.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
-.PHONY: eco
+.PHONY: eco eco-checks
 
-eco: start-check
+eco: start-check $(ECO_DIR)/floorplan/plan.json
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) finish
+
+$(ECO_DIR)/floorplan/plan.json: $(ECO_START_DIR)/floorplan/plan.json
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_DIR)/change/inputs.sha: FORCE | eco-synth
 	@mkdir -p $(@D)
@@ -75,3 +79,19 @@ $(ECO_DIR)/eco/sdb.odb: $(ECO_DIR)/drt/sdb.odb eco/repair.tcl eco/common.tcl
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_DIR=$(ECO_DIR) $(PNR_SCRIPT) eco/repair.tcl > $(ECO_DIR)/eco/repair.log 2>&1 \
 	    || (tail -30 $(ECO_DIR)/eco/repair.log; exit 1)
 	grep '^repair:' $(ECO_DIR)/eco/repair.log
+
+# The own checks of the sign-off on the ECO's layout: the flow's targets on the ECO's folder, its chain report
+# and its sign-off configuration. Every check runs, and the target fails if any of them failed.
+ECO_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare
+ECO_CHECKS_OUT ?= $(ECO_DIR)/checks
+eco-checks: eco
+	@mkdir -p $(ECO_CHECKS_OUT)
+	@rm -f $(ECO_CHECKS_OUT)/status.txt
+	@for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target FLOW_DIR=$(ECO_DIR) SCAN_CHAINS=$(ECO_DIR)/drt/chains.rpt \
+	    SIGNOFF_CONFIG=signoff/sdb_eco1.toml CHECKS_OUT=$(ECO_CHECKS_OUT) POWER_COMPARE_OUT=$(ECO_DIR)/power-compare \
+	    > $(ECO_CHECKS_OUT)/$$target.log 2>&1; \
+	  echo "$$target $$?" >> $(ECO_CHECKS_OUT)/status.txt; \
+	done
+	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
+	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt

@@ -25,9 +25,9 @@ signoff:
 	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(SIGNOFF_OUT)-logs/status.txt
 
 # Scan shift through every chain of the routed netlist, where hold buffers sit in the chains
+SCAN_CHAINS ?= $(FLOW_DIR)/stitch/chains.rpt
 scan-shift-final: $(FLOW_DIR)/finish/sdb.odb
-	$(PYTHON) scripts/scan_shift/run.py $(FLOW_DIR)/route/sdb_final.v $(FLOW_DIR)/stitch/chains.rpt \
-	    $(FLOW_DIR)/scan_shift_final
+	$(PYTHON) scripts/scan_shift/run.py $(FLOW_DIR)/route/sdb_final.v $(SCAN_CHAINS) $(FLOW_DIR)/scan_shift_final
 
 slvt-share-routed: $(FLOW_DIR)/finish/sdb.odb
 	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/route/sdb_final.def

@@ -121,3 +121,42 @@ proc route_and_save {stage} {
     write_def $reports/sdb.def
     save_stage $stage
 }
+
+# Repair may size and buffer the ECO's own cells alone: every other cell is held as it stands.
+proc hold_start_cells {own} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc release_cells {held} {
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
+
+# Cells that a repair inserted take the ECO's prefix: eco1_NAME_1 and on
+proc rename_inserted {names_before name} {
+    set count 0
+    set renamed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            $inst rename ${::prefix}${name}_[incr count]
+            lappend renamed [$inst getName]
+        }
+    }
+    return $renamed
+}
+
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}

@@ -678,6 +678,21 @@ if {$moved > 0} {
     error "eco: $moved start cells moved"
 }
 
+# Timing of the new cones on placement wires, before they are routed
+set own [dict create]
+foreach inst $new_cells {
+    dict set own [$inst getName] 1
+}
+set held [hold_start_cells $own]
+set names_before [cell_names]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+set buffers [rename_inserted $names_before place_repair]
+legalize_alone [concat [dict keys $own] $buffers]
+release_cells $held
+puts "eco: placement repair added [llength $buffers] buffers"
+
 # Changes by kind, and the touched nets' wires off
 set after [cell_states]
 lassign [compare_states $before $after] inserted removed resized rewired

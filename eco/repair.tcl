@@ -6,6 +6,7 @@ source flow/platform.tcl
 source flow/reports.tcl
 source eco/common.tcl
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set prefix eco1_
 set reports $flow_dir/eco
 file mkdir $reports
 
@@ -20,7 +21,17 @@ foreach corner $corners {
 set before [cell_states]
 report_corners $reports/before.rpt
 
-# Repair, with the start cells and the tree where they stand
+# Repair, with the start cells and the tree where they stand and as they are
+set own [dict create]
+set record [open $flow_dir/drt/changes.rpt]
+foreach line [split [read $record] \n] {
+    if {[lindex $line 0] eq "added"} {
+        dict set own [lindex $line 1] 1
+    }
+}
+close $record
+set held [hold_start_cells $own]
+set names_before [cell_names]
 set_global_routing_layer_adjustment M2-M7 0.3
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental -allow_congestion
@@ -28,6 +39,9 @@ repair_design
 repair_timing -setup -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 set after [cell_states]
 lassign [compare_states $before $after] inserted removed resized rewired
+
+set inserted [rename_inserted $names_before repair]
+release_cells $held
 legalize_alone [concat $inserted $resized]
 set rerouted [destroy_touched_wires $before [concat $inserted $resized $rewired] [concat $removed $resized $rewired]]
 
