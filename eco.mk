@@ -95,3 +95,34 @@ eco-checks: eco
 	done
 	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
 	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
+
+# Reference model of the patched copy against its hand-worked counts. Its tests read the project's test cases.
+.PHONY: eco-model
+eco-model: eco-src
+	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
+	$(PYTHON) -m pytest -q -c $(ECO_SRC)/model/pytest.ini $(ECO_SRC)/model
+
+# The patched bench on the patched copy: every run in Verilator, as the sign-off builds it, and in four states
+ECO_BENCH_OUT := $(BENCH_OUT)/eco
+.PHONY: bench-eco bench-eco-four-state bench-eco-fails
+
+bench-eco: eco-src
+	python3 $(ECO_SRC)/tb/run_bench.py verilator --design $(ECO_SRC)/design.json --out $(ECO_BENCH_OUT)/verilator \
+	    --jobs $(BENCH_JOBS)
+
+bench-eco-four-state: eco-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	python3 $(ECO_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(ECO_SRC)/design.json \
+	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
+
+# With lane 3 of every bank left out of the count, the saturation case must come out short
+bench-eco-fails: eco-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	rm -rf $(ECO_BENCH_OUT)/lane-bad
+	$(PYTHON) scripts/eco_copy.py $(ECO_BENCH_OUT)/lane-bad/src $(ECO_PATCHES) tests/cases/saturated_lane_missed.patch \
+	    > $(ECO_BENCH_OUT)/lane-bad.log
+	! python3 $(ECO_BENCH_OUT)/lane-bad/src/tb/run_bench.py "$(SIM4_COMMAND)" \
+	    --design $(ECO_BENCH_OUT)/lane-bad/src/design.json --out $(ECO_BENCH_OUT)/lane-bad/four-state --jobs 1 \
+	    --only test=saturation >> $(ECO_BENCH_OUT)/lane-bad.log
+	grep -E 'BENCH FAIL: .*SATURATED after the saturation case: read 0x[0-9a-f]{8}, expected 0x000002dc' \
+	    $(ECO_BENCH_OUT)/lane-bad/four-state/logs/test-saturation.log
