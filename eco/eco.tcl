@@ -666,6 +666,32 @@ foreach inst $new_cells {
 }
 puts "eco: legalization moved the new cells [um [expr {$displacement / [llength $new_cells]}]] um on average,\
     [um $farthest] um at most"
+# Timing of the new cones on placement wires, before they are routed
+set own [dict create]
+foreach inst $new_cells {
+    dict set own [$inst getName] 1
+}
+# The repair moves cells too, so the start cells are locked as well as held.
+set held [hold_start_cells $own]
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set names_before [cell_names]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set buffers [rename_inserted $names_before place_repair]
+legalize_alone [concat [dict keys $own] $buffers]
+release_cells $held
+puts "eco: placement repair added [llength $buffers] buffers"
+
 set moved 0
 dict for {name place} $start_places {
     set inst [$block findInst $name]
@@ -678,20 +704,6 @@ if {$moved > 0} {
     error "eco: $moved start cells moved"
 }
 
-# Timing of the new cones on placement wires, before they are routed
-set own [dict create]
-foreach inst $new_cells {
-    dict set own [$inst getName] 1
-}
-set held [hold_start_cells $own]
-set names_before [cell_names]
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-set buffers [rename_inserted $names_before place_repair]
-legalize_alone [concat [dict keys $own] $buffers]
-release_cells $held
-puts "eco: placement repair added [llength $buffers] buffers"
 
 # Changes by kind, and the touched nets' wires off
 set after [cell_states]
