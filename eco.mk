@@ -51,10 +51,11 @@ eco_change_inputs = $(ECO_START_DIR)/finish/sdb.odb $(ECO_START_DIR)/route/sdb_f
     eco/changes.py eco/eco.tcl eco/common.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 .PHONY: eco eco-checks
 
-eco: start-check $(ECO_DIR)/floorplan/plan.json
+# The floorplan's figures, which the pictures and the clock and floorplan checks read, are the start's.
+eco: start-check $(ECO_DIR)/floorplan/plan.json $(ECO_DIR)/floorplan/plan.tcl
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) finish
 
-$(ECO_DIR)/floorplan/plan.json: $(ECO_START_DIR)/floorplan/plan.json
+$(ECO_DIR)/floorplan/plan.%: $(ECO_START_DIR)/floorplan/plan.%
 	@mkdir -p $(@D)
 	cp $< $@
 

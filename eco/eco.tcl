@@ -545,6 +545,8 @@ proc leaf_buffers {root} {
 # the same clock, with that flop's scan enable
 set leaves_of [dict create]
 set leaf_sinks [dict create]
+set leaf_start [dict create]
+set leaf_new 3
 set leaf_limit [dict create]
 set chain_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set record [open $reports/flops.rpt w]
@@ -567,8 +569,8 @@ foreach flop $new_flops {
             error "eco: $name has clock [join $clock |]"
         }
     }
-    # A leaf takes new flops up to the largest load of a leaf of the same tree, so that no leaf's slew and
-    # delay grow beyond what the tree already has.
+    # A leaf takes a few new flops at most, and none beyond the largest load of a leaf of the same tree, so
+    # that no leaf's delay grows much past the tree's balance.
     if {![dict exists $leaves_of [$root getName]]} {
         set leaves [leaf_buffers $root]
         dict set leaves_of [$root getName] $leaves
@@ -576,13 +578,15 @@ foreach flop $new_flops {
         foreach leaf $leaves {
             set sinks [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}]
             dict set leaf_sinks [$leaf getName] $sinks
+            dict set leaf_start [$leaf getName] $sinks
             set largest [expr {max($largest, $sinks)}]
         }
         dict set leaf_limit [$root getName] $largest
     }
     set best ""
     foreach leaf [dict get $leaves_of [$root getName]] {
-        if {[dict get $leaf_sinks [$leaf getName]] >= [dict get $leaf_limit [$root getName]]} continue
+        set sinks [dict get $leaf_sinks [$leaf getName]]
+        if {$sinks >= [dict get $leaf_limit [$root getName]] || $sinks >= [dict get $leaf_start [$leaf getName]] + $leaf_new} continue
         set gap [distance $place [center $leaf]]
         if {$best eq "" || $gap < $best_gap} {
             set best $leaf
