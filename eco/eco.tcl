@@ -130,7 +130,9 @@ proc eco_cell {name master connections} {
     lappend ::new_cells $inst
 }
 
+# A register keeps its name, escaped as the start database stores its registers' names.
 proc eco_flop {name master connections clock} {
+    set name [string map {[ \\[ ] \\]} $name]
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     connect_pins $inst $connections
     lappend ::new_cells $inst
@@ -421,6 +423,18 @@ foreach inst $new_cells {
 }
 puts "eco: $retapped new loads moved to a nearer buffered copy of their start net"
 
+# Legalize the new cells alone, so that the clock leaves and chain places below go by where they stand
+legalize_alone [lmap inst $new_cells {$inst getName}]
+set displacement 0
+set farthest 0
+foreach inst $new_cells {
+    set gap [distance [dict get $guess [$inst getName]] [center $inst]]
+    set displacement [expr {$displacement + $gap}]
+    set farthest [expr {max($farthest, $gap)}]
+}
+puts "eco: legalization moved the new cells [um [expr {$displacement / [llength $new_cells]}]] um on average,\
+    [um $farthest] um at most"
+
 # Scan chains of the start database, traced from scan_in through the links, whose repair put buffers and
 # inverter pairs in some of them
 proc next_links {net} {
@@ -546,7 +560,7 @@ proc leaf_buffers {root} {
 set leaves_of [dict create]
 set leaf_sinks [dict create]
 set leaf_start [dict create]
-set leaf_new 3
+set leaf_new 4
 set leaf_limit [dict create]
 set chain_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set record [open $reports/flops.rpt w]
@@ -570,7 +584,7 @@ foreach flop $new_flops {
         }
     }
     # A leaf takes a few new flops at most, and none beyond the largest load of a leaf of the same tree, so
-    # that no leaf's delay grows much past the tree's balance.
+    # load slows the leaf, and fewer put the flops far from theirs, both against the tree's balance.
     if {![dict exists $leaves_of [$root getName]]} {
         set leaves [leaf_buffers $root]
         dict set leaves_of [$root getName] $leaves
@@ -659,17 +673,6 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 }
 close $report
 
-# Legalize the new cells alone
-legalize_alone [lmap inst $new_cells {$inst getName}]
-set displacement 0
-set farthest 0
-foreach inst $new_cells {
-    set gap [distance [dict get $guess [$inst getName]] [center $inst]]
-    set displacement [expr {$displacement + $gap}]
-    set farthest [expr {max($farthest, $gap)}]
-}
-puts "eco: legalization moved the new cells [um [expr {$displacement / [llength $new_cells]}]] um on average,\
-    [um $farthest] um at most"
 # Timing of the new cones on placement wires, before they are routed
 set own [dict create]
 foreach inst $new_cells {
