@@ -583,8 +583,8 @@ foreach flop $new_flops {
             error "eco: $name has clock [join $clock |]"
         }
     }
-    # A leaf takes a few new flops at most, and none beyond the largest load of a leaf of the same tree, so
-    # load slows the leaf, and fewer put the flops far from theirs, both against the tree's balance.
+    # A leaf takes four new flops at most, and none beyond the largest load of a leaf of the same tree. More
+    # load slows the leaf, and fewer a leaf put the flops far from theirs, both against the tree's balance.
     if {![dict exists $leaves_of [$root getName]]} {
         set leaves [leaf_buffers $root]
         dict set leaves_of [$root getName] $leaves
