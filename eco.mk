@@ -18,6 +18,85 @@ $(ECO_DIR)/src.sha: $(ECO_RELEASED) $(ECO_PATCHES) scripts/eco_copy.py FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
 	$(PYTHON) scripts/eco_copy.py $(ECO_SRC) $(ECO_PATCHES)
 
+# Start database: release 1.0's routed layout, which make rebuilds from the released sources
+ECO_START_DIR ?= build/flow
+.PHONY: start-check start-check-fails
+
+start-check: $(ECO_START_DIR)/finish/sdb.odb
+	$(PYTHON) eco/start_check.py eco/release-1.0.sha256 --def $(ECO_START_DIR)/route/sdb_final.def
+
+# A copy of that DEF with one cell moved by a site must fail
+start-check-fails: $(ECO_START_DIR)/finish/sdb.odb
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) tests/cases/start_moved_cell.py $(ECO_START_DIR)/route/sdb_final.def $(ECO_DIR)/start_moved_cell.def
+	! $(PYTHON) eco/start_check.py eco/release-1.0.sha256 --def $(ECO_DIR)/start_moved_cell.def \
+	    > $(ECO_DIR)/start_moved_cell.log
+	grep -E '^FAIL  $(ECO_DIR)/start_moved_cell.def sha256 [0-9a-f]{64}, recorded 149d35c1' $(ECO_DIR)/start_moved_cell.log
+
+# Synthesis of the patched copy by the release's own rule and script, so that registers keep their names
+.PHONY: eco-synth
+ECO_SYNTH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" $(ECO_DIR)/synth/sdb_synth.v
+
+# The change in the start database: new cones, swept gates, scan and clock of the new flops, placement and route
+# of the touched nets. It stands in for the detailed route of the ECO's own folder, so that the flow's post-route
+# repair and finish run on it unchanged: make eco, or FLOW_DIR=$(ECO_DIR) on the flow's own targets.
+ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY := $(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach vt,RVT LVT,$(wildcard $(ECO_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+        $(foreach group,SIMPLE AO OA,$(ECO_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+eco_change_inputs = $(ECO_START_DIR)/finish/sdb.odb $(ECO_START_DIR)/route/sdb_final.def $(ECO_START_DIR)/synth/sdb_synth.v $(ECO_DIR)/synth/sdb_synth.v \
+    eco/changes.py eco/eco.tcl eco/common.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
+.PHONY: eco eco-checks
+
+# The floorplan's figures, which the pictures and the clock and floorplan checks read, are the start's.
+eco: start-check $(ECO_DIR)/floorplan/plan.json $(ECO_DIR)/floorplan/plan.tcl
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) finish
+
+$(ECO_DIR)/floorplan/plan.%: $(ECO_START_DIR)/floorplan/plan.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/change/inputs.sha: FORCE | eco-synth
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(eco_change_inputs) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_DIR)/drt/sdb.odb: $(ECO_DIR)/change/inputs.sha
+	@mkdir -p $(@D)
+	$(PYTHON) eco/changes.py $(ECO_START_DIR)/synth/sdb_synth.v $(ECO_DIR)/synth/sdb_synth.v $(ECO_DIR)/change \
+	    --start-def $(ECO_START_DIR)/route/sdb_final.def --liberty $(ECO_LIBERTY) > $(ECO_DIR)/change/changes.log || (tail -5 $(ECO_DIR)/change/changes.log; exit 1)
+	grep -E '^changes: [0-9]|^changes: cones' $(ECO_DIR)/change/changes.log
+	ECO_START_DIR=$(ECO_START_DIR) FLOW_DIR=$(ECO_DIR) $(PNR_SCRIPT) eco/eco.tcl > $(ECO_DIR)/drt/eco.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/drt/eco.log; exit 1)
+	grep '^eco:' $(ECO_DIR)/drt/eco.log
+
+# Post-route repair of the change, in place of the flow's repair stage
+ECO_HOLD_MARGIN ?= 5
+$(ECO_DIR)/eco/sdb.odb: $(ECO_DIR)/drt/sdb.odb eco/repair.tcl eco/common.tcl
+	@mkdir -p $(@D)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_DIR=$(ECO_DIR) $(PNR_SCRIPT) eco/repair.tcl > $(ECO_DIR)/eco/repair.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/eco/repair.log; exit 1)
+	grep '^repair:' $(ECO_DIR)/eco/repair.log
+
+# The own checks of the sign-off on the ECO's layout: the flow's targets on the ECO's folder, its chain report
+# and its sign-off configuration. Every check runs, and the target fails if any of them failed.
+ECO_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare
+ECO_CHECKS_OUT ?= $(ECO_DIR)/checks
+eco-checks: eco
+	@mkdir -p $(ECO_CHECKS_OUT)
+	@rm -f $(ECO_CHECKS_OUT)/status.txt
+	@for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target FLOW_DIR=$(ECO_DIR) SCAN_CHAINS=$(ECO_DIR)/drt/chains.rpt \
+	    SIGNOFF_CONFIG=signoff/sdb_eco1.toml CHECKS_OUT=$(ECO_CHECKS_OUT) POWER_COMPARE_OUT=$(ECO_DIR)/power-compare \
+	    > $(ECO_CHECKS_OUT)/$$target.log 2>&1; \
+	  echo "$$target $$?" >> $(ECO_CHECKS_OUT)/status.txt; \
+	done
+	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
+	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
+
 # Reference model of the patched copy against its hand-worked counts. Its tests read the project's test cases.
 .PHONY: eco-model
 eco-model: eco-src
