@@ -1,16 +1,27 @@
-# Checks of every landing, in the order that fails soonest. The README's test command is `make ci`.
+# Checks of every landing, in four parts that run side by side. The README's test command is `make ci`.
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 CI_OUT ?= build/ci
+CI_PARTS := ci-quick ci-function ci-eco-function ci-layout
 
-.PHONY: ci ci-model ci-units ci-function ci-layout ci-checks flow-gate flow-gate-fails
+.PHONY: ci ci-prepare ci-quick ci-model ci-units ci-checks ci-function ci-eco-function ci-layout ci-layout-checks \
+    ci-equiv ci-eco-layout flow-gate flow-gate-fails
 
-ci: ci-model ci-units ci-function ci-layout ci-checks
-	@echo "ci: 5 passed, 0 failed"
+# Shared inputs are made once, ahead of the parts, so that no two parts build the same file.
+ci: ci-prepare
+	@mkdir -p $(CI_OUT)
+	$(MAKE) -j 4 --output-sync=recurse $(CI_PARTS)
+	@echo "ci: $(words $(CI_PARTS)) parts passed"
 
-# Reference model against its hand-worked cases and the closed form
+ci-prepare: register-file-views eco-src
+
+# Model, unit benches and the bad cases that need no layout
+ci-quick: ci-model ci-units ci-checks
+
+# Reference model against its hand-worked cases and the closed form, for both releases
 ci-model:
 	$(PYTHON) -m pytest -q -c model/pytest.ini model
+	$(MAKE) eco-model
 
 # Register crossing bench, the marker barrier run and the committed power windows, each with its bad case
 ci-units:
@@ -18,22 +29,46 @@ ci-units:
 	$(MAKE) bench-barrier-fails
 	$(MAKE) power-window-check power-window-check-fails
 
-# Lock, design, bench, mutants and coverage by the sign-off command
-ci-function: register-file-views
+# Own checks: unknown outputs after reset, and the bad cases of the SLVT share, the power comparison, the hand-off
+# folder, the port figures, the virus dump's scope, the drop map and the patched bench
+ci-checks:
+	$(MAKE) four-state-reset four-state-reset-fails
+	$(MAKE) slvt-share-fails power-compare-fails handoff-fails port-figures-fails virus-scope-fails \
+	    ir-map-fails
+	$(MAKE) bench-eco-fails
+
+# Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0 and for the ECO's copy
+ci-function:
 	signoff run signoff/sdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-function \
 	    -j $(SIGNOFF_JOBS)
 
-# Flow at full size through detailed routing and the GDS, its exit bars, the floorplan and scan targets,
-# and the early sign-off on the placed layout
+ci-eco-function:
+	signoff run signoff/sdb_eco1.toml --only lock,design,bench,mutants,coverage \
+	    --out $(CI_OUT)/signoff-eco-function -j $(SIGNOFF_JOBS)
+
+# Flow at full size through detailed routing and the GDS, then side by side: its exit bars and own checks, the
+# equivalence proof and its bad case, and the ECO on the rebuilt release layout with its own checks
 ci-layout:
 	$(MAKE) finish
+	$(MAKE) -j 3 --output-sync=recurse ci-layout-checks ci-equiv ci-eco-layout
+
+ci-layout-checks:
 	$(MAKE) flow-gate flow-gate-fails
 	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
-	$(MAKE) equiv equiv-fails
 	$(MAKE) scan-shift scan-shift-fails
 	$(MAKE) clock-check clock-check-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
+	$(MAKE) slvt-share
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
+
+ci-equiv:
+	$(MAKE) equiv equiv-fails
+
+ci-eco-layout:
+	$(MAKE) start-check start-check-fails
+	$(MAKE) eco
+	$(MAKE) eco-equiv
+	$(MAKE) eco-checks ECO_CHECKS="$(ECO_CI_CHECKS)"
 
 # Router markers, slack and unrouted nets of the last flow run, against signoff/pending
 flow-gate: $(FLOW_DIR)/route/sdb_final.png
@@ -43,11 +78,3 @@ flow-gate: $(FLOW_DIR)/route/sdb_final.png
 flow-gate-fails:
 	! $(PYTHON) scripts/flow_gate.py tests/cases/flow_gate_bad --pending /dev/null > $(FLOW_DIR)/flow_gate_bad.log
 	grep -x '0 passed, 4 failed' $(FLOW_DIR)/flow_gate_bad.log
-
-# Own checks: unknown outputs after reset, the SLVT share of the placed layout, and the bad cases of the power
-# comparison, the hand-off folder, the port figures, the virus dump's scope and the drop map
-ci-checks:
-	$(MAKE) four-state-reset four-state-reset-fails
-	$(MAKE) slvt-share slvt-share-fails
-	$(MAKE) power-compare-fails handoff-fails port-figures-fails virus-scope-fails
-	$(MAKE) ir-map-fails

@@ -97,6 +97,14 @@ eco-checks: eco
 	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
 	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
 
+# The same checks in CI, but for the power comparison, which takes two sign-off runs
+ECO_CI_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed
+
+# Equivalence of the ECO's netlist and the patched RTL, by the release's own rule on the ECO's folder
+.PHONY: eco-equiv
+eco-equiv: eco
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" equiv
+
 # Reference model of the patched copy against its hand-worked counts. Its tests read the project's test cases.
 .PHONY: eco-model
 eco-model: eco-src

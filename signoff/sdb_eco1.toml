@@ -47,10 +47,10 @@ figure = "cells_moved"
 max = 0
 
 # The patch's synthesis brings 462 cells (68 flops and the 394 gates of their cones, eco/changes.py), and the
-# two repairs buffer the new wires: at most half as many again.
+# two repairs buffer the new wires and the new scan links: at most 60% more.
 [[goal]]
 figure = "cells_added"
-max = 693
+max = 739
 
 # The cones' nets in the patch's synthesis are 791 (488 new and 303 start nets that they read); the swept gates'
 # nets, the new clock and scan pins and the repairs' buffers may reach three times that.
