@@ -30,12 +30,12 @@ ci-units:
 	$(MAKE) power-window-check power-window-check-fails
 
 # Own checks: unknown outputs after reset, and the bad cases of the SLVT share, the power comparison, the hand-off
-# folder, the port figures, the virus dump's scope, the drop map and the patched bench
+# folder, the port figures, the virus dump's scope, the drop map, the patched bench and the ECO's chains
 ci-checks:
 	$(MAKE) four-state-reset four-state-reset-fails
 	$(MAKE) slvt-share-fails power-compare-fails handoff-fails port-figures-fails virus-scope-fails \
 	    ir-map-fails
-	$(MAKE) bench-eco-fails
+	$(MAKE) bench-eco-fails eco-chains-fails
 
 # Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0 and for the ECO's copy
 ci-function:

@@ -83,7 +83,7 @@ $(ECO_DIR)/eco/sdb.odb: $(ECO_DIR)/drt/sdb.odb eco/repair.tcl eco/common.tcl
 
 # The own checks of the sign-off on the ECO's layout: the flow's targets on the ECO's folder, its chain report
 # and its sign-off configuration. Every check runs, and the target fails if any of them failed.
-ECO_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare
+ECO_CHECKS := eco-chains scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare
 ECO_CHECKS_OUT ?= $(ECO_DIR)/checks
 eco-checks: eco
 	@mkdir -p $(ECO_CHECKS_OUT)
@@ -98,7 +98,21 @@ eco-checks: eco
 	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
 
 # The same checks in CI, but for the power comparison, which takes two sign-off runs
-ECO_CI_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed
+ECO_CI_CHECKS := eco-chains scan-shift-final four-state-reset-final clock-check check-floorplan-routed \
+    slvt-share-routed
+
+# Chain and clock of each new flop, and the core chains' spread
+.PHONY: eco-chains eco-chains-fails
+eco-chains: eco
+	$(PYTHON) scripts/eco_chains.py $(ECO_DIR)/drt/chains.rpt $(ECO_DIR)/drt/flops.rpt
+
+# A new flop in the clk_apb chain, one on a bank's gated clock and a core chain 4% long must fail two items
+eco-chains-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/eco_chains.py tests/cases/eco_chains_bad/chains.rpt tests/cases/eco_chains_bad/flops.rpt \
+	    > $(CHECKS_OUT)/eco_chains_bad.log
+	grep -x 'FAIL  1 of 3 new flops in a clk_core chain on an ungated clk_core leaf' $(CHECKS_OUT)/eco_chains_bad.log
+	grep -x '0 passed, 2 failed' $(CHECKS_OUT)/eco_chains_bad.log
 
 # Equivalence of the ECO's netlist and the patched RTL, by the release's own rule on the ECO's folder
 .PHONY: eco-equiv
