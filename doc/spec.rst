@@ -812,9 +812,11 @@ The count starts at each bank's write stage, where ``s2_valid`` and the four lan
 which lanes clipped. The bank registers the number of clipped lanes (0 to 4) on the free-running core clock, because
 on its own gated clock the register would hold its last value while the bank is stopped and count it again in every
 cycle. The eight bank counts travel from the bank field to the core registers at the south edge, about 140 um from
-the middle of the field and up to 210 um from the farthest bank. The sum is therefore registered twice, once beside the
-field and once beside the counter, so that each long wire runs between two registers with no logic on it, and the
-32-bit add and the read mux keep the form of the existing counters.
+the middle of the field and up to 210 um from the farthest bank. The sum is therefore registered twice on its way, so
+that a long wire can run between two registers with no logic on it. The ECO places each new cell at the centre of
+its connections, which puts both sum registers and the counter beside the field (about x 135, y 61 um). The long wire
+then runs from the counter through the read mux to ``rsp_rdata``, in a whole cycle of its own, and that path meets
+timing on the ECO layout.
 
 .. list-table::
    :header-rows: 1
