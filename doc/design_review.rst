@@ -182,7 +182,8 @@ was checked in the same way, case by case, against the RTL of release 1.0 and it
      - serious
      - The 6-bit sum is registered at the field centre and again beside ``u_core_regs``, so each long wire runs
        between two registers without logic. SATURATED then lags the bank writes by four core cycles, and the
-       interface and the bench state four.
+       interface and the bench state four. The ECO placed both registers and the counter beside the field, so the
+       long wire runs from the counter to ``rsp_rdata`` in a cycle of its own.
      - setup at SS in ``func`` and ``bist`` on the ECO layout, with the new paths listed in the ECO record. The bench
        phase that reads SATURATED in mid-traffic against the write stage of every counted addition.
    * - R18
