@@ -142,6 +142,7 @@ bench-eco-four-state: eco-src
 bench-eco-fails: eco-src
 	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
 	rm -rf $(ECO_BENCH_OUT)/lane-bad
+	@mkdir -p $(ECO_BENCH_OUT)
 	$(PYTHON) scripts/eco_copy.py $(ECO_BENCH_OUT)/lane-bad/src $(ECO_PATCHES) tests/cases/saturated_lane_missed.patch \
 	    > $(ECO_BENCH_OUT)/lane-bad.log
 	! python3 $(ECO_BENCH_OUT)/lane-bad/src/tb/run_bench.py "$(SIM4_COMMAND)" \
