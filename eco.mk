@@ -51,13 +51,13 @@ eco_change_inputs = $(ECO_START_DIR)/finish/sdb.odb $(ECO_START_DIR)/route/sdb_f
     eco/changes.py eco/eco.tcl eco/common.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 .PHONY: eco eco-checks
 
-# The floorplan's figures, which the pictures and the clock and floorplan checks read, are the start's.
-eco: start-check $(ECO_DIR)/floorplan/plan.json $(ECO_DIR)/floorplan/plan.tcl
+# The floorplan's figures, which the pictures and the clock and floorplan checks read, are the start's. They are
+# copied in the recipe, because with FLOW_DIR at the ECO's folder the flow's own rule would plan them anew from the
+# patched synthesis.
+eco: start-check
+	@mkdir -p $(ECO_DIR)/floorplan
+	cp $(ECO_START_DIR)/floorplan/plan.json $(ECO_START_DIR)/floorplan/plan.tcl $(ECO_DIR)/floorplan/
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) finish
-
-$(ECO_DIR)/floorplan/plan.%: $(ECO_START_DIR)/floorplan/plan.%
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(ECO_DIR)/change/inputs.sha: FORCE | eco-synth
 	@mkdir -p $(@D)
