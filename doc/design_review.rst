@@ -209,6 +209,7 @@ was checked in the same way, case by case, against the RTL of release 1.0 and it
        fillers of the routed database. The ``frozen`` comparison sees them as start cells removed and cells added,
        which neither the ``except`` list nor the ``cells_added`` goal allows for, unless fill is left out of it.
      - minor
-     - Only the fillers on the sites that the new cells take are removed, and only those gaps are filled again. The
-       removed fillers are listed in ``except`` with their reason.
+     - The ECO removes every filler and the finish stage fills the gaps again. A filler's name follows its place, so
+       the gaps that no new cell touched get back the same fillers in the same places, and ``frozen`` sees only the
+       fillers where new cells went.
      - the ``frozen`` check of the ECO's sign-off configuration (placement, ``cells_removed``)

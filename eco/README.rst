@@ -25,8 +25,8 @@ the plan's review (the design review's Release 1.1 table):
 - New ``clk_core`` flops join only chains 0 to 14, each the shortest chain of the core domain that has a flop within
   reach, so no chain holds both clocks and the core chains stay within 2% of each other.
 - Each new flop takes its clock from the nearest leaf of the ungated ``clk_core`` tree.
-- Only the fillers on the sites that new cells take are removed, and only those gaps are filled again. No start cell
-  moves.
+- Fillers are removed before the change and the finish stage fills again. A filler's name follows its place, so
+  the untouched gaps get back the same fillers. No start cell moves.
 - The goals on cells added and nets rerouted are the patch's synthesis figures plus a stated allowance for the
   post-route repair's buffers.
 
