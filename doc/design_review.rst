@@ -210,6 +210,6 @@ was checked in the same way, case by case, against the RTL of release 1.0 and it
        which neither the ``except`` list nor the ``cells_added`` goal allows for, unless fill is left out of it.
      - minor
      - The ECO removes every filler and the finish stage fills the gaps again. A filler's name follows its place, so
-       the gaps that no new cell touched get back the same fillers in the same places, and ``frozen`` sees only the
-       fillers where new cells went.
+       the gaps that no new cell touched get back the same fillers in the same places. ``frozen`` passes with no
+       filler in its ``except`` list.
      - the ``frozen`` check of the ECO's sign-off configuration (placement, ``cells_removed``)
