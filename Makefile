@@ -30,7 +30,7 @@ endif
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
     reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
-    handoff handoff-fails ir-map ir-map-fails floorplan-picture FORCE
+    handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
 include bench.mk
 include tools/tools.mk
@@ -96,12 +96,12 @@ $(FLOW_DIR)/route/sdb_final.png: $(FLOW_DIR)/route/sdb_final.gds flow/route_pict
 views: $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(corner).lib)
 	test -s $(LAYOUT_DIR)/views/sdb.lef
 
-# Hand-off folder: the routed database, GDS, DEF, LEF, netlist, and the Liberty, SPEF and SDC of each corner and
-# mode, with a manifest that names the commit
+# Hand-off folder of one layout: the routed database, GDS, DEF, LEF, netlist, and the Liberty, SPEF and SDC of each
+# corner and mode, with a manifest that names the commit. make handoff builds release 1.1's from the ECO's layout.
 HANDOFF ?= build/handoff
 HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(mode)_$(corner).sdc))
 
-handoff: $(LAYOUT_ODB) $(LAYOUT_DIR)/route/sdb_final.gds views $(HANDOFF_MODE_SDC)
+handoff-layout: $(LAYOUT_ODB) $(LAYOUT_DIR)/route/sdb_final.gds views $(HANDOFF_MODE_SDC)
 	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(LAYOUT_DIR) --database $(LAYOUT_ODB)
 
 # A folder with one view empty and the rest missing must fail on every file

@@ -97,6 +97,11 @@ eco-checks: eco
 	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
 	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
 
+# Hand-off of release 1.1: the views of the ECO's layout
+.PHONY: handoff
+handoff: eco
+	$(MAKE) --no-print-directory handoff-layout LAYOUT_DIR=$(ECO_DIR) LAYOUT_ODB=$(ECO_DIR)/finish/sdb.odb
+
 # The same checks in CI, but for the power comparison, which takes two sign-off runs
 ECO_CI_CHECKS := eco-chains scan-shift-final four-state-reset-final clock-check check-floorplan-routed \
     slvt-share-routed

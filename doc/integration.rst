@@ -18,8 +18,9 @@ the one that release 1.0 (commit fa0602d) holds, written by ``make views port-fi
 Hand-off views
 --------------
 
-``make handoff`` builds the routed layout and its views and copies them into ``build/handoff/``, which is never
-committed. A missing or empty file fails the target.
+``make handoff`` builds release 1.1's layout (release 1.0's rebuilt, with the ECO on it) and its views, and copies
+them into ``build/handoff/``, which is never committed. ``make handoff-layout`` does the same for the layout in
+``build/flow``, which is release 1.0's. A missing or empty file fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +54,10 @@ corners loaded, the fast view would take the slow corner's clock-to-output and h
 The kit's extraction rules hold one process model, so the three SPEF files carry the same wire values. Two
 extractions of the same layout differ in the last digit of a few hundred values.
 
-The views, the hand-off, the port figures and the reset report read the layout in ``build/flow`` by default.
-``LAYOUT_DIR`` points them at another folder with the same ``route/`` files (``sdb_final.def``, ``.v``, ``.spef``,
-``.sdc`` and ``.gds``) and the database ``route/sdb_final.odb``, or the one that ``LAYOUT_ODB`` names, for
-example ``make handoff LAYOUT_DIR=build/eco HANDOFF=build/handoff-eco``. The views then go into that folder's
+The views, ``make handoff-layout``, the port figures and the reset report read the layout in ``build/flow`` by
+default. ``LAYOUT_DIR`` points them at another folder with the same ``route/`` files (``sdb_final.def``, ``.v``,
+``.spef``, ``.sdc`` and ``.gds``) and the database ``route/sdb_final.odb``, or the one that ``LAYOUT_ODB`` names, for
+example ``make port-figures LAYOUT_DIR=build/eco LAYOUT_ODB=build/eco/finish/sdb.odb`` for the ECO's layout. The views then go into that folder's
 ``views/``. A copy of the released layout in another folder gave the same views, SDC files, port figures and
 reset report byte for byte.
 
