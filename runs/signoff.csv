@@ -17,3 +17,21 @@ sdb,setup_slack_ns,0.018072
 sdb,synth_cells,58035
 sdb,timed_endpoints,74951
 sdb,wire_length_um,435117
+sdb_eco1,bench_cycles,2876
+sdb_eco1,bench_pipe_rate_permille,914
+sdb_eco1,bench_power_window_end_ns,1338.29
+sdb_eco1,bench_power_window_start_ns,391.83
+sdb_eco1,bench_tile_latency_cycles,14
+sdb_eco1,cell_area_um2,10482.7
+sdb_eco1,core_area_um2,23129.2
+sdb_eco1,die_area_um2,23129.2
+sdb_eco1,excepted_endpoints,1798
+sdb_eco1,exceptions,11
+sdb_eco1,hold_slack_ns,0.016955
+sdb_eco1,max_delays_ns,0.74
+sdb_eco1,period_ns,0.7407
+sdb_eco1,power_mw,95.1717
+sdb_eco1,setup_slack_ns,0.016285
+sdb_eco1,synth_cells,58778
+sdb_eco1,timed_endpoints,75359
+sdb_eco1,wire_length_um,447364

@@ -17,9 +17,14 @@ and the pins by edge.
 
 ## Status
 
-The design is **signed off** at commit 778f62c. `make signoff` on a clean checkout of that commit rebuilt the
-layout from the RTL to the GDS and gave `SIGNOFF PASS` with 28 checks passing, and all eight own steps passed
-(`runs/final-signoff.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty.
+Two releases stand on one layout. Release 1.0 (commit fa0602d) is the design signed off at commit 778f62c:
+`make signoff` on a clean checkout of that commit gave `SIGNOFF PASS` with 28 checks passing and all eight own
+steps passed (`runs/final-signoff.rst`). Release 1.1 adds the read-only register SATURATED (0x030, the count of
+bank lanes that clip at 65535) as a functional ECO on release 1.0's routed database (`eco/`, `runs/eco-1.rst`).
+`make` still rebuilds release 1.0's layout byte for byte, and `make eco` changes it: 68 new flops and 629 other
+cells added, 115 gates removed, 1,848 nets rerouted, and no start cell moved. On the ECO layout of commit 330f2e3,
+`signoff run signoff/sdb_eco1.toml --record` gave `SIGNOFF PASS sdb_eco1: 29 passed` with `frozen` judged, and
+its own checks passed (`runs/eco-1.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty.
 
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
@@ -39,7 +44,21 @@ The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and m
 | router DRC | 0 | 0 | final-signoff, 778f62c |
 | equivalence of the final netlist and the RTL | proved | sign-off equiv and rtl pass; `make equiv` proves it in CI | final-signoff, 778f62c |
 | coverage | 90% lines and branches | 100% and 100% | final-signoff, 778f62c |
-| mutants | 85% of all, 70% in control | 27 of 30 (3 more proved equivalent), 19 of 20 | final-signoff, 778f62c |
+| mutants | 85% of all, 70% in control | 27 of 30 (3 more proved equivalent), 19 of 20; 28 of 30 and 20 of 20 with the bench of commit 7cdf127 (`runs/mutants-release-1.0.rst`) | final-signoff, 778f62c; mutants run of 7cdf127 |
+
+Release 1.1 keeps every target of release 1.0 (`signoff/sdb_eco1.limits.toml`). Its figures, from the sign-off
+run of the ECO layout (eco-1, commit 330f2e3) and its own checks:
+
+| target (specification) | limit | measured, release 1.1 |
+|---|---|---|
+| core clock at SS | 740.7 ps | +16.3 ps setup in func and bist, +140.6 ps in shift |
+| hold at SS, TT and FF | 0 ps | +17.0 ps at FF in every mode |
+| static IR at the virus power | 2.4% per rail | VDD 1.41%, VSS 1.39% at 95.17 mW |
+| clock skew | 30 ps (tree bound) | clk_core 29.4 ps, 352.7 to 382.1 ps of insertion; clk_apb 1.2 ps |
+| frozen start | no start cell moved, ports, pins, outline and clock tree kept | 0 moved, 697 added (at most 739), 115 removed, 1,848 nets rerouted (at most 2,373) |
+| size | about 58,000 cells | 58,778 synthesized |
+| scan chains | core chains within 2% | 768 to 783 flops (1.95%) |
+| coverage and mutants | 90%; 85% and 70% | 100% lines and branches; 27 of 30 and 20 of 20 |
 
 Every figure that touches the register files rests on their abstract, typical-only views and is an estimate.
 For power and drop, the register files draw only the specification's fixed 1.8 and 1.0 mW: the sign-off reads
@@ -62,21 +81,31 @@ abstract LEF, Liberty and SPEF of the slow and fast corners, netlist and each mo
 `make virus-vectors` (the virus's port stimulus and the activity of its power window). `doc/integration.rst`
 describes both.
 
+## Release 1.1
+
+Release 1.1 is release 1.0's layout with the ECO of `eco/` on it, and the hand-off that `make handoff` builds from
+that layout. Its record run is `runs/eco-1.rst`. The release run of `make signoff` under the release bars on a
+clean checkout is recorded in `runs/release-1.1.rst` once it has run.
+
 ## Building and testing
 
-The test command is `make ci`. It runs the model's tests, the register crossing bench, the marker barrier
-case, the check that the committed power windows are the bench's, the sign-off command's lock, design, bench,
-mutant and coverage checks, the flow at full size through detailed routing and the GDS, the flow's exit bars
-(router markers, slack, unrouted nets), the equivalence proof of the final netlist, the scan shift through
-every chain, the clock check, the floorplan and scan target check on the placed and routed layouts, the early
-sign-off on the placed layout, and the four-state reset, SLVT and power comparison checks. Each own check also
-runs once on a bad input and must fail there. A clean-clone run of commit 13bb08e took 43 minutes on 15 cores
-while a sign-off run shared them (about 30 when alone).
+The test command is `make ci`. After a short preparation it runs four parts side by side: the model tests of
+both releases, the register crossing bench, the marker barrier case, the committed power windows and the own
+checks' bad cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`;
+the same on `signoff/sdb_eco1.toml`; and the flow at full size through detailed routing and the GDS, followed side
+by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks and
+the early sign-off, by the equivalence proof and its bad case, and by the ECO on the rebuilt layout with its start
+check, its equivalence proof and its own checks. Each own check also runs once on a bad input and must fail
+there. A clean-clone run of commit 330f2e3 took 42 minutes on 15 cores while a whole sign-off run and a second
+sign-off run shared them, and stopped on one ECO check that was then fixed (commit 8e3b7c7); it has not yet
+been timed alone.
 
-`make signoff` rebuilds the layout from a clean checkout to the GDS, ECO stage included, runs the whole
-sign-off (`SIGNOFF_RECORD=--record` keeps its figures, `SIGNOFF_RECORD=--release` applies the release bars),
-then the scan shift and four-state reset on the routed netlist, the clock check, the floorplan checks, the SLVT
-share and the virus against sustained power, and fails if any of them fails. It takes a little over an hour.
+`make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
+release 1.1 on it, runs the whole sign-off of `signoff/sdb.toml` and `signoff/sdb_eco1.toml` side by side
+(`SIGNOFF_RECORD=--record` keeps their figures, `SIGNOFF_RECORD=--release` applies the release bars), then each
+layout's own scripts: scan shift and four-state reset on the routed netlist, the clock check, the floorplan checks,
+the SLVT share, virus against sustained power, and on the ECO layout the new flops' chains and clocks. It fails if
+any of them fails.
 
 | target | what it does |
 |---|---|
@@ -85,7 +114,7 @@ share and the virus against sustained power, and fails if any of them fails. It 
 | `make bench-four-state`, `make bench-random-start`, `make bench-pipes1` | the same runs in four states, from random start states, and on the one-pipe build |
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, and on to the routed GDS, DEF, netlist, SPEF and SDC under `build/flow/` |
 | `make views` | the hand-off abstract LEF, and a Liberty view and SPEF of the slow, typical and fast corners |
-| `make handoff` | the hand-off folder `build/handoff/`: database, GDS, DEF, LEF, netlist, Liberty, SPEF and each mode's SDC, with a manifest |
+| `make handoff` | release 1.1's hand-off folder `build/handoff/` from the ECO layout: database, GDS, DEF, LEF, netlist, Liberty, SPEF and each mode's SDC, with a manifest (`make handoff-layout` for another layout folder) |
 | `make port-figures` | setup, hold and clock-to-output of every port bus and each clock's insertion, read from the three views |
 | `make equiv` | the final netlist against the RTL |
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
@@ -96,12 +125,15 @@ share and the virus against sustained power, and fails if any of them fails. It 
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
 | `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge |
-| `make signoff` | the sign-off of the level, as above |
+| `make signoff` | the sign-off of both releases, as above |
+| `make eco-src`, `make eco` | release 1.1: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.0's routed layout into `build/eco/` |
+| `make start-check`, `make eco-equiv`, `make eco-checks` | the start layout against release 1.0's DEF hash, the ECO's netlist against the patched RTL, and the own scripts on the ECO layout |
+| `make eco-model`, `make bench-eco`, `make bench-eco-four-state` | the patched model's tests and the patched bench |
 | `make reset-ports` | the core reset's path to `shot_ready` and `dens_valid` with the preset arcs followed |
 | `LAYOUT_DIR=...` | runs `views`, `handoff`, `port-figures` and `reset-ports` on another routed layout folder with the same `route/` files (default `build/flow`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
-`signoff run signoff/sdb.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
+`signoff run signoff/sdb.toml` and `signoff run signoff/sdb_eco1.toml` are the project's sign-off; only SIGNOFF PASS is signed off. The project needs
 that command, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis, place-and-route,
 simulation and equivalence tools that `tools/README.rst` names, with their versions and the step each runs.
 `build/` may be a link to a cache folder; every result in it is rebuilt from the committed files.
@@ -138,4 +170,14 @@ Open at the commit of this README:
   At TT the typical view's latest clock-to-output times are 9 to 23 ps shorter than the sign-off's arrivals,
   and the chip must apply the derates to the block's arcs (`doc/integration.rst`, section Timing views and
   corners, and `runs/handoff-views.rst`).
+- Release 1.1's clock check passes with little margin: `clk_core` skew 29.4 ps against 30 on the ECO layout,
+  since the leaves that took new flops slow against their neighbours (`runs/eco-1.rst`).
+- In the ECO layout the sum registers and the counter stand together beside the bank field, so the wire to the
+  core registers lies in the cycle from the counter to `rsp_rdata`, not between two registers as planned. It
+  meets timing.
+- Mutants 16 and 30 survive in both configurations and change no port under the interface's stimulus
+  (`runs/mutants-release-1.0.rst`). In the ECO configuration mutant 24, which the release run proved equivalent,
+  was left undecided and survives.
+- The bench cannot tell SATURATED's four-cycle lag from one a few cycles shorter or longer, since no port shows
+  when a bank write happens.
 - The ECO stage buys little: 1,270 hold buffers for a few ps of fast-corner hold, most of them on scan links.
