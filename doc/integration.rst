@@ -268,6 +268,11 @@ are the views' own, without the 5% derates (see Timing views and corners). On th
      - 245.6
      - 7.5
 
+On release 1.1's ECO layout (``make port-figures LAYOUT_DIR=build/eco`` at commit c4cd1cf, on the ECO of commit
+330f2e3) the slow view gives ``clk_core`` insertion of 315.6 to 355.6 ps and clock-to-output of 553.3 to 631.7 ps on
+``shot_ready``, 462.2 to 582.3 ps on ``dens_data`` and 548.8 to 589.6 ps on ``dens_valid``, within a few ps of the
+figures below, which are release 1.0's.
+
 .. list-table:: Outputs, earliest and latest bit
    :header-rows: 1
    :widths: 22 12 22 22 22

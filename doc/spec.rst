@@ -420,7 +420,9 @@ holds, run at commit 8c1fa8b at the slow corner, it gave:
 
 ``dens_valid`` would miss such a bound by 60.0 ps. Its synchronizer takes the reset 101.8 ps after the
 ``shot_ready`` one does, through two more buffers of the reset net. The earlier layout of commit fe63807 gave
-459.0 ps.
+459.0 ps. On release 1.1's ECO layout (``make reset-ports LAYOUT_DIR=build/eco`` at commit c4cd1cf, on the ECO of
+commit 330f2e3) the paths take 406.9 ps to ``shot_ready`` and 502.7 ps to ``dens_valid``, which would miss by
+92.7 ps. Why the ECO lengthens the ``dens_valid`` path by 32.7 ps was not looked into.
 
 BIST
 ----

@@ -161,7 +161,8 @@ Open at the commit of this README:
   The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. With the arcs
   followed (`make reset-ports`, run at commit 8c1fa8b), `dens_valid` takes 470.0 ps at SS on the released
   layout (commit 778f62c), 60.0 ps over the 410 ps that a bound of one core period would leave beside its port
-  budget (the specification, section Reset to the port flags).
+  budget (the specification, section Reset to the port flags). On release 1.1's ECO layout it takes 502.7 ps,
+  92.7 ps over, and the cause of the longer path was not looked into.
 - The equivalence bad case swaps the gate behind `apb_pready`. With an AND2 at a flop's D pin swapped the
   checker ended with no answer (exit 2) after its 900 s budget.
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
