@@ -24,7 +24,8 @@ bank lanes that clip at 65535) as a functional ECO on release 1.0's routed datab
 `make` still rebuilds release 1.0's layout byte for byte, and `make eco` changes it: 68 new flops and 629 other
 cells added, 115 gates removed, 1,848 nets rerouted, and no start cell moved. On the ECO layout of commit 330f2e3,
 `signoff run signoff/sdb_eco1.toml --record` gave `SIGNOFF PASS sdb_eco1: 29 passed` with `frozen` judged, and
-its own checks passed (`runs/eco-1.rst`, figures in `runs/signoff.csv`). `signoff/pending` is empty.
+its own checks passed (`runs/eco-1.rst`, figures in `runs/signoff.csv`). Release 1.1 (commit c4cd1cf) is **signed
+off** at both configurations by its release run (see Release 1.1). `signoff/pending` is empty.
 
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
@@ -83,9 +84,11 @@ describes both.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's layout with the ECO of `eco/` on it, and the hand-off that `make handoff` builds from
-that layout. Its record run is `runs/eco-1.rst`. The release run of `make signoff` under the release bars on a
-clean checkout is recorded in `runs/release-1.1.rst` once it has run.
+Release 1.1 is commit c4cd1cf: release 1.0's layout with the ECO of `eco/` on it, and the hand-off that
+`make handoff` builds from that layout. On a clean checkout of c4cd1cf, `make signoff SIGNOFF_RECORD=--release`
+rebuilt release 1.0's layout byte for byte, applied the ECO, and gave `SIGNOFF PASS sdb: 29 passed` and
+`SIGNOFF PASS sdb_eco1: 30 passed` under the release bars (record and frozen included, nothing open), and all 12
+own steps of both layouts passed (`runs/release-1.1.rst`). Its figures are those of the targets table above.
 
 ## Building and testing
 
