@@ -22,5 +22,7 @@ clean-signoff,make signoff (clean clone),+17.7 (func SS),0,+15.0 (FF every mode)
 virus,signoff --only power,not measured,not measured,not measured,not measured,not measured,not recorded,layout of commit 2147edb; new virus (commit 3dd84d1) 93.27 mW against sustained 78.79 mW (1.18 times) and the old virus 84.84 mW; register files 31.26; clock 10.50; sequential 27.56; combinational 23.95 mW (sustained 31.14; 9.63; 21.69; 16.33); window 391.83 to 1338.29 ns from the bench; see virus.rst
 clock-structure,signoff --only slack electrical clocks power ir,+18.1 (func SS),0,+15.6 (FF every mode),0,not run,15395,clk_core trunk placed by query (root on the pin; pipe and field taps; gates at the middle of their registers; blockage over the strip); routed insertion 350.6 to 371.5 ps and skew 20.9 ps against 380.7 to 399.5 and 18.7 with the stock tree; no tree cell in the strip against 123; drop 1.24% VDD and 1.37% VSS at 85.9 mW (stock 1.22% and 1.43%); commit 715eac8; see clock-structure.rst
 final-signoff,make signoff (clean clone),+18.1 (func SS),0,+19.2 (FF every mode),0,0,10413,clean checkout of commit 778f62c (ECO stage and clock structure and new virus): SIGNOFF PASS (28 checks) and the eight own steps pass; 94.86 mW against sustained 80.01; VDD 1.41% and VSS 1.39%; see final-signoff.rst
-release-1.0,make signoff --release (clean clone),+18.1 (func SS),0,+19.2 (FF every mode),0,0,10413,clean checkout of commit fa0602d under the release bars: SIGNOFF PASS (29 checks; record 20 of 20) and the eight own steps pass; tagged v1.0; see release-1.0.rst
+release-1.0,make signoff --release (clean clone),+18.1 (func SS),0,+19.2 (FF every mode),0,0,10413,clean checkout of commit fa0602d under the release bars: SIGNOFF PASS (29 checks; record 20 of 20) and the eight own steps pass; see release-1.0.rst
 handoff-views,views and hand-off (released layout),not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 778f62c (release 1.0) copied from the release run; views at commit 39a9eb9: slow and fast byte for byte as released and a new typical view; the views hold no derate (TT clock-to-output 9 to 23 ps short of the sign-off's late arrivals and within 5 ps with 5% applied); reset-ports at commit 8c1fa8b: dens_valid 470.0 ps at SS; virus VCD at commit 210cbfb: the design's 808256 variables alone in 475 MB (the bench had 109 in 0.4 MB); see handoff-views.rst
+eco-1,ECO on the release layout and signoff sdb_eco1 --record,+16.3 (func SS),0,+17.0 (FF every mode),0,0,10483,ECO of commit 330f2e3 on release 1.0's rebuilt layout: 697 cells added and 115 removed and 1848 nets rerouted and 0 moved; SIGNOFF PASS sdb_eco1 (29 checks; frozen 7 of 7); 95.17 mW; VDD 1.41% and VSS 1.39%; clk_core skew 29.4 ps; see eco-1.rst
+release-1.1,make signoff --release (clean clone; both configurations),+16.3 (func SS; sdb +18.1),0,+17.0 (FF every mode; sdb +19.2),0,0,10483,clean checkout of commit c4cd1cf: start DEF equal to release 1.0's; SIGNOFF PASS sdb (29 checks) and sdb_eco1 (30 checks; frozen and record 20 of 20); 12 own steps pass; virus 95.17 against sustained 80.32 mW on the ECO layout; see release-1.1.rst
