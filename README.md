@@ -99,9 +99,8 @@ the same on `signoff/sdb_eco1.toml`; and the flow at full size through detailed 
 by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks and
 the early sign-off, by the equivalence proof and its bad case, and by the ECO on the rebuilt layout with its start
 check, its equivalence proof and its own checks. Each own check also runs once on a bad input and must fail
-there. A clean-clone run of commit 330f2e3 took 42 minutes on 15 cores while a whole sign-off run and a second
-sign-off run shared them, and stopped on one ECO check that was then fixed (commit 8e3b7c7); it has not yet
-been timed alone.
+there. A clean-clone run of commit 07830e3, alone on 15 cores and under `env -i`, passed in 24 minutes
+(1,427 s), the two sign-off function parts with their mutants being the longest beside the layout.
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
 release 1.1 on it, runs the whole sign-off of `signoff/sdb.toml` and `signoff/sdb_eco1.toml` side by side
