@@ -138,8 +138,8 @@ def placed_cells(def_path):
 def signatures(netlist, functions, width=262144):
     """Each register's next state, the clock aside, on random values of the register outputs, ports and macro
     outputs, which both netlists draw alike by name. Equal logic under other gates and net names gives equal
-    values, and the flops keep their polarity (gatesyn's same-polarity rule), so a register whose values differ
-    has a changed next state."""
+    values, and synthesis keeps every flop's polarity, so a register whose values differ has a changed next
+    state."""
     mask = (1 << width) - 1
     memo = {}
 
