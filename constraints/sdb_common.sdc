@@ -1,7 +1,17 @@
 # Magway-SDB clocks, ports and exceptions shared by the three modes and the layout flow (ps, fF)
 
 # Clocks
-set core_period [expr {$sdb_mode eq "shift" ? 10000.0 : 740.7}]
+# The core period outside shift is release 1.0's 740.7 ps (1.35 GHz) unless SDB_CORE_PERIOD_PS names another
+# grade's, as the 1.5 GHz grade's 666.6 ps. The crossing and reset bounds below are one such period: 740 ps,
+# within release 1.0's limit of 0.74 ns, or the grade's period itself.
+if {[info exists ::env(SDB_CORE_PERIOD_PS)]} {
+    set core_func_period $::env(SDB_CORE_PERIOD_PS)
+    set core_bound $core_func_period
+} else {
+    set core_func_period 740.7
+    set core_bound 740
+}
+set core_period [expr {$sdb_mode eq "shift" ? 10000.0 : $core_func_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_apb -period 10000.0 [get_ports clk_apb]
 set_clock_uncertainty -setup 22 [all_clocks]
@@ -105,9 +115,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # Crossings between clk_core and clk_apb
 # The two clocks are asynchronous. Every path between them ends in an sdb_sync or in a held word that a
 # synchronized toggle qualifies, so we bound each by one core period and drop its hold check.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # Asynchronous inputs
@@ -122,7 +132,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
         lappend async_ends $pin
     }
 }
-set_max_delay 740 -ignore_clock_latency -from $async_inputs -to $async_ends
+set_max_delay $core_bound -ignore_clock_latency -from $async_inputs -to $async_ends
 set_false_path -hold -from $async_inputs
 # The core reset closes shot_ready and dens_valid through the asynchronous clear of their port synchronizers,
 # an arc that the timer does not follow, so no bound is set here. The bench's reset runs check that both fall
