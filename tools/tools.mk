@@ -41,14 +41,14 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	cat $@
 
 # Core reset to the port flags on a routed database and its SPEF
-$(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/layout_corner.tcl $(SDC_FILES)
+$(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/layout_corner.tcl $(GRADE_INPUTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	LAYOUT_ODB=$(RESET_ODB) RESET_SPEF=$(RESET_SPEF) RESET_REPORT=$@ $(PNR) -threads $(TOOL_THREADS) -no_splash \
 	    -exit flow/reset_ports.tcl > $(@D)/reset_ports.log 2>&1 || (tail -30 $(@D)/reset_ports.log; exit 1)
 	cat $@
 
 # Hand-off timing view and parasitics of one corner, and the abstract LEF with the slow one
-$(LAYOUT_DIR)/views/sdb_%.lib: $(LAYOUT_ODB) flow/views.tcl flow/layout_corner.tcl $(SDC_FILES)
+$(LAYOUT_DIR)/views/sdb_%.lib: $(LAYOUT_ODB) flow/views.tcl flow/layout_corner.tcl $(GRADE_INPUTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_ODB=$(LAYOUT_ODB) $(PNR) -threads $(TOOL_THREADS) -no_splash \
 	    -exit flow/views.tcl > $(@D)/$*.log 2>&1 || (tail -30 $(@D)/$*.log; exit 1)
@@ -68,8 +68,10 @@ $(LAYOUT_DIR)/views/sdb_%.sdc: $(LAYOUT_DIR)/views/sdb_$$(lastword $$(subst _, ,
 # functional mode and scan_out comes off both sides.
 EQUIV_WALL := 900
 EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-    $(foreach vt,RVT LVT,$(wildcard $(EQUIV_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+EQUIV_VTS ?= RVT LVT
+EQUIV_FLOP_VTS ?= RVT
+EQUIV_LIBRARIES := $(foreach vt,$(EQUIV_FLOP_VTS),$(EQUIV_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach vt,$(EQUIV_VTS),$(wildcard $(EQUIV_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
         $(foreach group,SIMPLE AO OA,$(EQUIV_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
     $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeregfile_64x64.lib
 EQUIV_REFERENCE_LIBRARIES := $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
