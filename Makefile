@@ -38,14 +38,29 @@ include ci.mk
 include checks.mk
 include signoff.mk
 include eco.mk
+include fast.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# A grade other than release 1.0's: its core period in ps, which the SDC reads, its own settings by stage
+# (flow/settings.tcl), and the folder whose floorplan it takes instead of one from its own synthesis
+CORE_PERIOD_PS ?=
+FLOW_SETTINGS ?=
+PLAN_FROM ?=
+ifneq ($(CORE_PERIOD_PS),)
+export SDB_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
+endif
+ifneq ($(FLOW_SETTINGS),)
+export SDB_FLOW_SETTINGS := $(FLOW_SETTINGS)
+endif
+GRADE_INPUTS := flow/settings.tcl $(FLOW_SETTINGS)
+
 # Content stamps: a stage reruns only when the bytes of its inputs change, whatever their times.
-$(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) FORCE
+$(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) $(GRADE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX); (echo "PIPES=$(PIPES)"; sha256sum $($*_inputs)) > $$new; \
+	@new=$$(mktemp $@.XXXXXX); (echo "PIPES=$(PIPES)"; $(if $(CORE_PERIOD_PS),echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)";) \
+	    sha256sum $($*_inputs) $(GRADE_INPUTS)) > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth_inputs = $(SYNTH_SOURCES) tools/synth.tcl $(SDC_FILES)
@@ -56,7 +71,7 @@ pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pi
 taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
 pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
-place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/platform.tcl $(SDC_FILES)
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
@@ -65,9 +80,15 @@ drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports
 eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 
-# Outline, macro slots and bumps from the synthesized area
+# Outline, macro slots and bumps from the synthesized area, or those of the folder that PLAN_FROM names
+ifeq ($(PLAN_FROM),)
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
 	$(PYTHON) flow/floorplan.py $(FLOW_DIR)/synth/cells.rpt $(@D)
+else
+$(FLOW_DIR)/floorplan/plan.tcl: $(PLAN_FROM)/floorplan/plan.tcl $(PLAN_FROM)/floorplan/plan.json
+	@mkdir -p $(@D)
+	cp $(PLAN_FROM)/floorplan/plan.tcl $(PLAN_FROM)/floorplan/plan.json $(@D)/
+endif
 
 $(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/pins.py flow/pdn.tcl
 	@mkdir -p $(@D)

@@ -129,6 +129,11 @@ set strip_blockage [odb::dbBlockage_create $block [expr {round($strip_west * $db
 clock_tree_synthesis -root_buf $tree_buffer -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 30
 odb::dbBlockage_destroy $strip_blockage
 
+# Registers that the grade holds from repair once the tree reaches them
+foreach pattern [setting held_after_tree {}] {
+    set_dont_touch [get_cells $pattern]
+}
+
 # Propagated clocks from here on
 set ::clock_tree_built 1
 read_sdc constraints/sdb_flow.sdc

@@ -13,7 +13,7 @@ file mkdir $reports
 set route $flow_dir/route
 file mkdir $route
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -24,5 +24,5 @@ report_stage $reports
 
 save_stage finish
 write_def $route/sdb_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $route/sdb_final.v
+write_verilog -remove_cells $fillers $route/sdb_final.v
 write_sdc $route/sdb_final.sdc

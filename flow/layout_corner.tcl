@@ -1,14 +1,18 @@
 # Kit views of one corner and a routed database, for the sessions that read a finished layout
 
+source [file dirname [info script]]/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 
 # Cells first, so that their ps and fF are the units. The register files have one view, which serves every corner.
 set code [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
-set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib]
+set lib_files {}
+foreach vt [setting flop_vts {RVT}] {
+    lappend lib_files $nldm/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
 foreach group {INVBUF SIMPLE AO OA} {
-    foreach vt {RVT LVT} {
+    foreach vt [setting logic_vts {RVT LVT}] {
         lappend lib_files {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz]
     }
 }

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # The clock ports get the trees' root buffers instead, and the scan pins are buffered when the chains are stitched.
 buffer_ports
 repair_design
+if {[setting reset_path 0]} {
+    source [file dirname [info script]]/reset_path.tcl
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,12 +1,22 @@
 # ASAP7 views and wire values shared by every stage
 
+source [file dirname [info script]]/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 set nldm $platform/lib/NLDM
 
-set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
+# Thresholds of the logic and of the flops that the stages may use
+set logic_vts [setting logic_vts {RVT LVT}]
+set flop_vts [setting flop_vts {RVT}]
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+set fillers {}
+foreach vt {RVT LVT SLVT} suffix {R L SL} {
+    if {$vt in $flop_vts || $vt in $logic_vts} {
+        lappend lef_files $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+        lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+    }
+}
+lappend lef_files $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef
 
 # Slow corner for setup and the fast one for hold, each with the cells first, so their ps and fF are the units.
 # Stages that time set corners to {slow fast} before they source this file, and the others read the slow views
@@ -17,8 +27,11 @@ if {![info exists corners]} {
 define_corners {*}$corners
 foreach corner $corners {
     set code [dict get {slow SS fast FF} $corner]
-    set lib_files [list $nldm/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib]
-    foreach vt {RVT LVT} {
+    set lib_files {}
+    foreach vt $flop_vts {
+        lappend lib_files $nldm/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    foreach vt $logic_vts {
         lappend lib_files {*}[glob $nldm/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_*.lib.gz] \
             $nldm/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
             $nldm/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
@@ -43,4 +56,4 @@ proc save_stage {stage} {
     write_db $::flow_dir/$stage/sdb.odb
 }
 
-set_dont_use {DFFHQx4_ASAP7_75t_R SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}

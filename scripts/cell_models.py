@@ -14,8 +14,8 @@ LIBRARY_GROUPS = ["INVBUF", "SIMPLE", "AO", "OA"]
 
 def liberty_files():
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
-    files = [os.path.join(folder, "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")]
-    for vt in ("RVT", "LVT"):
+    files = [os.path.join(folder, f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib") for vt in ("RVT", "SLVT")]
+    for vt in ("RVT", "LVT", "SLVT"):
         for group in LIBRARY_GROUPS:
             files += sorted(glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib.gz")))
     return files

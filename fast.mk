@@ -1,0 +1,63 @@
+# Release 1.2: the 1.5 GHz speed grade of release 1.1. Release 1.1's sources as make eco-src writes them, with a
+# design list whose clk_core runs at 666.6 ps, laid out anew under build/fast in release 1.0's outline and pins.
+# The flow's stages are release 1.0's, with the grade's settings (flow/settings/fast.tcl).
+
+FAST_DIR ?= build/fast
+FAST_PERIOD_PS := 666.6
+FAST_PERIOD_NS := 0.6666
+FAST_SETTINGS := flow/settings/fast.tcl
+FAST_STAGES := synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
+    CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_SETTINGS=$(FAST_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
+
+.PHONY: fast fast-src $(addprefix fast-,$(FAST_STAGES)) fast-early fast-views fast-handoff fast-reset-ports \
+    fast-port-figures fast-equiv fast-checks fast-bench
+
+# The grade's design list: release 1.1's, with the core clock at the grade's period
+fast-src: $(FAST_DIR)/design.json
+
+$(FAST_DIR)/design.json: $(ECO_SRC)/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ns $(FAST_PERIOD_NS)
+
+# Each stage of the grade's layout, in release 1.0's outline: make fast-place, fast-grt, fast (to the GDS)
+$(addprefix fast-,$(FAST_STAGES)): fast-%: fast-src register-file-views
+	$(MAKE) --no-print-directory $(ECO_START_DIR)/floorplan/plan.tcl
+	$(FAST_MAKE) $*
+
+fast: fast-finish
+
+# Constraints and taps of the placed grade
+fast-early: fast-place
+	signoff run signoff/sdb_fast.toml --early $(FAST_DIR)/place/sdb.def --out $(FAST_DIR)/signoff-early
+
+# Hand-off of release 1.2 from the grade's layout, its port figures and the reset's path to the port flags
+FAST_HANDOFF ?= build/handoff-fast
+fast-views fast-reset-ports fast-port-figures: fast-%: fast
+	$(FAST_MAKE) $*
+
+fast-handoff: fast
+	$(FAST_MAKE) handoff-layout HANDOFF=$(FAST_HANDOFF)
+
+# Equivalence of the grade's final netlist and release 1.1's RTL, with the SLVT views that its cells need
+fast-equiv: fast
+	$(FAST_MAKE) equiv EQUIV_VTS="RVT LVT SLVT" EQUIV_FLOP_VTS="RVT SLVT"
+
+# The locked bench on release 1.1's sources at the grade's period
+fast-bench: fast-src
+	python3 $(ECO_SRC)/tb/run_bench.py verilator --design $(FAST_DIR)/design.json --out $(BENCH_OUT)/fast \
+	    --jobs $(BENCH_JOBS)
+
+# The own checks of the sign-off on the grade's layout. Every check runs, and the target fails if any failed.
+FAST_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
+    slvt-share-routed power-compare reset-ports
+FAST_CHECKS_OUT ?= $(FAST_DIR)/checks
+fast-checks: fast
+	@mkdir -p $(FAST_CHECKS_OUT)
+	@rm -f $(FAST_CHECKS_OUT)/status.txt
+	@for target in $(FAST_CHECKS); do \
+	  $(FAST_MAKE) $$target SIGNOFF_CONFIG=signoff/sdb_fast.toml CHECKS_OUT=$(FAST_CHECKS_OUT) \
+	    POWER_COMPARE_OUT=$(FAST_DIR)/power-compare > $(FAST_CHECKS_OUT)/$$target.log 2>&1; \
+	  echo "$$target $$?" >> $(FAST_CHECKS_OUT)/status.txt; \
+	done
+	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
+	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(FAST_CHECKS_OUT)/status.txt
