@@ -850,3 +850,76 @@ the ``clk_apb`` registers that follow the decode are brought into the database, 
 Gates that lose every load are removed. Each new flop becomes a scan flop in the shortest core chain near it, takes its
 clock from the nearest leaf of the ungated ``clk_core`` tree, and is placed on free sites with every start cell fixed.
 Only new nets and nets that gained or lost pins are routed again. The rules are listed with the patch in ``eco/``.
+
+Release 1.2: the 1.5 GHz grade
+------------------------------
+
+The chip also takes a faster grade of the same block: release 1.1's function with ``clk_core`` at 1.5 GHz (666.6 ps),
+in release 1.0's outline and pins so that it drops into the same place in the chip's floorplan. The grade is a new
+layout of release 1.1's sources, not an ECO, and it is signed off as a configuration of its own (``sdb_fast``).
+Releases 1.0 and 1.1 keep their layouts.
+
+Every target of release 1.0 holds with the period scaled and the port budgets kept in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.35 GHz grade
+     - 1.5 GHz grade
+   * - core period, setup at SS with 5% OCV and 22 ps uncertainty
+     - 740.7 ps
+     - 666.6 ps
+   * - shot bus, 300 ps outside: inside the block
+     - 418.7 ps in, 418.7 ps out
+     - 344.6 ps in, 344.6 ps out
+   * - density bus, 330 ps outside: inside the block
+     - 388.7 ps
+     - 314.6 ps
+   * - crossings and asynchronous inputs
+     - 740 ps
+     - 666.6 ps
+   * - reset to ``shot_ready`` / ``dens_valid`` (one period less the output budget)
+     - 440 / 410 ps
+     - 366.6 / 336.6 ps
+
+The figures inside the block are the period less the outside budget and the 22 ps of uncertainty. The SDC takes the
+grade's period from ``SDB_CORE_PERIOD_PS`` and sets the one-period bounds from it, so the same constraint files serve
+both grades.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's layout met 740.7 ps with 18.1 ps to spare, with its worst path in pipe 0's area unit (``depth`` to
+``depth_square_high``), so the grade needs some 74 ps more on its worst paths. We take it from three places:
+
+* Synthesis at the grade's period. Synthesis maps the pipes' decode and area arithmetic for 666.6 ps, and its own
+  estimate at 666.6 ps misses by 51 ps against 48 ps for release 1.0's run at 740.7 ps, so the logic comes out
+  deeper-sized but not slower by the period's difference.
+* SLVT cells. The grade's layout may use SLVT logic and flops, which repair swaps in only on the paths that need them;
+  synthesis keeps to RVT and LVT. The SLVT share must stay under 28% of cells.
+* A 10 ps setup margin in every timing repair, so that the extracted sign-off keeps slack after the flow's own
+  estimate.
+
+The floorplan, the macro slots, the bumps and the clock structure are release 1.0's. The bank's one-cycle path
+(register file read, add, forward into the write data) keeps its release 1.0 shape: 218 ps of access, with the
+register file's 10% derate, and 50 ps of setup leave about 330 ps for the adder and the forward mux at 666.6 ps.
+
+Reset to the port flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's reset path to each port flag is built rather than left to the reset net's tree (``flow/reset_path.tcl``,
+at placement). Each port's synchronizer, its bypass gate and the port gate are placed beside the port's output buffer
+and take SLVT cells, and an inverter chain of its own carries ``rst_core_n`` from the pin's input buffer to the
+synchronizer: about 245 um to ``dens_valid`` on the east edge and 146 um to ``shot_ready`` on the west edge. With
+about 60 ps from ``RESETN`` to ``QN`` in the SLVT flop and some 85 ps through the gates and the output buffer, the chain
+has about 190 ps for 245 um. The chain and the gates are held from repair, and the synchronizer flops from the tree
+stage on.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, so the virus draws about 11% more than release 1.1's 95.2 mW, some 106 mW. The
+drop scales with it, from 1.41% to about 1.6% on the same grid, within the 2.4% bar. The virus and sustained windows
+are measured again at the grade's period, since the bench's runs end at other times.
