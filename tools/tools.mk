@@ -40,6 +40,12 @@ $(FLOW_DIR)/%/clock.rpt: $(FLOW_DIR)/%/sdb.odb flow/clock_report.tcl
 	    > $(FLOW_DIR)/$*/clock_report.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/clock_report.log; exit 1)
 	cat $@
 
+# Worst setup slack of each path class on a saved stage
+$(FLOW_DIR)/%/path_classes.rpt: $(FLOW_DIR)/%/sdb.odb flow/path_classes.tcl $(GRADE_INPUTS) $(SDC_FILES)
+	STAGE=$* FLOW_DIR=$(FLOW_DIR) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/path_classes.tcl \
+	    > $(FLOW_DIR)/$*/path_classes.log 2>&1 || (tail -30 $(FLOW_DIR)/$*/path_classes.log; exit 1)
+	cat $@
+
 # Core reset to the port flags on a routed database and its SPEF
 $(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/layout_corner.tcl $(GRADE_INPUTS) $(SDC_FILES)
 	@mkdir -p $(@D)
