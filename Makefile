@@ -27,7 +27,7 @@ endif
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report path-classes \
     reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
     handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
@@ -161,6 +161,10 @@ $(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
 CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 
+# Worst setup slack of each path class on a saved stage, from placement on
+PATH_STAGE ?= place
+path-classes: $(FLOW_DIR)/$(PATH_STAGE)/path_classes.rpt
+
 # Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
 reset-ports: $(RESET_REPORT)
 
@@ -212,8 +216,9 @@ $(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_p
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)
 IR_RUN ?= build/so-ir
+IR_LIMITS ?= signoff/sdb.limits.toml
 ir-map: $(FLOW_DIR)/finish/sdb.odb
-	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def signoff/sdb.limits.toml $(FLOW_DIR)/ir_map \
+	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def $(IR_LIMITS) $(FLOW_DIR)/ir_map \
 	    --plan $(FLOW_DIR)/floorplan/plan.json
 
 # A run whose VDD pins drop 6.5 mV where its report says 3.5 mV must fail on VDD alone

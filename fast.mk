@@ -5,13 +5,13 @@
 FAST_DIR ?= build/fast
 FAST_PERIOD_PS := 666.6
 FAST_PERIOD_NS := 0.6666
-FAST_SETTINGS := flow/settings/fast.tcl
+FAST_SETTINGS ?= flow/settings/fast.tcl
 FAST_STAGES := synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
     CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_SETTINGS=$(FAST_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
 
-.PHONY: fast fast-src $(addprefix fast-,$(FAST_STAGES)) fast-early fast-views fast-handoff fast-reset-ports \
-    fast-port-figures fast-equiv fast-checks fast-bench
+.PHONY: fast fast-src $(addprefix fast-,$(FAST_STAGES)) fast-early fast-views fast-handoff fast-reset-ports fast-path-classes \
+    fast-port-figures fast-equiv fast-checks fast-bench fast-virus-vectors fast-ir-map
 
 # The grade's design list: release 1.1's, with the core clock at the grade's period
 fast-src: $(FAST_DIR)/design.json
@@ -32,11 +32,22 @@ fast-early: fast-place
 
 # Hand-off of release 1.2 from the grade's layout, its port figures and the reset's path to the port flags
 FAST_HANDOFF ?= build/handoff-fast
-fast-views fast-reset-ports fast-port-figures: fast-%: fast
+fast-views fast-reset-ports fast-port-figures fast-path-classes: fast-%: fast
 	$(FAST_MAKE) $*
 
 fast-handoff: fast
 	$(FAST_MAKE) handoff-layout HANDOFF=$(FAST_HANDOFF)
+
+# The virus's port stimulus and window activity on the grade's final netlist, at the grade's period and windows
+fast-virus-vectors: fast
+	$(PYTHON) scripts/virus_vectors/run.py $(FAST_DIR)/route/sdb_final.v build/virus-vectors-fast \
+	    --window signoff/sdb_fast_virus.toml --period-ns $(FAST_PERIOD_NS) --bench $(ECO_SRC)/tb
+
+# Drop map of each rail and its worst instances, from the grade's power and ir checks
+FAST_IR_RUN ?= build/so-ir-fast
+fast-ir-map: fast
+	signoff run signoff/sdb_fast.toml --only power,ir --out $(FAST_IR_RUN) -j $(POWER_JOBS) > $(FAST_IR_RUN).log
+	$(FAST_MAKE) ir-map IR_RUN=$(FAST_IR_RUN) IR_LIMITS=signoff/sdb_fast.limits.toml
 
 # Equivalence of the grade's final netlist and release 1.1's RTL, with the SLVT views that its cells need
 fast-equiv: fast
@@ -59,5 +70,4 @@ fast-checks: fast
 	    POWER_COMPARE_OUT=$(FAST_DIR)/power-compare > $(FAST_CHECKS_OUT)/$$target.log 2>&1; \
 	  echo "$$target $$?" >> $(FAST_CHECKS_OUT)/status.txt; \
 	done
-	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
-	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(FAST_CHECKS_OUT)/status.txt
+	$(PYTHON) scripts/step_status.py $(FAST_CHECKS_OUT)/status.txt --config sdb_fast

@@ -4,7 +4,7 @@
 # The core period outside shift is release 1.0's 740.7 ps (1.35 GHz) unless SDB_CORE_PERIOD_PS names another
 # grade's, as the 1.5 GHz grade's 666.6 ps. The crossing and reset bounds below are one such period: 740 ps,
 # within release 1.0's limit of 0.74 ns, or the grade's period itself.
-if {[info exists ::env(SDB_CORE_PERIOD_PS)]} {
+if {[info exists ::env(SDB_CORE_PERIOD_PS)] && $::env(SDB_CORE_PERIOD_PS) ne ""} {
     set core_func_period $::env(SDB_CORE_PERIOD_PS)
     set core_bound $core_func_period
 } else {
