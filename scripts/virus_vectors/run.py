@@ -13,8 +13,6 @@ sys.path.insert(0, os.path.dirname(HERE))
 from cell_models import model_files, run  # noqa: E402
 from vcd_scope import outside  # noqa: E402
 
-PERIOD_NS = 0.7407
-
 
 def committed_window(path):
     text = open(path).read()
@@ -32,6 +30,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("work")
     parser.add_argument("--window", default=os.path.join(ROOT, "signoff", "sdb_virus.toml"))
+    parser.add_argument("--period-ns", type=float, default=0.7407, help="clk_core period of the grade")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tb"), help="folder of the bench and its reference")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
@@ -39,7 +39,7 @@ def main():
 
     # The bench without its queue probes, which reach inside the RTL's hierarchy
     sources = [os.path.join(HERE, "bench_untraced.vlt"),
-               os.path.join(ROOT, "tb", "sdb_ref_pkg.sv"), os.path.join(ROOT, "tb", "sdb_tb.sv"),
+               os.path.join(args.bench, "sdb_ref_pkg.sv"), os.path.join(args.bench, "sdb_tb.sv"),
                os.path.join(HERE, "virus_dump.sv"), os.path.abspath(args.netlist)]
     sources += model_files(args.netlist, work, "virus_vectors")
     run(["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -47,7 +47,7 @@ def main():
          "--top-module", "sdb_tb", "-Mdir", os.path.join(work, "obj"), "-o", "sdb_tb"] + sources,
         os.path.join(work, "build.log"), ROOT, "virus_vectors")
     binary = os.path.join(work, "obj", "sdb_tb")
-    common = ["+test=virus", f"+period_ns={PERIOD_NS}", "+verilator+rand+reset+2", "+verilator+seed+1"]
+    common = ["+test=virus", f"+period_ns={args.period_ns}", "+verilator+rand+reset+2", "+verilator+seed+1"]
 
     # Whole run with the port vectors; it must pass and give the committed window
     text = run([binary, "+vectors"] + common, os.path.join(work, "ports.log"), ROOT, "virus_vectors")
@@ -65,7 +65,7 @@ def main():
     with open(ports, "w") as out:
         out.write("# sdb virus port vectors, written by scripts/virus_vectors/run.py from the bench's +test=virus run\n"
                   f"# on {args.netlist}; format in doc/integration.rst, section Virus vectors\n"
-                  f"# clk_core period {PERIOD_NS} ns, clk_apb period 10 ns; power window {start_ns:.3f} to {end_ns:.3f} ns\n"
+                  f"# clk_core period {args.period_ns} ns, clk_apb period 10 ns; power window {start_ns:.3f} to {end_ns:.3f} ns\n"
                   "# C time_ns rst_core_n shot_valid shot_data dens_ready shot_ready dens_valid\n"
                   "# A time_ns rst_apb_n apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pready apb_prdata\n")
         for line in text.splitlines():
