@@ -2,18 +2,18 @@
 
 SIGNOFF_JOBS ?= 4
 CI_OUT ?= build/ci
-CI_PARTS := ci-quick ci-function ci-eco-function ci-layout
+CI_PARTS := ci-quick ci-function ci-eco-function ci-fast-function ci-layout
 
-.PHONY: ci ci-prepare ci-quick ci-model ci-units ci-checks ci-function ci-eco-function ci-layout ci-layout-checks \
-    ci-equiv ci-eco-layout flow-gate flow-gate-fails
+.PHONY: ci ci-prepare ci-quick ci-model ci-units ci-checks ci-function ci-eco-function ci-fast-function ci-layout \
+    ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout flow-gate flow-gate-fails
 
 # Shared inputs are made once, ahead of the parts, so that no two parts build the same file.
 ci: ci-prepare
 	@mkdir -p $(CI_OUT)
-	$(MAKE) -j 4 --output-sync=recurse $(CI_PARTS)
+	$(MAKE) -j 5 --output-sync=recurse $(CI_PARTS)
 	@echo "ci: $(words $(CI_PARTS)) parts passed"
 
-ci-prepare: register-file-views eco-src
+ci-prepare: register-file-views eco-src fast-src
 
 # Model, unit benches and the bad cases that need no layout
 ci-quick: ci-model ci-units ci-checks
@@ -30,14 +30,15 @@ ci-units:
 	$(MAKE) power-window-check power-window-check-fails
 
 # Own checks: unknown outputs after reset, and the bad cases of the SLVT share, the power comparison, the hand-off
-# folder, the port figures, the virus dump's scope, the drop map, the patched bench and the ECO's chains
+# folder, the port figures, the virus dump's scope, the drop map, the own steps' verdict, the patched bench and the
+# ECO's chains
 ci-checks:
 	$(MAKE) four-state-reset four-state-reset-fails
 	$(MAKE) slvt-share-fails power-compare-fails handoff-fails port-figures-fails virus-scope-fails \
-	    ir-map-fails
+	    ir-map-fails step-status-fails
 	$(MAKE) bench-eco-fails eco-chains-fails
 
-# Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0 and for the ECO's copy
+# Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0, the ECO's copy and the grade
 ci-function:
 	signoff run signoff/sdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-function \
 	    -j $(SIGNOFF_JOBS)
@@ -46,11 +47,16 @@ ci-eco-function:
 	signoff run signoff/sdb_eco1.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CI_OUT)/signoff-eco-function -j $(SIGNOFF_JOBS)
 
+ci-fast-function:
+	signoff run signoff/sdb_fast.toml --only lock,design,bench,mutants,coverage \
+	    --out $(CI_OUT)/signoff-fast-function -j $(SIGNOFF_JOBS)
+
 # Flow at full size through detailed routing and the GDS, then side by side: its exit bars and own checks, the
-# equivalence proof and its bad case, and the ECO on the rebuilt release layout with its own checks
+# equivalence proof and its bad case, the ECO on the rebuilt release layout with its own checks, and the 1.5 GHz
+# grade's layout with its exit bars, own checks, early sign-off and equivalence
 ci-layout:
 	$(MAKE) finish
-	$(MAKE) -j 3 --output-sync=recurse ci-layout-checks ci-equiv ci-eco-layout
+	$(MAKE) -j 4 --output-sync=recurse ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout
 
 ci-layout-checks:
 	$(MAKE) flow-gate flow-gate-fails
@@ -69,6 +75,13 @@ ci-eco-layout:
 	$(MAKE) eco
 	$(MAKE) eco-equiv
 	$(MAKE) eco-checks ECO_CHECKS="$(ECO_CI_CHECKS)"
+
+ci-fast-layout:
+	$(MAKE) fast
+	$(FAST_MAKE) flow-gate
+	$(FAST_MAKE) scan-shift clock-check check-floorplan-routed slvt-share-routed reset-ports
+	$(MAKE) fast-early
+	$(MAKE) fast-equiv
 
 # Router markers, slack and unrouted nets of the last flow run, against signoff/pending
 flow-gate: $(FLOW_DIR)/route/sdb_final.png

@@ -83,7 +83,8 @@ $(ECO_DIR)/eco/sdb.odb: $(ECO_DIR)/drt/sdb.odb eco/repair.tcl eco/common.tcl
 
 # The own checks of the sign-off on the ECO's layout: the flow's targets on the ECO's folder, its chain report
 # and its sign-off configuration. Every check runs, and the target fails if any of them failed.
-ECO_CHECKS := eco-chains scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare
+ECO_CHECKS := eco-chains scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed power-compare \
+    reset-ports
 ECO_CHECKS_OUT ?= $(ECO_DIR)/checks
 eco-checks: eco
 	@mkdir -p $(ECO_CHECKS_OUT)
@@ -94,8 +95,7 @@ eco-checks: eco
 	    > $(ECO_CHECKS_OUT)/$$target.log 2>&1; \
 	  echo "$$target $$?" >> $(ECO_CHECKS_OUT)/status.txt; \
 	done
-	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
-	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(ECO_CHECKS_OUT)/status.txt
+	$(PYTHON) scripts/step_status.py $(ECO_CHECKS_OUT)/status.txt --config sdb_eco1
 
 # Hand-off of release 1.1: the views of the ECO's layout
 .PHONY: handoff

@@ -1,28 +1,30 @@
-# Sign-off of both releases: release 1.0's layout rebuilt to the GDS and views, release 1.1's ECO on it, the
-# sign-off command on each configuration, and the own scripts on each layout. Every step runs, and the target
-# fails if any of them failed. SIGNOFF_RECORD=--record keeps the figures, --release applies the release bars.
+# Sign-off of the three configurations: release 1.0's layout rebuilt to the GDS and views, release 1.1's ECO on it,
+# the 1.5 GHz grade's own layout, the sign-off command on each configuration, and the own scripts on each layout.
+# Every step runs, and the target fails if any of them failed, but for a step that signoff/pending lists under
+# STEP-CONFIG. SIGNOFF_RECORD=--record keeps the figures, --release applies the release bars.
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ECO_OUT ?= build/signoff-eco
+SIGNOFF_FAST_OUT ?= build/signoff-fast
 SIGNOFF_LOGS ?= build/signoff-logs
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SCRIPTS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
-    slvt-share-routed power-compare
+    slvt-share-routed power-compare reset-ports
 
-.PHONY: signoff signoff-release-run signoff-eco-run signoff-release-scripts signoff-eco-scripts scan-shift-final \
-    slvt-share-routed
+.PHONY: signoff signoff-release-run signoff-eco-run signoff-fast-run signoff-release-scripts signoff-eco-scripts \
+    signoff-fast-scripts scan-shift-final slvt-share-routed step-status-fails
 
-# The two sign-off runs go side by side, and then the own scripts of both layouts.
+# The three sign-off runs go side by side, and then the own scripts of the three layouts.
 signoff:
 	$(MAKE) finish views
 	$(MAKE) eco
+	$(MAKE) fast
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/status.txt
-	$(MAKE) -j 2 --output-sync=target signoff-release-run signoff-eco-run
-	$(MAKE) -j 2 --output-sync=target signoff-release-scripts signoff-eco-scripts
-	@awk '{ print ($$2 == 0 ? "PASS  " : "FAIL  ") $$1 } $$2 != 0 { failed++ } \
-	    END { printf "%d passed, %d failed\n", NR - failed, failed; exit failed > 0 }' $(SIGNOFF_LOGS)/status.txt
+	$(MAKE) -j 3 --output-sync=target signoff-release-run signoff-eco-run signoff-fast-run
+	$(MAKE) -j 3 --output-sync=target signoff-release-scripts signoff-eco-scripts signoff-fast-scripts
+	$(PYTHON) scripts/step_status.py $(SIGNOFF_LOGS)/status.txt --config all
 
 # One configuration's run: its verdict line must be SIGNOFF PASS. $(call signoff_run,NAME,OUT)
 define signoff_run
@@ -38,16 +40,38 @@ signoff-release-run:
 signoff-eco-run:
 	$(call signoff_run,sdb_eco1,$(SIGNOFF_ECO_OUT))
 
+signoff-fast-run:
+	$(call signoff_run,sdb_fast,$(SIGNOFF_FAST_OUT))
+
+# Each layout's own steps with their verdict by step_status.py, which leaves a step that pending lists open
 signoff-release-scripts:
+	@mkdir -p $(SIGNOFF_LOGS)/release-checks
+	@rm -f $(SIGNOFF_LOGS)/release-checks/status.txt
 	@for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; \
-	  echo "$$target $$?" >> $(SIGNOFF_LOGS)/status.txt; \
+	  echo "$$target $$?" >> $(SIGNOFF_LOGS)/release-checks/status.txt; \
 	done
+	$(PYTHON) scripts/step_status.py $(SIGNOFF_LOGS)/release-checks/status.txt --config sdb \
+	    > $(SIGNOFF_LOGS)/release-checks.log; echo "release-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
+	cat $(SIGNOFF_LOGS)/release-checks.log
 
 signoff-eco-scripts:
 	$(MAKE) --no-print-directory eco-checks ECO_CHECKS_OUT=$(SIGNOFF_LOGS)/eco-checks > $(SIGNOFF_LOGS)/eco-checks.log 2>&1; \
 	    echo "eco-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
 	cat $(SIGNOFF_LOGS)/eco-checks.log
+
+signoff-fast-scripts:
+	$(MAKE) --no-print-directory fast-checks FAST_CHECKS_OUT=$(SIGNOFF_LOGS)/fast-checks > $(SIGNOFF_LOGS)/fast-checks.log 2>&1; \
+	    echo "fast-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
+	cat $(SIGNOFF_LOGS)/fast-checks.log
+
+# A failed step that pending lists is open, and one that it does not list fails
+step-status-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON) scripts/step_status.py tests/cases/step_status_bad/status.txt --config sdb \
+	    --pending tests/cases/step_status_bad/pending > $(CHECKS_OUT)/step_status_bad.log
+	grep -x 'FAIL  clock-check' $(CHECKS_OUT)/step_status_bad.log
+	grep -x '1 passed, 1 open, 1 failed' $(CHECKS_OUT)/step_status_bad.log
 
 # Scan shift through every chain of the routed netlist, where hold buffers sit in the chains
 SCAN_CHAINS ?= $(FLOW_DIR)/stitch/chains.rpt
