@@ -182,11 +182,16 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
 
-# Floorplan of the routed layout: cell density, register files by unit and pins by edge
+# Floorplan of the routed layout: cell density, register files by unit and pins by edge. On the ECO's layout it
+# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata.
 floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
 
+FLOORPLAN_PICTURE_ECO = $(if $(filter $(ECO_DIR),$(FLOW_DIR)),--new-flops $(ECO_DIR)/drt/flops.rpt \
+    --wire-from 'u_core_regs.saturated_count[*' --wire-to 'u_core_regs.rsp_rdata[*')
+
 $(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
-	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@
+	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@ \
+	    $(FLOORPLAN_PICTURE_ECO)
 
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Floorplan picture of the routed layout: cell density, register files named by unit, and the pins by edge."""
+"""Floorplan picture of the routed layout: cell density, register files named by unit, and the pins by edge.
+On an ECO's layout it also marks the ECO's cells and draws the routed wires between two groups of registers."""
 
 import argparse
+import collections
+import fnmatch
 import json
 import re
 
 import numpy
 
-from layout_picture import Canvas, master_sizes, ramp, read_def
+from layout_picture import Canvas, master_pins, master_sizes, ramp, read_def, read_nets
 
 BIN = 4.0
 LEVELS = 6
@@ -29,12 +32,100 @@ def macro_label(role):
     return "FIFO", f"slot {role[-1]}"
 
 
+# ECO cells by kind, each with its colour and marker size in um. Gates are the cells of the new cones, and the
+# buffers are the placement repair's and the post-route repair's.
+ECO_KINDS = (("new flops", 0xffd400, 1.8), ("gates", 0xff7f00, 1.0), ("placement repair buffers", 0x00b3b3, 1.0),
+             ("post-route repair buffers", 0x8e44ad, 1.0))
+WIRE_COLOUR = 0xd7191c
+WIRE_WIDTH = 0.3
+
+
+def eco_kind(name, new_flops, prefix):
+    if name in new_flops:
+        return "new flops"
+    if name.startswith(prefix + "place_repair_"):
+        return "placement repair buffers"
+    if name.startswith(prefix + "repair_"):
+        return "post-route repair buffers"
+    if name.startswith(prefix):
+        return "gates"
+    return None
+
+
+def read_new_flops(path):
+    """Names of the new flops in the ECO's flop list, whose first column is the DEF's escaped name."""
+    names = set()
+    with open(path) as stream:
+        header = stream.readline().split()
+        if header[:1] != ["flop"]:
+            raise SystemExit(f"{path}: not a list of new flops")
+        for line in stream:
+            if line.strip():
+                names.add(line.split()[0].replace("\\", ""))
+    if not names:
+        raise SystemExit(f"{path}: no new flops")
+    return names
+
+
+def wires_between(nets, components, sources, sinks):
+    """Nets on the paths from the outputs of the source registers through logic alone to a D pin of a sink
+    register, and the sink registers that they reach."""
+    pins = master_pins()
+    master = {name: cell for name, cell, *_ in components}
+    sequential = {cell for cell, directions in pins.items() if any(pin.lower().endswith("clk") for pin in directions)}
+    net_of = {}
+    for net, (connections, _) in nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    def outputs(instance):
+        directions = pins.get(master.get(instance), {})
+        return [net_of[(instance, pin)] for pin, direction in directions.items()
+                if direction == "OUTPUT" and (instance, pin) in net_of]
+
+    starts = [net for name in master if fnmatch.fnmatchcase(name, sources) for net in outputs(name)]
+    following = collections.defaultdict(set)
+    reached, ends, pending = set(starts), set(), list(starts)
+    reached_sinks = set()
+    while pending:
+        net = pending.pop()
+        for instance, pin in nets[net][0]:
+            if fnmatch.fnmatchcase(instance, sinks) and pin == "D":
+                ends.add(net)
+                reached_sinks.add(instance)
+            elif master.get(instance) not in sequential and pins.get(master.get(instance), {}).get(pin) == "INPUT":
+                for after in outputs(instance):
+                    following[net].add(after)
+                    if after not in reached:
+                        reached.add(after)
+                        pending.append(after)
+
+    # Keep the nets from which a sink is reached
+    leading = collections.defaultdict(set)
+    for net, afters in following.items():
+        for after in afters:
+            leading[after].add(net)
+    on_path, pending = set(ends), list(ends)
+    while pending:
+        for before in leading[pending.pop()]:
+            if before not in on_path:
+                on_path.add(before)
+                pending.append(before)
+    return on_path, reached_sinks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("plan")
     parser.add_argument("picture")
+    parser.add_argument("--new-flops", help="an ECO's list of new flops, to mark its cells by kind")
+    parser.add_argument("--prefix", default="eco1_", help="name prefix of the ECO's other cells")
+    parser.add_argument("--wire-from", help="registers whose routed wires to the --wire-to registers are drawn")
+    parser.add_argument("--wire-to")
     args = parser.parse_args()
+    if bool(args.wire_from) != bool(args.wire_to):
+        parser.error("--wire-from and --wire-to go together")
     die, components, pins = read_def(args.def_file)
     plan = json.load(open(args.plan))
     sizes = master_sizes()
@@ -63,6 +154,10 @@ def main():
     shades = [canvas.layer(colour) for colour in ramp((0xf2f4f8, 0x4a6b96), LEVELS)]
     macro_fill = canvas.layer(0xf6d9a8)
     outline = canvas.layer(0x000000, filled=False, width=1)
+    if args.new_flops or args.wire_from:
+        wire_layer = canvas.layer(WIRE_COLOUR)
+        kind_layers = {kind: canvas.layer(colour) for kind, colour, size in reversed(ECO_KINDS)}
+        flop_outline = canvas.layer(0x000000, filled=False, width=1)
     text_layer = canvas.layer(0x000000)
     pin_layers = {label: canvas.layer(colour) for label, pattern, colour in PIN_GROUPS}
     label_layers = {label: canvas.layer(colour) for label, pattern, colour in PIN_GROUPS}
@@ -81,6 +176,48 @@ def main():
         middle = (box[0] + box[2]) / 2
         for offset, line in zip((-0.4, 3.6), macro_label(slot["role"])):
             canvas.text(text_layer, line, middle + offset, (box[1] + box[3]) / 2, 3.2, "centre", vertical=True)
+
+    # ECO: the routed wires between the two register groups, then a marker on each ECO cell by kind
+    legend = []
+    if args.wire_from:
+        nets = read_nets(args.def_file)
+        drawn, reached = wires_between(nets, components, args.wire_from, args.wire_to)
+        if not reached:
+            raise SystemExit(f"no path from {args.wire_from} to a D pin of {args.wire_to}")
+        length, longest = 0.0, (-1.0, "")
+        for net in sorted(drawn):
+            net_length = 0.0
+            for layer, x0, y0, x1, y1 in nets[net][1]:
+                half = WIRE_WIDTH / 2
+                canvas.box(wire_layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+                net_length += abs(x1 - x0) + abs(y1 - y0)
+            length += net_length
+            longest = max(longest, (net_length, net))
+        print(f"wires: {len(drawn)} nets from {args.wire_from} to {len(reached)} of {args.wire_to}, "
+              f"{length:.1f} um routed, longest {longest[1]} {longest[0]:.1f} um")
+        ends = [pattern.rstrip("[*").split(".")[-1] for pattern in (args.wire_from, args.wire_to)]
+        legend.append((wire_layer, 1.0, f"routed wires, {ends[0]} to {ends[1]} ({len(drawn)} nets)", True))
+    if args.new_flops:
+        new_flops = read_new_flops(args.new_flops)
+        missing = new_flops - {name for name, *_ in components}
+        if missing:
+            raise SystemExit(f"{len(missing)} new flops are not in {args.def_file}, such as {min(missing)}")
+        counts = collections.Counter()
+        for name, master, x, y, orientation in components:
+            kind = eco_kind(name, new_flops, args.prefix)
+            if kind is None:
+                continue
+            size = next(size for each, colour, size in ECO_KINDS if each == kind)
+            cell_width, cell_height = sizes[master]
+            middle_x, middle_y = x + cell_width / 2, y + cell_height / 2
+            box = (middle_x - size / 2, middle_y - size / 2, middle_x + size / 2, middle_y + size / 2)
+            canvas.box(kind_layers[kind], *box)
+            if kind == "new flops":
+                canvas.box(flop_outline, *box)
+            counts[kind] += 1
+        print("cells: " + ", ".join(f"{counts[kind]} {kind}" for kind, colour, size in ECO_KINDS))
+        legend = [(kind_layers[kind], size, f"{kind} ({counts[kind]})", False)
+                  for kind, colour, size in ECO_KINDS] + legend
 
     # Units at the mean place of their named cells, which are mostly registers, kept inside the die and clear of
     # the register files
@@ -120,7 +257,16 @@ def main():
 
     canvas.text(text_layer, f"cell density in {BIN:.0f} um bins, white 0% to darkest {FULL:.0%} or more", 0, -20,
                 4.0)
-    canvas.save(args.picture, (-10, -23, width + 10, height + 3), 1000)
+
+    # Legend of the ECO's marks, two to a line, and the wires on a line of their own
+    bottom = -23
+    for index, (layer, size, label, own_line) in enumerate(legend):
+        x = 0 if own_line else (index % 2) * width / 2
+        y = -26.5 - 5.5 * (index // 2)
+        canvas.box(layer, x + 1.0 - size / 2, y + 1.4 - size / 2, x + 1.0 + size / 2, y + 1.4 + size / 2)
+        canvas.text(text_layer, label, x + 3.0, y, 3.6)
+        bottom = y - 3.0
+    canvas.save(args.picture, (-10, bottom, width + 10, height + 3), 1000)
 
 
 if __name__ == "__main__":

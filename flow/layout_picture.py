@@ -26,6 +26,23 @@ def master_sizes():
     return sizes
 
 
+def master_pins():
+    """Direction of every pin of every cell and register file of the kit, by master and pin."""
+    pins = {}
+    for name in LEF_FILES:
+        master, pin = None, None
+        for line in open(os.path.join(PLATFORM, "lef", name + ".lef")):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master, pin = words[1], None
+                pins[master] = {}
+            elif words[:1] == ["PIN"] and master:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                pins[master][pin] = words[1]
+    return pins
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -125,3 +142,63 @@ class Canvas:
         box = db.DBox(*frame)
         height_px = int(round(width_px * box.height() / box.width()))
         view.save_image_with_options(path, width_px, height_px, 0, 1, 0, box, False)
+
+
+ROUTE_TOKEN = re.compile(r"\([^)]*\)|\S+")
+
+
+def route_segments(text, scale):
+    """Wire segments (layer, x0, y0, x1, y1) in um of a net's routed part: every two points in a row of one
+    path, without vias, patches and the jumps to virtual points."""
+    segments = []
+    layer, last, routed, skip_next = None, None, False, False
+    tokens = ROUTE_TOKEN.findall(text)
+    for index, token in enumerate(tokens):
+        if token == "+":
+            routed = index + 1 < len(tokens) and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+            layer, last = None, None
+        elif not routed or token in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            continue
+        elif token == "NEW":
+            layer, last = None, None
+        elif layer is None:
+            layer = token
+        elif token in ("RECT", "VIRTUAL"):
+            skip_next = token == "RECT"
+            last = None if token == "VIRTUAL" else last
+        elif token.startswith("("):
+            fields = token[1:-1].split()
+            if skip_next:
+                skip_next = False
+                continue
+            if len(fields) not in (2, 3):
+                continue
+            x = last[0] if fields[0] == "*" else int(fields[0]) / scale
+            y = last[1] if fields[1] == "*" else int(fields[1]) / scale
+            if last is not None and (x, y) != last:
+                segments.append((layer, last[0], last[1], x, y))
+            last = (x, y)
+    return segments
+
+
+def read_nets(path):
+    """Each signal net's pins (instance, pin) and its routed wire segments in um, by net name."""
+    nets = {}
+    inside, scale, statement = False, 1000.0, []
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            scale = float(line.split()[3])
+        elif line.startswith("NETS"):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                text = " ".join(statement)
+                statement = []
+                head, _, rest = text.partition(" + ")
+                pins = [(unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head)
+                        if instance != "PIN"]
+                nets[unescape(head.split()[1])] = (pins, route_segments("+ " + rest, scale))
+    return nets

@@ -53,6 +53,28 @@ the centre of its connections, so both sum registers and the counter stand besid
 core registers at the south edge run from the counter through the read mux to ``rsp_rdata`` in a cycle of their
 own. That path meets timing.
 
+Floorplan picture
+-----------------
+
+.. image:: eco-1-floorplan.png
+
+``eco-1-floorplan.png`` is drawn by ``make floorplan-picture FLOW_DIR=build/eco`` (``flow/floorplan_picture.py``) on
+the ECO layout that ``make eco`` builds at commit 79e6b2d. That layout is the record's: drawn without the ECO's
+marks, it gives the same bytes as the picture of the record build. Over release 1.0's picture of cell density,
+register files and pins, each ECO cell is marked at its place by kind: the 68 new flops (yellow, outlined), the 378
+gates of the new cones as they stand after the repairs, the 160 buffers of the placement repair and the 91 of the post-route repair. The red lines
+are the routed wire segments, as the DEF gives them, of the 193 nets that lie on a path from a ``saturated_count``
+flop through logic alone to the D pin of an ``rsp_rdata`` flop. Vias and pin patches are left out. On release 1.0's
+layout the same target draws none of this and gives the same picture as before.
+
+The three flops of each bank stand beside its write stage, and the sums and the counter stand together
+in the bank field at about x 135, y 58 um. The read mux stands beside ``rsp_rdata`` at the south edge, x 50 to
+58 um. Between them the placement repair buffered each bit once or twice on its way west, at about x 80 to 100 um,
+and from there the wire runs down to the mux. The 193 nets hold 5,007 um of routed wire, mostly on M6 (1,459 um) and
+M7 (1,037 um). 49 of them are 50 um or longer and hold 3,894 um, and 46 of those are driven by placement repair
+buffers. The longest is ``net13181``, 116.8 um from ``eco1_place_repair_11`` at x 114, y 55 um to the mux gate
+``eco1_cell_63``.
+
 Before and after
 ----------------
 

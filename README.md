@@ -126,7 +126,7 @@ any of them fails.
 | `make power-window`, `make power-window-check` | the virus and sustained power windows that the bench prints, written into or checked against `signoff/sdb_virus.toml` and `signoff/sdb_sustained.toml` |
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
-| `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge |
+| `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge, and with `FLOW_DIR=build/eco` the ECO's cells by kind and the routed wires from the counter to `rsp_rdata` |
 | `make signoff` | the sign-off of both releases, as above |
 | `make eco-src`, `make eco` | release 1.1: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.0's routed layout into `build/eco/` |
 | `make start-check`, `make eco-equiv`, `make eco-checks` | the start layout against release 1.0's DEF hash, the ECO's netlist against the patched RTL, and the own scripts on the ECO layout |
