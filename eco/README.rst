@@ -30,6 +30,18 @@ the plan's review (the design review's Release 1.1 table):
 - The goals on cells added and nets rerouted are the patch's synthesis figures plus a stated allowance for the
   post-route repair's buffers.
 
+Clock leaves for the next ECO
+-----------------------------
+
+The leaf rule above (the nearest ungated leaf with room, at most four new flops a leaf and no more sinks than the
+largest start leaf, which holds 13) cost release 1.1 most of its skew margin: ``clk_core`` skew rose from 20.9 to
+29.4 ps against the tree bound of 30 ps. The leaves near the counter were full, so 37 of the 44 flops of the sums and
+the counter went to leaves that each drive one register file clock pin, 30 to 66 um away and later than the mean
+already. ``make clock-check`` also writes ``clock_leaves.rpt`` beside ``clock.rpt``, with the late insertion of each
+leaf's sinks. A next ECO should start from that report of its start layout, keep off the register file leaves, take
+leaves whose insertion lies below the mean, and bound the delay that a leaf gains rather than its count of sinks.
+The ECO 1 run record, section Clock skew, gives the leaves and their figures.
+
 Bench and model
 ---------------
 

@@ -23,6 +23,7 @@ set report [open $flow_dir/$stage/clock.rpt w]
 
 # Sinks by clock: register clock pins, and each register file's rclk and wclk
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] -filter "name =~ *clk"]
+set leaf_arrivals [dict create]
 foreach clock {clk_core clk_apb} {
     set sinks [dict create]
     foreach pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]] {
@@ -40,6 +41,7 @@ foreach clock {clk_core clk_apb} {
     foreach pin $sinks {
         set max [get_property $pin arrival_max_rise]
         set min [get_property $pin arrival_min_rise]
+        dict lappend leaf_arrivals [list $clock [get_full_name [get_nets -of_objects $pin]]] $max
         lappend late [list $max [get_full_name $pin]]
         lappend early [list $min [get_full_name $pin]]
         if {[lsearch -exact $macro_pins $pin] >= 0} {
@@ -66,6 +68,22 @@ foreach clock {clk_core clk_apb} {
     }
     puts $report ""
 }
+
+# Late insertion of the sinks of each leaf net, with the cell that drives it, so that new sinks can be put on leaves
+# below the mean
+set leaves [open $flow_dir/$stage/clock_leaves.rpt w]
+puts $leaves [format "%-8s %-48s %-40s %7s %7s %5s %6s %6s %6s" clock net driver x_um y_um sinks min mean max]
+dict for {key arrivals} $leaf_arrivals {
+    lassign $key clock net
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    set location [[$block findInst $cell] getLocation]
+    set arrivals [lsort -real $arrivals]
+    puts $leaves [format "%-8s %-48s %-40s %7.2f %7.2f %5d %6.1f %6.1f %6.1f" $clock $net $cell \
+        [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [llength $arrivals] \
+        [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+}
+close $leaves
 
 # Tree buffers in the strip where the pipes meet the banks
 lassign $strip strip_west strip_east

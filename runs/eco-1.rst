@@ -131,11 +131,81 @@ and 350.8 to 371.7 ps in release 1.0), the routed floorplan check and the SLVT s
 power was not run on this build. An earlier build of the same ECO script (commit d110f00) gave 95.17 against
 80.32 mW there, and the release run of ``make signoff`` runs the whole set again.
 
+Clock skew
+----------
+
+The ECO layout's ``clk_core`` skew is 29.4 ps against the tree bound of 30 ps, up from 20.9 ps in release 1.0. We
+read it from ``make clock-check FLOW_DIR=build/eco`` and its per-leaf report ``build/eco/finish/clock_leaves.rpt``
+(the late insertion of the sinks of each leaf net at the slow corner), against the same report of release 1.0's
+layout. The clock check itself gives::
+
+    release 1.0   late insertion   min  350.8  mean  361.9  max  371.7   skew  20.9
+    release 1.1   late insertion   min  352.7  mean  362.7  max  382.1   skew  29.4
+    release 1.1   latest:   u_core_regs.saturated_total[1]$_SDFF_PP0_/CLK
+
+``eco/eco.tcl`` gives each new flop the nearest leaf of the ungated ``clk_core`` tree that has room, where room
+means at most four new flops a leaf and no more sinks than the largest start leaf of that tree, which holds 13. The
+four ungated leaves near the counter (2, 3, 24 and 25, at x 97 to 111, y 57 to 61 um) held 11 to 13 sinks, so only
+three places were left there. The sums and the counter stand at about x 135, y 58 um, and 37 of their 44 flops
+went to leaves that the tree builder gave a single register file clock pin, at the south macro row's edge (y 31 um)
+and 30 to 66 um away. The bank flops of the south row took the same kind of leaf beside them. Those leaves were
+later than the mean before the ECO (362.5 to 369.3 ps against 361.9), and the long clock wires made them later
+still.
+
+=====  ==============  =====================  =====  ==============  =====================  =====================
+leaf   place (um)      start sinks            new    distance (um)   release 1.0 (ps)       release 1.1 (ps)
+=====  ==============  =====================  =====  ==============  =====================  =====================
+20     100.3, 31.3     1 register file pin    4      62 to 66        367.9                  376.3 to 382.1
+22     96.8, 31.6      1 register file pin    2      63              369.3                  377.2 to 380.3
+21     100.7, 31.6     1 register file pin    4      7 to 59         367.7                  375.2 to 379.9
+19     120.5, 31.1     1 register file pin    4      48 to 51        368.5                  377.0 to 379.7
+16     127.4, 31.3     1 register file pin    4      31 to 36        368.4                  375.7 to 379.1
+6      127.4, 118.8    1 register file pin    2      65              366.7                  373.8 to 378.7
+28     154.1, 31.3     1 register file pin    4      39 to 54        362.9                  371.5 to 377.7
+17     127.4, 31.6     1 register file pin    4      30 to 33        368.3                  374.9 to 377.2
+18     120.5, 31.6     1 register file pin    4      13 to 36        368.2                  374.8 to 376.7
+27     147.9, 31.3     1 register file pin    4      34 to 49        363.9                  372.2 to 375.3
+42     174.0, 31.6     1 register file pin    4      15 to 60        362.5                  370.7 to 375.1
+41     174.0, 31.1     1 register file pin    1      63              363.0                  370.1 to 374.6
+29     154.1, 31.6     1 register file pin    4      43 to 51        362.8                  370.1 to 373.7
+25     96.8, 58.0      11 registers           2      36 to 38        359.1 to 359.6         368.4 to 373.7
+26     147.3, 31.6     1 register file pin    4      10 to 31        363.6                  369.4 to 370.5
+4      99.9, 73.2      5 registers            4      22 to 41        356.3 to 357.0         365.5 to 369.6
+45     162.1, 82.6     8 registers            4      6 to 41         355.8 to 356.4         363.3 to 367.4
+2      110.7, 59.9     12 registers           1      22              357.2 to 358.0         361.6 to 363.5
+5      104.8, 85.9     6 registers            4      15 to 18        354.4 to 354.8         360.5 to 362.0
+40     141.3, 83.2     7 registers            4      16 to 17        350.8 to 352.0         358.3 to 359.5
+=====  ==============  =====================  =====  ==============  =====================  =====================
+
+The leaves are the ``clknet_leaf_N_clk_core_tap_field5530`` nets, the distance runs from the leaf buffer to each new
+flop, and the insertion is the late arrival at the leaf's sinks. Each leaf's latest sink came 5.5 to 14.8 ps later.
+Fourteen leaves now end above the release's latest sink (371.7 ps, the shot FIFO's ``wclk``), and the latest of all
+is a sum register on leaf 20, 19.4 ps above the mean of 362.7 ps. The register file pins on those leaves came 5.8 to
+8.6 ps later, the rest of the bank field's sinks 1.1 to 1.3 ps and the pipes' side 0.1 to 0.2 ps. The earliest sink
+is now ``u_shot_in.beat[87]`` at 352.7 ps, 10.0 ps below the mean, because leaf 40, which held release 1.0's
+earliest sink at 350.8 ps, took four new flops.
+
+The margin comes back if the new flops avoid leaves that are late already. For the next ECO we would:
+
+- leave the register file leaves alone, since each is later than the mean and a new flop slows its register file
+  pin too. The south row's bank flops then go to the register leaves at the south edge (leaves 14, 15, 30 and 31,
+  354.9 to 360.2 ps), about 35 to 40 um away;
+- choose among ungated leaves within reach those whose insertion lies below the mean, and bound the delay that a
+  leaf may gain rather than its count of sinks, because the count limit of 13 is what closed the four leaves at
+  357.2 to 359.6 ps next to the counter;
+- place the sum registers and the counter beside those leaves (x 97 to 111 um) rather than at the centre of their
+  connections, which also shortens the wire from the counter to ``rsp_rdata`` by about 30 um.
+
+None of this was tried on release 1.1, whose ECO stays as signed off. The two leaves above that took four flops
+within 18 um (5 and 40) each gained about 7 ps, so a below-mean leaf near 358 ps that takes four near flops would
+stay under the release's latest sink. How many flops one leaf can take that way is not known.
+
 Open
 ----
 
 - The clock check's margin is thin: 29.4 ps of skew against 30. Three new flops a leaf gave 31.7 ps and one a leaf
-  51.5 ps, because a leaf that takes new sinks slows against its neighbours.
+  51.5 ps, because a leaf that takes new sinks slows against its neighbours. Section Clock skew gives the leaves
+  that took the new flops and what would bring the margin back.
 - The long wire from the counter to ``rsp_rdata`` lies in one cycle, not between the two sum registers as planned.
 - The power windows of the patched bench were not measured apart. The patched bench prints the same virus and
   sustained windows as release 1.0's, and the sign-off reads release 1.0's window files.

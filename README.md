@@ -121,7 +121,7 @@ any of them fails.
 | `make equiv` | the final netlist against the RTL |
 | `make scan-shift` | a shift through every scan chain of the stitched netlist |
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
-| `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound, routing demand by region |
+| `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound (and each leaf's insertion in `clock_leaves.rpt`), routing demand by region |
 | `make power-compare` | virus power against the sustained workload's, in total and by group, both by the sign-off's power check on the routed layout |
 | `make power-window`, `make power-window-check` | the virus and sustained power windows that the bench prints, written into or checked against `signoff/sdb_virus.toml` and `signoff/sdb_sustained.toml` |
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
@@ -173,8 +173,10 @@ Open at the commit of this README:
   At TT the typical view's latest clock-to-output times are 9 to 23 ps shorter than the sign-off's arrivals,
   and the chip must apply the derates to the block's arcs (`doc/integration.rst`, section Timing views and
   corners, and `runs/handoff-views.rst`).
-- Release 1.1's clock check passes with little margin: `clk_core` skew 29.4 ps against 30 on the ECO layout,
-  since the leaves that took new flops slow against their neighbours (`runs/eco-1.rst`).
+- Release 1.1's clock check passes with little margin: `clk_core` skew 29.4 ps against 30 on the ECO layout.
+  Most of the counter's and sums' flops went to leaves of single register file pins 30 to 66 um away, which were
+  later than the mean already, and the latest sink is now a sum register at 382.1 ps (`runs/eco-1.rst`, section
+  Clock skew, with what the next ECO should do instead).
 - In the ECO layout the sum registers and the counter stand together beside the bank field, so the wire to the
   core registers lies in the cycle from the counter to `rsp_rdata`, not between two registers as planned. It
   meets timing.
