@@ -7,28 +7,31 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Routed layout that the views, the hand-off, the port figures and the reset report read. Another folder with the
-# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
+# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in finish/ as the flow leaves it, else in
+# route/, unless LAYOUT_ODB names it.
 LAYOUT_DIR ?= $(FLOW_DIR)
-LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
+LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR))$(wildcard $(LAYOUT_DIR)/finish/sdb.odb),$(LAYOUT_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
 VIEW_CORNERS := slow typical fast
 
-# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF
+# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF. A speed
+# grade that sets SDB_CORE_PERIOD_PS gets a report of its own, since the bound follows that period.
 RESET_STAGE ?= finish
+RESET_GRADE := $(if $(SDB_CORE_PERIOD_PS),_$(SDB_CORE_PERIOD_PS))
 ifeq ($(RESET_STAGE),finish)
 RESET_ODB := $(LAYOUT_ODB)
 RESET_SPEF := $(LAYOUT_DIR)/route/sdb_final.spef
-RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports.rpt
+RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports$(RESET_GRADE).rpt
 else
 RESET_ODB := $(FLOW_DIR)/$(RESET_STAGE)/sdb.odb
 RESET_SPEF := $(FLOW_DIR)/$(RESET_STAGE)/sdb.spef
-RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports$(RESET_GRADE).rpt
 endif
 
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
-    reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+    reset-ports reset-ports-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
     handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
@@ -140,8 +143,22 @@ $(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
 CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 
-# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
+# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow,
+# against one core period of the grade less each port's output budget
 reset-ports: $(RESET_REPORT)
+	$(PYTHON) scripts/reset_ports.py $(RESET_REPORT)
+
+# Release 1.0's layout at its own grade must fail on dens_valid alone, and a missing report on both ports
+reset-ports-fails:
+	@mkdir -p $(CHECKS_OUT)
+	env -u SDB_CORE_PERIOD_PS $(MAKE) --no-print-directory $(FLOW_DIR)/route/reset_ports.rpt LAYOUT_DIR=$(FLOW_DIR) \
+	    RESET_STAGE=finish > $(CHECKS_OUT)/reset_ports_release.log
+	! $(PYTHON) scripts/reset_ports.py $(FLOW_DIR)/route/reset_ports.rpt > $(CHECKS_OUT)/reset_ports_bad.log
+	grep -x 'FAIL  dens_valid: 470.0 ps from rst_core_n, 60.0 ps over 410.0 ps (core bound 740.0 less the 330.0 ps output budget)' \
+	    $(CHECKS_OUT)/reset_ports_bad.log
+	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/reset_ports_bad.log
+	! $(PYTHON) scripts/reset_ports.py $(CHECKS_OUT)/reset_ports_none.rpt > $(CHECKS_OUT)/reset_ports_none.log
+	grep -x '0 passed, 2 failed' $(CHECKS_OUT)/reset_ports_none.log
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v

@@ -422,7 +422,14 @@ holds, run at commit 8c1fa8b at the slow corner, it gave:
 ``shot_ready`` one does, through two more buffers of the reset net. The earlier layout of commit fe63807 gave
 459.0 ps. On release 1.1's ECO layout (``make reset-ports LAYOUT_DIR=build/eco`` at commit c4cd1cf, on the ECO of
 commit 330f2e3) the paths take 406.9 ps to ``shot_ready`` and 502.7 ps to ``dens_valid``, which would miss by
-92.7 ps. Why the ECO lengthens the ``dens_valid`` path by 32.7 ps was not looked into.
+92.7 ps. The ECO's placement repair put two buffers into the reset net ahead of both synchronizers
+(``eco1_place_repair_1`` and ``eco1_place_repair_2``), so the ``dens_valid`` synchronizer takes the reset 27.4 ps
+later, and its bypass and AND gate take 4.4 ps more.
+
+``make reset-ports`` checks both ports against that bound and fails on a miss. The bound is one core period of the
+layout's grade, the same as the SDC's bound on the crossings and resets, less the port's output budget, so at
+1.5 GHz (``SDB_CORE_PERIOD_PS=666.6``) it is 366.6 ps for ``shot_ready`` and 336.6 ps for ``dens_valid``. The misses
+on both releases' layouts stand as open items.
 
 BIST
 ----

@@ -8,10 +8,12 @@ source constraints/sdb_common.sdc
 read_spef $::env(RESET_SPEF)
 set report $::env(RESET_REPORT)
 
-# The bound that a constraint would give, once as sign-off times it and once with the arcs followed
+# The bound that a constraint would give, once as sign-off times it and once with the arcs followed: one core period
+# of the layout's grade, as the SDC's crossing bound, less each port's output budget
 set ports [get_ports {shot_ready dens_valid}]
-set_max_delay 740 -ignore_clock_latency -from [get_ports rst_core_n] -to $ports
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $ports
 set file [open $report w]
+puts $file "core bound: $core_bound ps"
 puts $file "preset and clear arcs followed: $::sta_preset_clear_arcs_enabled"
 close $file
 report_checks -from [get_ports rst_core_n] -to $ports -digits 1 >> $report

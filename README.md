@@ -25,7 +25,8 @@ bank lanes that clip at 65535) as a functional ECO on release 1.0's routed datab
 cells added, 115 gates removed, 1,848 nets rerouted, and no start cell moved. On the ECO layout of commit 330f2e3,
 `signoff run signoff/sdb_eco1.toml --record` gave `SIGNOFF PASS sdb_eco1: 29 passed` with `frozen` judged, and
 its own checks passed (`runs/eco-1.rst`, figures in `runs/signoff.csv`). Release 1.1 (commit c4cd1cf) is **signed
-off** at both configurations by its release run (see Release 1.1). `signoff/pending` is empty.
+off** at both configurations by its release run (see Release 1.1). `signoff/pending` lists two misses of an own
+check that `make signoff` does not run, the core reset's path to `dens_valid` on each layout (see Open items).
 
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
@@ -96,8 +97,8 @@ The test command is `make ci`. After a short preparation it runs four parts side
 both releases, the register crossing bench, the marker barrier case, the committed power windows and the own
 checks' bad cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`;
 the same on `signoff/sdb_eco1.toml`; and the flow at full size through detailed routing and the GDS, followed side
-by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks and
-the early sign-off, by the equivalence proof and its bad case, and by the ECO on the rebuilt layout with its start
+by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks,
+the reset-to-port check's bad case and the early sign-off, by the equivalence proof and its bad case, and by the ECO on the rebuilt layout with its start
 check, its equivalence proof and its own checks. Each own check also runs once on a bad input and must fail
 there. A clean-clone run of commit 07830e3, alone on 15 cores and under `env -i`, passed in 24 minutes
 (1,427 s), the two sign-off function parts with their mutants being the longest beside the layout.
@@ -131,7 +132,7 @@ any of them fails.
 | `make eco-src`, `make eco` | release 1.1: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.0's routed layout into `build/eco/` |
 | `make start-check`, `make eco-equiv`, `make eco-checks` | the start layout against release 1.0's DEF hash, the ECO's netlist against the patched RTL, and the own scripts on the ECO layout |
 | `make eco-model`, `make bench-eco`, `make bench-eco-four-state` | the patched model's tests and the patched bench |
-| `make reset-ports` | the core reset's path to `shot_ready` and `dens_valid` with the preset arcs followed |
+| `make reset-ports`, `make reset-ports-fails` | the core reset's path to `shot_ready` and `dens_valid` with the preset arcs followed, against one core period of the grade (`SDB_CORE_PERIOD_PS`) less each port's output budget, and its bad case on release 1.0's layout |
 | `LAYOUT_DIR=...` | runs `views`, `handoff`, `port-figures` and `reset-ports` on another routed layout folder with the same `route/` files (default `build/flow`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
@@ -159,12 +160,15 @@ simulation and equivalence tools that `tools/README.rst` names, with their versi
 Open at the commit of this README:
 
 - The core reset reaches `shot_ready` and `dens_valid` through the preset arcs of the port synchronizers,
-  which the timer follows only under a setting that no SDC command gives, so that path carries no timed bound.
-  The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. With the arcs
-  followed (`make reset-ports`, run at commit 8c1fa8b), `dens_valid` takes 470.0 ps at SS on the released
-  layout (commit 778f62c), 60.0 ps over the 410 ps that a bound of one core period would leave beside its port
-  budget (the specification, section Reset to the port flags). On release 1.1's ECO layout it takes 502.7 ps,
-  92.7 ps over, and the cause of the longer path was not looked into.
+  which the timer follows only under a setting that no SDC command gives, so sign-off times no bound on that
+  path. The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. `make
+  reset-ports` follows the arcs and checks each port against one core period of the grade less its output
+  budget: 410 ps for `dens_valid` and 440 ps for `shot_ready` at 1.35 GHz (336.6 and 366.6 ps at 1.5 GHz). On
+  both layouts as `make` rebuilds them at commit 79e6b2d, `dens_valid` misses, and `signoff/pending` lists both
+  misses: 470.0 ps at SS on release 1.0's layout (60.0 ps over), where the reset reaches its synchronizer through
+  two more buffers than the `shot_ready` one, and 502.7 ps on release 1.1's ECO layout (92.7 ps over), where the
+  ECO's placement repair added two buffers to the reset net (the specification, section Reset to the port
+  flags). `shot_ready` passes on both (386.2 and 406.9 ps). The check is not one of the steps of `make signoff`.
 - The equivalence bad case swaps the gate behind `apb_pready`. With an AND2 at a flop's D pin swapped the
   checker ended with no answer (exit 2) after its 900 s budget.
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
