@@ -103,10 +103,15 @@ $(POWER_WINDOW_OUT)/windows.json: $(BENCH_SOURCES) scripts/power_window.py
 power-window-check: $(POWER_WINDOW_OUT)/windows.json
 	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT)
 
-# A virus file that still holds the window of an older virus must fail on that file alone
+# A virus file that still holds the window of an older virus must fail on that file alone, and windows measured on
+# the released design must not stand for the patched copy's
 power-window-check-fails: $(POWER_WINDOW_OUT)/windows.json
 	@mkdir -p $(CHECKS_OUT)
 	! $(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT) --virus tests/cases/power_window_bad.toml \
 	    > $(CHECKS_OUT)/power_window_bad.log
 	grep -E '^FAIL  tests/cases/power_window_bad.toml: 401.400 to 1396.000 ns, the bench' $(CHECKS_OUT)/power_window_bad.log
 	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/power_window_bad.log
+	! $(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_OUT) --design $(ECO_SRC)/design.json \
+	    > $(CHECKS_OUT)/power_window_other_design.log
+	grep -E '^FAIL  .*windows.json holds the windows of design.json, not of $(ECO_SRC)/design.json' \
+	    $(CHECKS_OUT)/power_window_other_design.log

@@ -143,6 +143,16 @@ bench-eco-four-state: eco-src
 	python3 $(ECO_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(ECO_SRC)/design.json \
 	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
 
+# Power windows of the patched bench against the committed ones, which the ECO's sign-off configuration includes
+POWER_WINDOW_ECO_OUT := build/power-window-eco
+.PHONY: power-window-check-eco
+
+power-window-check-eco: $(POWER_WINDOW_ECO_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_ECO_OUT) --design $(ECO_SRC)/design.json
+
+$(POWER_WINDOW_ECO_OUT)/windows.json: $(ECO_SRC)/design.json scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_ECO_OUT) --design $(ECO_SRC)/design.json
+
 # With lane 3 of every bank left out of the count, the saturation case must come out short
 bench-eco-fails: eco-src
 	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }

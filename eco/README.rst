@@ -57,11 +57,15 @@ core cycles after a tile's first beat with the core clock slowed to 5.5 ns. It f
 17 or 24 cycles and passes up to 16, so a lag a few cycles off the stated four, or one cycle short, does not show
 at the ports.
 
-=============================  ====================================================================
-Target                         What it runs
-=============================  ====================================================================
-``make eco-model``             the copy's model tests
-``make bench-eco``             the copy's 12 bench runs in Verilator
-``make bench-eco-four-state``  the same runs in four states
-``make bench-eco-fails``       a copy that leaves lane 3 of every bank out, which must fail
-=============================  ====================================================================
+The patched bench prints the same power windows as the released one, so the ECO's sign-off configuration includes
+the released window files unchanged. ``make power-window-check-eco`` checks that they still agree.
+
+===============================  ========================================================================
+Target                           What it runs
+===============================  ========================================================================
+``make eco-model``               the copy's model tests
+``make bench-eco``               the copy's 12 bench runs in Verilator
+``make bench-eco-four-state``    the same runs in four states
+``make bench-eco-fails``         a copy that leaves lane 3 of every bank out, which must fail
+``make power-window-check-eco``  the copy's virus and sustained power windows against the committed files
+===============================  ========================================================================

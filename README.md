@@ -124,7 +124,7 @@ any of them fails.
 | `make four-state-reset`, `make slvt-share` | no unknown control output after reset, and the SLVT share |
 | `make ir`, `make clock-check`, `make congestion` | early per-rail drop, skew and insertion of every register against the tree bound (and each leaf's insertion in `clock_leaves.rpt`), routing demand by region |
 | `make power-compare` | virus power against the sustained workload's, in total and by group, both by the sign-off's power check on the routed layout |
-| `make power-window`, `make power-window-check` | the virus and sustained power windows that the bench prints, written into or checked against `signoff/sdb_virus.toml` and `signoff/sdb_sustained.toml` |
+| `make power-window`, `make power-window-check` | the virus and sustained power windows that the bench prints, written into or checked against `signoff/sdb_virus.toml` and `signoff/sdb_sustained.toml` (`make power-window-check-eco` for the patched bench; `scripts/power_window.py --design` measures another design list, such as a speed grade's) |
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
 | `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge, and with `FLOW_DIR=build/eco` the ECO's cells by kind and the routed wires from the counter to `rsp_rdata` |
