@@ -161,8 +161,8 @@ Open at the commit of this README:
 
 - The core reset reaches `shot_ready` and `dens_valid` through the preset arcs of the port synchronizers,
   which the timer follows only under a setting that no SDC command gives, so sign-off times no bound on that
-  path. The bench's reset runs show both ports falling in the cycle of the reset, at zero delay. `make
-  reset-ports` follows the arcs and checks each port against one core period of the grade less its output
+  path. The bench's reset runs show both ports falling in the cycle of the reset, at zero delay.
+  `make reset-ports` follows the arcs and checks each port against one core period of the grade less its output
   budget: 410 ps for `dens_valid` and 440 ps for `shot_ready` at 1.35 GHz (336.6 and 366.6 ps at 1.5 GHz). On
   both layouts as `make` rebuilds them at commit 79e6b2d, `dens_valid` misses, and `signoff/pending` lists both
   misses: 470.0 ps at SS on release 1.0's layout (60.0 ps over), where the reset reaches its synchronizer through
