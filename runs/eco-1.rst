@@ -75,13 +75,14 @@ Floorplan picture
 the ECO layout that ``make eco`` builds at commit 79e6b2d. That layout is the record's: drawn without the ECO's
 marks, it gives the same bytes as the picture of the record build. Over release 1.0's picture of cell density,
 register files and pins, each ECO cell is marked at its place by kind: the 68 new flops (yellow, outlined), the 378
-gates of the new cones as they stand after the repairs, the 160 buffers of the placement repair and the 91 of the post-route repair. The red lines
-are the routed wire segments, as the DEF gives them, of the 193 nets that lie on a path from a ``saturated_count``
-flop through logic alone to the D pin of an ``rsp_rdata`` flop. Vias and pin patches are left out. On release 1.0's
-layout the same target draws none of this and gives the same picture as before.
+gates of the new cones as they stand after the repairs, the 160 buffers of the placement repair and the 91 of the
+post-route repair. The red lines are the routed wire segments, as the DEF gives them, of the 193 nets that lie on a
+path from a ``saturated_count`` flop through logic alone to the D pin of an ``rsp_rdata`` flop. Vias and pin
+patches are left out. On release 1.0's layout the same target draws none of this and gives the same picture as
+before.
 
-The three flops of each bank stand beside its write stage, and the sums and the counter stand together
-in the bank field at about x 135, y 58 um. The read mux stands beside ``rsp_rdata`` at the south edge, x 50 to
+The three flops of each bank stand beside its write stage, and the sums and the counter stand together in the bank
+field at about x 135, y 58 um. The read mux stands beside ``rsp_rdata`` at the south edge, x 50 to
 58 um. Between them the placement repair buffered each bit once or twice on its way west, at about x 80 to 100 um,
 and from there the wire runs down to the mux. The 193 nets hold 5,007 um of routed wire, mostly on M6 (1,459 um) and
 M7 (1,037 um). 49 of them are 50 um or longer and hold 3,894 um, and 46 of those are driven by placement repair
@@ -194,7 +195,8 @@ The leaves are the ``clknet_leaf_N_clk_core_tap_field5530`` nets, the distance r
 flop, and the insertion is the late arrival at the leaf's sinks. Each leaf's latest sink came 5.5 to 14.8 ps later.
 Fourteen leaves now end above the release's latest sink (371.7 ps, the shot FIFO's ``wclk``), and the latest of all
 is a sum register on leaf 20, 19.4 ps above the mean of 362.7 ps. The register file pins on those leaves came 5.8 to
-8.6 ps later, the rest of the bank field's sinks 1.1 to 1.3 ps and the pipes' side 0.1 to 0.2 ps. The earliest sink
+8.6 ps later, and the mean of each leaf without new flops 0.1 to 3.2 ps (0.8 ps at the median in the bank field and
+0.5 ps west of it). The earliest sink
 is now ``u_shot_in.beat[87]`` at 352.7 ps, 10.0 ps below the mean, because leaf 40, which held release 1.0's
 earliest sink at 350.8 ps, took four new flops.
 
@@ -202,7 +204,7 @@ The margin comes back if the new flops avoid leaves that are late already. For t
 
 - leave the register file leaves alone, since each is later than the mean and a new flop slows its register file
   pin too. The south row's bank flops then go to the register leaves at the south edge (leaves 14, 15, 30 and 31,
-  354.9 to 360.2 ps), about 35 to 40 um away;
+  354.9 to 360.2 ps), about 35 to 50 um away;
 - choose among ungated leaves within reach those whose insertion lies below the mean, and bound the delay that a
   leaf may gain rather than its count of sinks, because the count limit of 13 is what closed the four leaves at
   357.2 to 359.6 ps next to the counter;
