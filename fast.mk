@@ -11,7 +11,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) SYNTH_SOURCES="$(E
     CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_SETTINGS=$(FAST_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
 
 .PHONY: fast fast-src $(addprefix fast-,$(FAST_STAGES)) fast-early fast-views fast-handoff fast-reset-ports fast-path-classes \
-    fast-port-figures fast-equiv fast-checks fast-bench fast-virus-vectors fast-ir-map
+    fast-port-figures fast-equiv fast-checks fast-bench fast-virus-vectors fast-ir-map fast-floorplan-picture
 
 # The grade's design list: release 1.1's, with the core clock at the grade's period
 fast-src: $(FAST_DIR)/design.json
@@ -32,7 +32,7 @@ fast-early: fast-place
 
 # Hand-off of release 1.2 from the grade's layout, its port figures and the reset's path to the port flags
 FAST_HANDOFF ?= build/handoff-fast
-fast-views fast-reset-ports fast-port-figures fast-path-classes: fast-%: fast
+fast-views fast-reset-ports fast-port-figures fast-path-classes fast-floorplan-picture: fast-%: fast
 	$(FAST_MAKE) $*
 
 fast-handoff: fast
@@ -71,3 +71,19 @@ fast-checks: fast
 	  echo "$$target $$?" >> $(FAST_CHECKS_OUT)/status.txt; \
 	done
 	$(PYTHON) scripts/step_status.py $(FAST_CHECKS_OUT)/status.txt --config sdb_fast
+
+# Power windows of the grade's virus and sustained runs at its own period, written into or checked against its
+# sign-off files
+POWER_WINDOW_FAST_OUT := build/power-window-fast
+FAST_WINDOWS := --design $(FAST_DIR)/design.json --virus signoff/sdb_fast_virus.toml \
+    --sustained signoff/sdb_fast_sustained.toml --rule "make power-window-fast"
+.PHONY: power-window-fast power-window-check-fast
+
+power-window-fast: $(POWER_WINDOW_FAST_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py write --out $(POWER_WINDOW_FAST_OUT) $(FAST_WINDOWS)
+
+power-window-check-fast: $(POWER_WINDOW_FAST_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_FAST_OUT) $(FAST_WINDOWS)
+
+$(POWER_WINDOW_FAST_OUT)/windows.json: $(FAST_DIR)/design.json scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_FAST_OUT) --design $(FAST_DIR)/design.json
