@@ -114,7 +114,7 @@ foreach port {shot_ready dens_valid} sync {u_shot_port_reset_sync u_dens_port_re
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${port}_reset_net_$index]
         [$inst findITerm Y] connect $net
         lappend chain [get_cells $name]
     }
@@ -126,10 +126,19 @@ foreach port {shot_ready dens_valid} sync {u_shot_port_reset_sync u_dens_port_re
         set_dont_touch $inverter
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $inverter -filter "direction == output"]]
     }
+    # The gates and the nets from the flop to the port, where hold repair would otherwise add buffers
     foreach inst [concat [lrange $gates 1 end] [list $output_buffer]] {
         set_dont_touch [get_cells [$inst getName]]
+    }
+    foreach inst [concat $gates [list $output_buffer]] {
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
     }
     puts [format "reset path %s: %d cells beside %s, %d inverters over %.1f um" $port [llength $moved] \
         [$output_buffer getName] $count $length]
 }
 set sta_preset_clear_arcs_enabled 0
+
+# The pin's input buffer, sized for both chains and the reset tree, and its net
+replace_cell [$reset_input getName] [setting reset_input_cell BUFx6f_ASAP7_75t_SL]
+set_dont_touch [get_cells [$reset_input getName]]
+set_dont_touch [get_nets [$feed_net getName]]

@@ -1,7 +1,8 @@
 # 1.5 GHz grade: the settings by stage that differ from release 1.0's
 
 # Libraries
-# SLVT joins the logic and the flops, for repair to swap in on the paths that need it.
+# SLVT joins the logic, for repair to swap in on the paths that need it, and the flops for the port
+# synchronizers that the reset path takes. The scan flops stay RVT, since the stages bar every SDF cell from repair.
 set grade(logic_vts) {RVT LVT SLVT}
 set grade(flop_vts) {RVT SLVT}
 
