@@ -213,3 +213,135 @@ was checked in the same way, case by case, against the RTL of release 1.0 and it
        the gaps that no new cell touched get back the same fillers in the same places. ``frozen`` passes with no
        filler in its ``except`` list.
      - the ``frozen`` check of the ECO's sign-off configuration (placement, ``cells_removed``)
+
+Release 1.2
+-----------
+
+The rows below come from a reading of the 1.5 GHz grade's plan (the specification's section Release 1.2: the 1.5 GHz
+grade) after its first trial layouts. Unless a row names another run, a figure is read on the trial layout that
+``make fast`` builds at commit 7f5b29f, at SS with 5% OCV on the flow's own extraction. Where a row quotes the
+sign-off, the timing checks ran through a copy of ``signoff/sdb_fast.toml`` that reads release 1.0's power windows,
+because the grade's own configuration cannot be read (R21), and the power and drop checks through a copy that reads
+the grade's virus window from ``make fast-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - The grade's sign-off cannot start. ``signoff/sdb_fast.toml`` includes ``signoff/sdb_fast_$workload.toml``, and
+       neither ``sdb_fast_virus.toml`` nor ``sdb_fast_sustained.toml`` exists, so ``signoff validate
+       signoff/sdb_fast.toml`` ends in SIGNOFF ERROR and the power comparison of ``make fast-checks`` fails.
+       ``scripts/power_window.py`` always runs the bench on the repository's ``design.json`` at 740.7 ps, so it cannot
+       write them. At 666.6 ps the bench's virus window is 361.971 to 1213.785 ns and the sustained one 938.727 to
+       2393.271 ns (``make fast-bench``). Release 1.0's virus window (391.830 to 1338.290 ns) taken over unchanged would
+       end 124.5 ns (187 cycles) after the grade's, in the tail after the last accepted beat that the window is meant to
+       leave out.
+     - serious
+     - ``scripts/power_window.py`` takes the design list and the two file names. A grade target writes
+       ``signoff/sdb_fast_virus.toml`` and ``signoff/sdb_fast_sustained.toml`` from the bench at 666.6 ps, and a check
+       of the committed windows against the bench joins ``make fast-checks``, as ``make power-window-check`` does for
+       release 1.0.
+     - the power comparison in ``make fast-checks``, the window figures of ``make fast-bench``, and the sign-off run of
+       ``signoff/sdb_fast.toml``
+   * - R22
+     - ``flow/reset_path.tcl`` gives each chain inverter and its output net the same name, so the routed netlist
+       declares ``shot_ready_reset_1`` to ``_6`` and ``dens_valid_reset_1`` to ``_10`` both as cells and as wires.
+       Verilator rejects the netlist (``Found definition of 'shot_ready_reset_4' as a CELL but expected a variable``),
+       so the scan shift of ``make fast-checks`` fails. The sign-off's timing run loses the same 16 nets and fails
+       ``parasitics`` at SS, TT and FF (16 of 77,452 loaded nets without parasitics), so the chains are timed without
+       their wires. Its power and drop checks stop when the netlist is read (``Cannot add cell `\dens_valid_reset_1'
+       because a signal with the same name was already created``), so the grade has no drop figure at all.
+     - serious
+     - The chain's nets get names of their own, apart from its cells (for example ``shot_ready_reset_net_4``).
+     - the scan shift on the routed netlist in ``make fast-checks``, and the ``parasitics``, ``gatesim``, ``power`` and
+       ``ir`` checks of the sign-off run of ``signoff/sdb_fast.toml``
+   * - R23
+     - ``flow/reset_ports.tcl`` sets ``set_max_delay 740`` whatever the grade, so the grade's report compares
+       ``dens_valid`` (303.1 ps) with 410 ps and prints 106.9 ps of slack. No script reads the report, and ``make
+       fast-checks`` counts ``reset-ports`` as passed as soon as the report is written. A layout whose reset takes
+       400 ps to ``dens_valid``, 63 ps over the plan's 336.6 ps, passes in the same way.
+     - serious
+     - The bound comes from ``SDB_CORE_PERIOD_PS`` as the period less the output budget and the setup uncertainty (R24).
+       A short script reads the report and fails on a negative slack, a missing path or preset arcs not followed, and it
+       is seen to fail once on a bad report.
+     - ``make fast-reset-ports`` and the ``reset-ports`` step of ``make fast-checks``
+   * - R24
+     - The plan bounds the reset at one period less the output budget, 366.6 ps to ``shot_ready`` and 336.6 ps to
+       ``dens_valid``, while the same table takes the 22 ps of setup uncertainty from every other port path. A core
+       reset that falls just after the receiver's edge must have cleared ``dens_valid`` 330 ps before the next edge, and
+       that edge may come 22 ps early, so the bound is 314.6 ps (344.6 ps to ``shot_ready``). The trial's 303.1 ps then
+       keeps 11.5 ps, not 33.5 ps.
+     - serious
+     - The grade's table gives 344.6 and 314.6 ps, and the report of R23 judges against them.
+     - ``make fast-reset-ports`` with the check of R23, and the ``resets`` run of ``make fast-bench`` for the gating
+   * - R25
+     - The plan holds the chain and the gates from repair, but ``flow/reset_path.tcl`` holds only the inverters with
+       their nets and the gate cells. The nets from each synchronizer's ``QN`` to its pin (``_012972_``, ``_013076_``
+       and ``net5013`` to ``shot_ready``, ``_012971_`` and ``net5012`` to ``dens_valid``), the input buffer
+       ``input4609`` and its net stay free. In the trial no repair touched them, because hold at the two pins reads at
+       least 40.2 ps at FF in the flow's two-corner timing, above its 20 ps margin. Post-route repair on the trial's
+       detailed route with a 40 ps hold margin, in a session of our own, puts ``hold17294`` (BUFx2, 40.7 ps at SS before
+       rerouting) ahead of the ``shot_ready`` output buffer and ``hold17365`` (30.3 ps) ahead of the ``dens_valid`` one,
+       and the reset then reaches ``dens_valid`` in 332.8 ps, over the 314.6 ps of R24. A synchronizer leaf about 20 ps
+       earlier has the same effect at the flow's own margin.
+     - serious
+     - ``flow/reset_path.tcl`` also holds the nets from each synchronizer's ``QN`` to its pin, the input buffer and its
+       net, so that no later stage adds delay there. Hold at the two pins then rests on the synchronizers' clock, and
+       the plan says so. The check of R23 runs on every trial layout.
+     - ``make fast-reset-ports`` with the check of R23, and the sign-off's output hold at FF in the sign-off run of
+       ``signoff/sdb_fast.toml``
+   * - R26
+     - The plan takes the 74 ps against the area unit's worst path and keeps the bank's one-cycle path in its release
+       1.0 shape, but at 666.6 ps the bank read is the grade's worst path. The sign-off gives 24.8 ps at SS in ``func``
+       and ``bist``, from bank 3's register file ``rdata_out[32]`` to ``s2_sum[44]``. The plan's 330 ps for the adder
+       and forward mux uses the register file's 50 ps setup, which is not on this path (it ends at a flop with 33.0 ps),
+       and leaves out the clock skew. The register file's ``rclk`` on the ungated field branch arrives at 372.0 ps,
+       late, and the gated ``s2_sum`` register at 323.6 ps, early, which costs 31.8 ps after reconvergence. The logic
+       has 340.0 ps and uses 315.2 ps. Its 239.8 ps of access is the register file's typical figure with the 10% derate.
+       The kit's SS to TT ratio for a flop's clock to output is 1.46 (SDFHx1, 96.6 against 66.0 ps at 20 ps and
+       2.88 fF), and an access that scales like it, about 318 ps, would miss by about 54 ps.
+     - serious
+     - The plan names this path as the grade's worst with its real budget (period less uncertainty, access, the
+       register's setup and the register file to register skew) and marks its slack as an estimate on the typical-only
+       view. It states the margin that the grade keeps for a slower register file, or that 1.5 GHz holds only for the
+       view as it is.
+     - the sign-off's setup at SS in ``func`` and ``bist`` in the sign-off run of ``signoff/sdb_fast.toml``
+   * - R27
+     - The plan counts SLVT flops among the sources of the 74 ps, but the layout stages keep ``SDF*`` in
+       ``set_dont_use`` and every functional flop is a scan flop. All 11,678 scan flops of the trial are RVT, and the
+       only SLVT flops are three reset synchronizer flops (the two that ``flow/reset_path.tcl`` swaps and
+       ``u_core_reset_sync.stage[1]``). The grade's worst area unit paths start with 84 to 121 ps of RVT scan flop clock
+       to output at SS, where the kit's SS table gives SDFHx1 in SLVT 59.1 ps against 96.6 ps in RVT (20 ps of clock
+       slew, 2.88 fF).
+     - minor
+     - Either the plan drops the flops from its sources of time, or the layout stages let repair swap SDFH cells between
+       RVT and SLVT, with the scan shift and four-state runs on the result.
+     - the sign-off's setup at SS, and the scan shift and four-state runs of ``make fast-checks``
+   * - R28
+     - The plan's figures inside the block (344.6 ps after the shot bus, 314.6 ps after ``dens_ready``) take only the
+       uncertainty from the period and the outside budget. The timing also charges the register's setup and the 5% OCV
+       between the mean arrival, taken late, and the capturing register, taken early, with no reconvergence credit on an
+       input. In a one-corner session at SS on the flow's extraction, the reference register is clocked at 372.7 ps and
+       ``skid_count[0]`` at 322.4 ps, so ``dens_ready`` to the output register's load enables has 231.6 ps rather than
+       314.6 ps. It uses 205.9 ps and keeps 25.7 ps. The shot bus has 274.8 ps rather than 344.6 ps.
+     - minor
+     - The table gives each port its own room (period, outside budget, uncertainty, setup and the OCV over the
+       insertion), about 232 ps for ``dens_ready`` and 275 ps for ``shot_*`` on this tree.
+     - the sign-off's setup at SS and TT (its worst TT path runs from ``dens_ready`` to ``skid_count[0]``), and ``make
+       fast-port-figures``
+   * - R29
+     - No make target runs the grade's sign-off. ``make signoff`` runs ``sdb`` and ``sdb_eco1`` only, CI builds no grade
+       layout, and ``make fast`` builds release 1.0's floorplan but not its routed DEF, which is the ``[frozen]`` start
+       of ``signoff/sdb_fast.toml``. After a clean ``make fast`` the sign-off's ``frozen`` check has no start file and
+       fails, and faults such as R22 stay unseen until the grade is run by hand.
+     - minor
+     - ``make signoff`` also builds the grade, runs ``signoff/sdb_fast.toml`` and ``make fast-checks``, and makes the
+       grade's sign-off depend on release 1.0's routed layout and ``make start-check``. CI takes the grade's flow
+       through detailed routing with its exit bars.
+     - ``make signoff`` once it holds the grade, and ``make start-check``
