@@ -60,7 +60,7 @@ fast-bench: fast-src
 
 # The own checks of the sign-off on the grade's layout. Every check runs, and the target fails if any failed.
 FAST_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
-    slvt-share-routed power-compare reset-ports
+    slvt-share-routed power-compare reset-ports power-window-check-fast
 FAST_CHECKS_OUT ?= $(FAST_DIR)/checks
 fast-checks: fast
 	@mkdir -p $(FAST_CHECKS_OUT)

@@ -345,3 +345,13 @@ the grade's virus window from ``make fast-bench``.
        grade's sign-off depend on release 1.0's routed layout and ``make start-check``. CI takes the grade's flow
        through detailed routing with its exit bars.
      - ``make signoff`` once it holds the grade, and ``make start-check``
+
+The plan and the flow took these rows as follows. R21: ``make power-window-fast`` writes the grade's windows from its
+bench at 666.6 ps, and ``make power-window-check-fast`` checks them (commit ce0569f). R22 and R25:
+``flow/reset_path.tcl`` names the chain's nets apart and holds the nets from each synchronizer to its port and the
+pin's input buffer with its net (commit adc802f). R23: ``make reset-ports`` is a check against the grade's
+period with a bad case (``scripts/reset_ports.py``). R24: the bound stays one period less the output budget, as the
+specification's section Reset to the port flags defines it, and the grade's run record also gives the figure against
+the tighter 314.6 ps. R26, R27 and R28: the plan's section on the grade now gives the bank path's real budget as an
+estimate, keeps the scan flops RVT and gives each port's room. R29: ``make signoff`` runs the grade after release 1.0's
+layout, and CI takes the grade's flow through detailed routing with its exit bars.

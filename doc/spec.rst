@@ -878,12 +878,12 @@ Every target of release 1.0 holds with the period scaled and the port budgets ke
    * - core period, setup at SS with 5% OCV and 22 ps uncertainty
      - 740.7 ps
      - 666.6 ps
-   * - shot bus, 300 ps outside: inside the block
-     - 418.7 ps in, 418.7 ps out
-     - 344.6 ps in, 344.6 ps out
-   * - density bus, 330 ps outside: inside the block
-     - 388.7 ps
-     - 314.6 ps
+   * - shot bus: outside budget
+     - 300 ps
+     - 300 ps
+   * - density bus: outside budget
+     - 330 ps
+     - 330 ps
    * - crossings and asynchronous inputs
      - 740 ps
      - 666.6 ps
@@ -891,7 +891,10 @@ Every target of release 1.0 holds with the period scaled and the port budgets ke
      - 440 / 410 ps
      - 366.6 / 336.6 ps
 
-The figures inside the block are the period less the outside budget and the 22 ps of uncertainty. The SDC takes the
+The room that a port path has inside the block is the period less the outside budget and the 22 ps of uncertainty,
+less the capturing register's setup and the 5% OCV between the mean clock arrival, from which the budgets count, and
+that register's own clock. On the grade's tree this leaves about 275 ps after the shot bus and about 232 ps from
+``dens_ready`` to the output register's load enables, against some 350 and 310 ps at 1.35 GHz. The SDC takes the
 grade's period from ``SDB_CORE_PERIOD_PS`` and sets the one-period bounds from it, so the same constraint files serve
 both grades.
 
@@ -904,14 +907,20 @@ Release 1.0's layout met 740.7 ps with 18.1 ps to spare, with its worst path in 
 * Synthesis at the grade's period. Synthesis maps the pipes' decode and area arithmetic for 666.6 ps, and its own
   estimate at 666.6 ps misses by 51 ps against 48 ps for release 1.0's run at 740.7 ps, so the logic comes out
   deeper-sized but not slower by the period's difference.
-* SLVT cells. The grade's layout may use SLVT logic and flops, which repair swaps in only on the paths that need them;
-  synthesis keeps to RVT and LVT. The SLVT share must stay under 28% of cells.
+* SLVT cells. The grade's layout may use SLVT logic, which repair swaps in only on the paths that need it; synthesis
+  keeps to RVT and LVT, and the scan flops stay RVT, since the stages bar every scan cell from repair. The port
+  synchronizers of the reset path are the only SLVT flops. The SLVT share must stay under 28% of cells.
 * A 10 ps setup margin in every timing repair, so that the extracted sign-off keeps slack after the flow's own
   estimate.
 
-The floorplan, the macro slots, the bumps and the clock structure are release 1.0's. The bank's one-cycle path
-(register file read, add, forward into the write data) keeps its release 1.0 shape: 218 ps of access, with the
-register file's 10% derate, and 50 ps of setup leave about 330 ps for the adder and the forward mux at 666.6 ps.
+The floorplan, the macro slots, the bumps and the clock structure are release 1.0's. The bank's one-cycle path, from
+the register file's read data through the add to the ``s2_sum`` register, keeps its release 1.0 shape. At 666.6 ps it
+has 666.6 ps less 22 ps of uncertainty, 240 ps of access (218 ps with the register file's 10% derate), about 33 ps of
+the register's setup and some 32 ps by which the register file's ``rclk`` on the ungated field branch arrives after
+the gated ``s2_sum`` register's clock: about 340 ps for the adder and the forward mux. It becomes one of the grade's
+worst paths, and its slack rests on the register file's typical-only view, so it is an estimate. A register file
+whose access at SS scaled like a flop's clock to output (1.46 times the typical figure) would take that path some
+50 ps over, and the grade keeps no margin for it. 1.5 GHz therefore holds for the register file view as it stands.
 
 Reset to the port flags
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,8 +930,13 @@ at placement). Each port's synchronizer, its bypass gate and the port gate are p
 and take SLVT cells, and an inverter chain of its own carries ``rst_core_n`` from the pin's input buffer to the
 synchronizer: about 245 um to ``dens_valid`` on the east edge and 146 um to ``shot_ready`` on the west edge. With
 about 60 ps from ``RESETN`` to ``QN`` in the SLVT flop and some 85 ps through the gates and the output buffer, the chain
-has about 190 ps for 245 um. The chain and the gates are held from repair, and the synchronizer flops from the tree
-stage on.
+has about 190 ps for 245 um. The chain, the gates, the nets from each synchronizer to its port and the pin's input
+buffer with its net are held from repair, and the synchronizer flops from the tree stage on, so that no later stage
+adds delay there. Hold at the two port pins then rests on the synchronizers' clock.
+
+The bound is the one of the section Reset to the port flags, one period less the output budget. A reading that also
+takes the 22 ps of setup uncertainty from it gives 344.6 and 314.6 ps, and the grade is held to that tighter figure too
+in its run record.
 
 Power and drop
 ~~~~~~~~~~~~~~
