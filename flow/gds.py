@@ -7,10 +7,10 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_names = ["asap7_tech_1x_201209", "asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
-             "fakeregfile_128x64", "fakeregfile_64x64"]
+             "asap7sc7p5t_28_SL_1x_220121a", "fakeregfile_128x64", "fakeregfile_64x64"]
 lef_files = [os.path.join(platform, "lef", name + ".lef") for name in lef_names]
 gds_files = [os.path.join(platform, "gds", name) for name in
-             ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+             ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
 
 # The register files have an abstract only, so their cells stay empty.
 no_layout = re.compile(r"^fakeregfile_")
