@@ -18,8 +18,9 @@ RAILS = ("VDD", "VSS")
 SUPPLY = 0.70
 LIMIT_PCT = 3.0
 LIMIT_SCALE = 1.25
-# The sign-off prints its worst drop to 0.01 mV and the voltage files hold 1 uV.
-TOLERANCE_MV = 0.01
+# The sign-off prints its worst drop to three digits (0.01 mV under 10 mV, 0.1 mV above), and the voltage files
+# hold 1 uV, so a drop agrees within half the last printed digit and 1 uV.
+TOLERANCE_UV = 1
 WORST_COUNT = 20
 BIN = 1.0
 VIRIDIS = (0x440154, 0x3b528b, 0x21918c, 0x5ec962, 0xfde725)
@@ -50,7 +51,9 @@ def signoff_figures(run):
             percent, millivolts = float(found.group(1)), float(found.group(2))
             if abs(millivolts / (SUPPLY * 10.0) - percent) > 0.01 * percent:
                 fail(f"{item['name']}: {millivolts} mV is not {percent} % of {SUPPLY} V")
-            worst[match.group(1)] = (millivolts, found.group(3))
+            digits = len(found.group(2).partition(".")[2])
+            tolerance = 0.5 * 10.0 ** -digits + TOLERANCE_UV * 1e-3
+            worst[match.group(1)] = (millivolts, found.group(3), tolerance)
     for rail in RAILS:
         if rail not in worst:
             fail(f"{path} gives no worst drop of {rail}")
@@ -227,9 +230,9 @@ def main():
     for rail in RAILS:
         names, xs, ys, drops = rail_drops(args.run, rail, SUPPLY)
         top = int(numpy.argmax(drops))
-        signoff_drop, signoff_name = signoff_worst[rail]
+        signoff_drop, signoff_name, tolerance = signoff_worst[rail]
         summary[rail] = (drops[top], signoff_drop, signoff_name, names[top])
-        if abs(drops[top] - signoff_drop) > TOLERANCE_MV:
+        if abs(drops[top] - signoff_drop) > tolerance:
             failures.append(f"{rail} worst drop {drops[top]:.3f} mV at {names[top]}, sign-off {signoff_drop:.2f} mV "
                             f"at {signoff_name}")
         worst[rail] = worst_instances(names, xs, ys, drops, power)
