@@ -130,18 +130,20 @@ eco-model: eco-src
 	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
 	$(PYTHON) -m pytest -q -c $(ECO_SRC)/model/pytest.ini $(ECO_SRC)/model
 
-# The patched bench on the patched copy: every run in Verilator, as the sign-off builds it, and in four states
+# The patched bench on the patched copy: every run in Verilator, as the sign-off builds it, and in four states,
+# each with the lag check of SATURATED bound into the RTL
 ECO_BENCH_OUT := $(BENCH_OUT)/eco
+ECO_LAG_CHECK := --define SDB_LAG_CHECK=1
 .PHONY: bench-eco bench-eco-four-state bench-eco-fails
 
 bench-eco: eco-src
 	python3 $(ECO_SRC)/tb/run_bench.py verilator --design $(ECO_SRC)/design.json --out $(ECO_BENCH_OUT)/verilator \
-	    --jobs $(BENCH_JOBS)
+	    --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
 
 bench-eco-four-state: eco-src
 	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
 	python3 $(ECO_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(ECO_SRC)/design.json \
-	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
+	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
 
 # With lane 3 of every bank left out of the count, the saturation case must come out short
 bench-eco-fails: eco-src
