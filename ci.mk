@@ -37,12 +37,14 @@ ci-checks:
 	    ir-map-fails
 	$(MAKE) bench-eco-fails eco-chains-fails
 
-# Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0 and for the ECO's copy
+# Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0 and for the ECO's copy. The
+# ECO's part first runs the lag check's bad cases.
 ci-function:
 	signoff run signoff/sdb.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff-function \
 	    -j $(SIGNOFF_JOBS)
 
 ci-eco-function:
+	$(MAKE) bench-eco-lag-fails
 	signoff run signoff/sdb_eco1.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CI_OUT)/signoff-eco-function -j $(SIGNOFF_JOBS)
 

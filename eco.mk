@@ -157,3 +157,23 @@ bench-eco-fails: eco-src
 	    --only test=saturation >> $(ECO_BENCH_OUT)/lane-bad.log
 	grep -E 'BENCH FAIL: .*SATURATED after the saturation case: read 0x[0-9a-f]{8}, expected 0x000002dc' \
 	    $(ECO_BENCH_OUT)/lane-bad/four-state/logs/test-saturation.log
+
+# With SATURATED three cycles behind the bank writes, or five, the saturation run must fail on the lag check
+ECO_LAG_FAILS := bench-eco-lag-3-fails bench-eco-lag-5-fails
+.PHONY: bench-eco-lag-fails $(ECO_LAG_FAILS)
+
+bench-eco-lag-fails: $(ECO_LAG_FAILS)
+
+$(ECO_LAG_FAILS): bench-eco-lag-%-fails: eco-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	rm -rf $(ECO_BENCH_OUT)/lag-$*
+	@mkdir -p $(ECO_BENCH_OUT)
+	$(PYTHON) scripts/eco_copy.py $(ECO_BENCH_OUT)/lag-$*/src $(ECO_PATCHES) tests/cases/saturated_lag_$*.patch \
+	    > $(ECO_BENCH_OUT)/lag-$*.log
+	! python3 $(ECO_BENCH_OUT)/lag-$*/src/tb/run_bench.py "$(SIM4_COMMAND)" $(ECO_LAG_CHECK) \
+	    --design $(ECO_BENCH_OUT)/lag-$*/src/design.json --out $(ECO_BENCH_OUT)/lag-$*/four-state --jobs 1 \
+	    --only test=saturation >> $(ECO_BENCH_OUT)/lag-$*.log
+	grep -m 1 -E 'BENCH FAIL: .*lag check: SATURATED [0-9]+ in core cycle [0-9]+, expected [0-9]+' \
+	    $(ECO_BENCH_OUT)/lag-$*/four-state/logs/test-saturation.log
+	grep -E '^lag check: SATURATED compared in [0-9]+ core cycles .* [1-9][0-9]* cycles failed$$' \
+	    $(ECO_BENCH_OUT)/lag-$*/four-state/logs/test-saturation.log
