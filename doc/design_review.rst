@@ -185,7 +185,8 @@ was checked in the same way, case by case, against the RTL of release 1.0 and it
        interface and the bench state four. The ECO placed both registers and the counter beside the field, so the
        long wire runs from the counter to ``rsp_rdata`` in a cycle of its own.
      - setup at SS in ``func`` and ``bist`` on the ECO layout, with the new paths listed in the ECO record. The bench
-       phase that reads SATURATED in mid-traffic against the write stage of every counted addition.
+       phase that reads SATURATED in mid-traffic against the write stage of every counted addition. The lag check,
+       which compares the count with the banks' write stages in every core cycle of the RTL runs.
    * - R18
      - The cut points of the imported cones cannot be found by net name. In the routed database every register output
        net is anonymous. Bank 0's ``s2_valid`` drives net ``_011408_`` from its QN pin and ``s2_carry[1]`` drives

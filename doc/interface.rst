@@ -402,6 +402,10 @@ order in which a bank serves two updates of one cell is free (see Requests that 
 For example, 32768, 32768 and 1 added to an empty cell count 2 in that order and 1 when the 1 comes first. The final
 cell value is the same in every order.
 
+The lag does not show at the ports, so it is checked in RTL simulation. The bench's lag check compares the count in
+every core cycle with the lanes that clipped in the banks' write stages since the last core reset, up to four cycles
+before, and a run fails on any difference.
+
 Access rules:
 
 - ID, SCRATCH and every unmapped address (including any address that is not a multiple of 4) complete with one wait

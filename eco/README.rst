@@ -45,11 +45,26 @@ core cycles after a tile's first beat with the core clock slowed to 5.5 ns. It f
 17 or 24 cycles and passes up to 16, so a lag a few cycles off the stated four, or one cycle short, does not show
 at the ports.
 
+The lag itself is checked in RTL simulation by the lag check, which ``saturated_lag.patch`` adds to the copy's bench
+(``tb/sdb_lag_check.sv``). It is bound into every bank and into the core registers, and in every core cycle of a run it
+compares ``saturated_count`` with the clipped lanes (``s2_valid`` and ``s2_carry``) of the banks' write stages from
+the last core reset up to four cycles before. A difference fails the run. At its end the check prints a line with the
+number of cycles compared and of lanes counted, or says that it did not run. Copies whose count lags by three or five
+cycles fail it in the saturation run.
+
+The binds stand under ``SDB_LAG_CHECK``. The project's own runs define it, and so does the second copy of the bench
+that ``signoff/sdb_eco1.toml`` lists as an extra bench. The sign-off's own bench must keep to the ports, so it compiles
+the check without its binds, on the RTL and on the netlists alike, and each of its runs prints that the check did not
+run. A netlist has neither module, so even with ``SDB_LAG_CHECK`` defined the binds find nothing there, and the line
+says so. The extra bench runs in the sign-off's coverage and mutant checks, not in its bench check, and it does not
+count at a release.
+
 =============================  ====================================================================
 Target                         What it runs
 =============================  ====================================================================
 ``make eco-model``             the copy's model tests
-``make bench-eco``             the copy's 12 bench runs in Verilator
+``make bench-eco``             the copy's 12 bench runs in Verilator, with the lag check
 ``make bench-eco-four-state``  the same runs in four states
 ``make bench-eco-fails``       a copy that leaves lane 3 of every bank out, which must fail
+``make bench-eco-lag-fails``   copies whose count lags by three and by five cycles, which must fail the lag check
 =============================  ====================================================================

@@ -92,15 +92,15 @@ own steps of both layouts passed (`runs/release-1.1.rst`). Its figures are those
 
 ## Building and testing
 
-The test command is `make ci`. After a short preparation it runs four parts side by side: the model tests of
-both releases, the register crossing bench, the marker barrier case, the committed power windows and the own
-checks' bad cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`;
-the same on `signoff/sdb_eco1.toml`; and the flow at full size through detailed routing and the GDS, followed side
-by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks and
-the early sign-off, by the equivalence proof and its bad case, and by the ECO on the rebuilt layout with its start
-check, its equivalence proof and its own checks. Each own check also runs once on a bad input and must fail
-there. A clean-clone run of commit 07830e3, alone on 15 cores and under `env -i`, passed in 24 minutes
-(1,427 s), the two sign-off function parts with their mutants being the longest beside the layout.
+The test command is `make ci`. After a short preparation it runs four parts side by side: the model tests of both
+releases, the register crossing bench, the marker barrier case, the committed power windows and the own checks' bad
+cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`; the same on
+`signoff/sdb_eco1.toml`, after the lag check's bad cases; and the flow at full size through detailed routing and
+the GDS, followed side by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock,
+floorplan and SLVT checks and the early sign-off, by the equivalence proof and its bad case, and by the ECO on the
+rebuilt layout with its start check, its equivalence proof and its own checks. Each own check also runs once on a
+bad input and must fail there. A clean-clone run of commit 07830e3, alone on 15 cores and under `env -i`, passed in
+24 minutes (1,427 s), the two sign-off function parts with their mutants being the longest beside the layout.
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
 release 1.1 on it, runs the whole sign-off of `signoff/sdb.toml` and `signoff/sdb_eco1.toml` side by side
@@ -130,7 +130,8 @@ any of them fails.
 | `make signoff` | the sign-off of both releases, as above |
 | `make eco-src`, `make eco` | release 1.1: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.0's routed layout into `build/eco/` |
 | `make start-check`, `make eco-equiv`, `make eco-checks` | the start layout against release 1.0's DEF hash, the ECO's netlist against the patched RTL, and the own scripts on the ECO layout |
-| `make eco-model`, `make bench-eco`, `make bench-eco-four-state` | the patched model's tests and the patched bench |
+| `make eco-model`, `make bench-eco`, `make bench-eco-four-state` | the patched model's tests and the patched bench, with the lag check of SATURATED |
+| `make bench-eco-lag-fails` | copies of the patched RTL whose SATURATED lags by three and by five cycles, which must fail the lag check |
 | `make reset-ports` | the core reset's path to `shot_ready` and `dens_valid` with the preset arcs followed |
 | `LAYOUT_DIR=...` | runs `views`, `handoff`, `port-figures` and `reset-ports` on another routed layout folder with the same `route/` files (default `build/flow`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
@@ -181,6 +182,8 @@ Open at the commit of this README:
 - Mutants 16 and 30 survive in both configurations and change no port under the interface's stimulus
   (`runs/mutants-release-1.0.rst`). In the ECO configuration mutant 24, which the release run proved equivalent,
   was left undecided and survives.
-- The bench cannot tell SATURATED's four-cycle lag from one a few cycles shorter or longer, since no port shows
-  when a bank write happens.
+- SATURATED's four-cycle lag is checked in RTL simulation only, by the lag check (`eco/README.rst`), which the
+  project's own runs and the extra bench of `signoff/sdb_eco1.toml` bind into the banks and core registers. The
+  sign-off's bench check and its netlist runs see the ports alone, which bound the lag only to within about 12
+  cycles, and at a release the extra bench does not count.
 - The ECO stage buys little: 1,270 hold buffers for a few ps of fast-corner hold, most of them on scan links.
