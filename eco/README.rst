@@ -56,8 +56,9 @@ The binds stand under ``SDB_LAG_CHECK``. The project's own runs define it, and s
 that ``signoff/sdb_eco1.toml`` lists as an extra bench. The sign-off's own bench must keep to the ports, so it compiles
 the check without its binds, on the RTL and on the netlists alike, and each of its runs prints that the check did not
 run. A netlist has neither module, so even with ``SDB_LAG_CHECK`` defined the binds find nothing there, and the line
-says so. The extra bench runs in the sign-off's coverage and mutant checks, not in its bench check, and it does not
-count at a release.
+says so. In the sign-off the check therefore runs in the coverage check, which runs the extra bench on the RTL and
+fails when one of its runs fails. The mutant check runs the extra bench on a flat design, where the check cannot
+bind, and the bench check runs the ports-only bench alone. An extra bench does not count at a release.
 
 =============================  ====================================================================
 Target                         What it runs

@@ -48,7 +48,7 @@ diff -ruN a/tb/sdb_lag_check.sv b/tb/sdb_lag_check.sv
 +    return 0;
 +`else
 +    if (checkers_bound == 0 && banks_bound == 0) begin
-+      $display("lag check: not run, as the design has no sdb_core_regs or sdb_bank to bind to (a netlist)");
++      $display("lag check: not run, as the design has no sdb_core_regs or sdb_bank to bind to (a flat netlist)");
 +      return 0;
 +    end
 +    if (checkers_bound != 1 || banks_bound != BANKS) begin

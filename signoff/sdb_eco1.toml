@@ -102,7 +102,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # The bench once more, with the lag check of SATURATED bound into the banks and the core registers. The sign-off's
-# bench sees the ports alone, so the check runs here, in the coverage and mutant checks.
+# bench sees the ports alone, so the check runs here, in the coverage check's runs of the RTL. The mutant check runs
+# this bench too, on a flat design in which the binds find nothing.
 [[extra_bench]]
 top = "sdb_tb"
 files = ["build/eco/src/tb/sdb_ref_pkg.sv", "build/eco/src/tb/sdb_lag_check.sv", "build/eco/src/tb/sdb_tb.sv"]
