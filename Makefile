@@ -7,28 +7,31 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Routed layout that the views, the hand-off, the port figures and the reset report read. Another folder with the
-# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in route/ unless LAYOUT_ODB names it.
+# same route/ files can stand in (LAYOUT_DIR=build/eco), with its database in finish/ as the flow leaves it, else in
+# route/, unless LAYOUT_ODB names it.
 LAYOUT_DIR ?= $(FLOW_DIR)
-LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),$(FLOW_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
+LAYOUT_ODB ?= $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR))$(wildcard $(LAYOUT_DIR)/finish/sdb.odb),$(LAYOUT_DIR)/finish/sdb.odb,$(LAYOUT_DIR)/route/sdb_final.odb)
 VIEW_CORNERS := slow typical fast
 
-# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF
+# Core reset to the port flags: the final layout, or a saved routed stage of the flow with its own SPEF. A speed
+# grade that sets SDB_CORE_PERIOD_PS gets a report of its own, since the bound follows that period.
 RESET_STAGE ?= finish
+RESET_GRADE := $(if $(SDB_CORE_PERIOD_PS),_$(SDB_CORE_PERIOD_PS))
 ifeq ($(RESET_STAGE),finish)
 RESET_ODB := $(LAYOUT_ODB)
 RESET_SPEF := $(LAYOUT_DIR)/route/sdb_final.spef
-RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports.rpt
+RESET_REPORT := $(LAYOUT_DIR)/route/reset_ports$(RESET_GRADE).rpt
 else
 RESET_ODB := $(FLOW_DIR)/$(RESET_STAGE)/sdb.odb
 RESET_SPEF := $(FLOW_DIR)/$(RESET_STAGE)/sdb.spef
-RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports.rpt
+RESET_REPORT := $(FLOW_DIR)/$(RESET_STAGE)/reset_ports$(RESET_GRADE).rpt
 endif
 
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .SECONDARY:
-.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report \
-    reset-ports port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+.PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report path-classes \
+    reset-ports reset-ports-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
     handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
@@ -38,14 +41,29 @@ include ci.mk
 include checks.mk
 include signoff.mk
 include eco.mk
+include fast.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# A grade other than release 1.0's: its core period in ps, which the SDC reads, its own settings by stage
+# (flow/settings.tcl), and the folder whose floorplan it takes instead of one from its own synthesis
+CORE_PERIOD_PS ?=
+FLOW_SETTINGS ?=
+PLAN_FROM ?=
+ifneq ($(CORE_PERIOD_PS),)
+export SDB_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
+endif
+ifneq ($(FLOW_SETTINGS),)
+export SDB_FLOW_SETTINGS := $(FLOW_SETTINGS)
+endif
+GRADE_INPUTS := flow/settings.tcl $(FLOW_SETTINGS)
+
 # Content stamps: a stage reruns only when the bytes of its inputs change, whatever their times.
-$(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) FORCE
+$(FLOW_DIR)/%/inputs.sha: $$($$*_inputs) $(GRADE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@new=$$(mktemp $@.XXXXXX); (echo "PIPES=$(PIPES)"; sha256sum $($*_inputs)) > $$new; \
+	@new=$$(mktemp $@.XXXXXX); (echo "PIPES=$(PIPES)"; $(if $(CORE_PERIOD_PS),echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)";) \
+	    sha256sum $($*_inputs) $(GRADE_INPUTS)) > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth_inputs = $(SYNTH_SOURCES) tools/synth.tcl $(SDC_FILES)
@@ -56,7 +74,7 @@ pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pi
 taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
 pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
-place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/platform.tcl $(SDC_FILES)
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
@@ -65,9 +83,15 @@ drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports
 eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 
-# Outline, macro slots and bumps from the synthesized area
+# Outline, macro slots and bumps from the synthesized area, or those of the folder that PLAN_FROM names
+ifeq ($(PLAN_FROM),)
 $(FLOW_DIR)/floorplan/plan.tcl: $(FLOW_DIR)/synth/sdb_synth.v flow/floorplan.py
 	$(PYTHON) flow/floorplan.py $(FLOW_DIR)/synth/cells.rpt $(@D)
+else
+$(FLOW_DIR)/floorplan/plan.tcl: $(PLAN_FROM)/floorplan/plan.tcl $(PLAN_FROM)/floorplan/plan.json
+	@mkdir -p $(@D)
+	cp $(PLAN_FROM)/floorplan/plan.tcl $(PLAN_FROM)/floorplan/plan.json $(@D)/
+endif
 
 $(FLOW_DIR)/pins/pins_place.tcl: $(FLOW_DIR)/synth/sdb_synth.v $(FLOW_DIR)/floorplan/plan.tcl flow/pins.py flow/pdn.tcl
 	@mkdir -p $(@D)
@@ -140,8 +164,26 @@ $(FLOW_DIR)/grt/congestion_map.rpt: $(FLOW_DIR)/grt/sdb.odb flow/congestion.py
 CLOCK_STAGE ?= cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 
-# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow
+# Worst setup slack of each path class on a saved stage, from placement on
+PATH_STAGE ?= place
+path-classes: $(FLOW_DIR)/$(PATH_STAGE)/path_classes.rpt
+
+# Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow,
+# against one core period of the grade less each port's output budget
 reset-ports: $(RESET_REPORT)
+	$(PYTHON) scripts/reset_ports.py $(RESET_REPORT)
+
+# Release 1.0's layout at its own grade must fail on dens_valid alone, and a missing report on both ports
+reset-ports-fails:
+	@mkdir -p $(CHECKS_OUT)
+	env -u SDB_CORE_PERIOD_PS $(MAKE) --no-print-directory $(FLOW_DIR)/route/reset_ports.rpt LAYOUT_DIR=$(FLOW_DIR) \
+	    RESET_STAGE=finish > $(CHECKS_OUT)/reset_ports_release.log
+	! $(PYTHON) scripts/reset_ports.py $(FLOW_DIR)/route/reset_ports.rpt > $(CHECKS_OUT)/reset_ports_bad.log
+	grep -x 'FAIL  dens_valid: 470.0 ps from rst_core_n, 60.0 ps over 410.0 ps (core bound 740.0 less the 330.0 ps output budget)' \
+	    $(CHECKS_OUT)/reset_ports_bad.log
+	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/reset_ports_bad.log
+	! $(PYTHON) scripts/reset_ports.py $(CHECKS_OUT)/reset_ports_none.rpt > $(CHECKS_OUT)/reset_ports_none.log
+	grep -x '0 passed, 2 failed' $(CHECKS_OUT)/reset_ports_none.log
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v
@@ -182,17 +224,23 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	    > $(FLOW_DIR)/place/picture.log 2>&1
 	test -s $(FLOW_DIR)/place/sdb.png
 
-# Floorplan of the routed layout: cell density, register files by unit and pins by edge
+# Floorplan of the routed layout: cell density, register files by unit and pins by edge. On the ECO's layout it
+# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata.
 floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
 
+FLOORPLAN_PICTURE_ECO = $(if $(filter $(ECO_DIR),$(FLOW_DIR)),--new-flops $(ECO_DIR)/drt/flops.rpt \
+    --wire-from 'u_core_regs.saturated_count[*' --wire-to 'u_core_regs.rsp_rdata[*')
+
 $(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
-	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@
+	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@ \
+	    $(FLOORPLAN_PICTURE_ECO)
 
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)
 IR_RUN ?= build/so-ir
+IR_LIMITS ?= signoff/sdb.limits.toml
 ir-map: $(FLOW_DIR)/finish/sdb.odb
-	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def signoff/sdb.limits.toml $(FLOW_DIR)/ir_map \
+	$(PYTHON) flow/ir_map.py $(IR_RUN) $(FLOW_DIR)/route/sdb_final.def $(IR_LIMITS) $(FLOW_DIR)/ir_map \
 	    --plan $(FLOW_DIR)/floorplan/plan.json
 
 # A run whose VDD pins drop 6.5 mV where its report says 3.5 mV must fail on VDD alone

@@ -422,7 +422,14 @@ holds, run at commit 8c1fa8b at the slow corner, it gave:
 ``shot_ready`` one does, through two more buffers of the reset net. The earlier layout of commit fe63807 gave
 459.0 ps. On release 1.1's ECO layout (``make reset-ports LAYOUT_DIR=build/eco`` at commit c4cd1cf, on the ECO of
 commit 330f2e3) the paths take 406.9 ps to ``shot_ready`` and 502.7 ps to ``dens_valid``, which would miss by
-92.7 ps. Why the ECO lengthens the ``dens_valid`` path by 32.7 ps was not looked into.
+92.7 ps. The ECO's placement repair put two buffers into the reset net ahead of both synchronizers
+(``eco1_place_repair_1`` and ``eco1_place_repair_2``), so the ``dens_valid`` synchronizer takes the reset 27.4 ps
+later, and its bypass and AND gate take 4.4 ps more.
+
+``make reset-ports`` checks both ports against that bound and fails on a miss. The bound is one core period of the
+layout's grade, the same as the SDC's bound on the crossings and resets, less the port's output budget, so at
+1.5 GHz (``SDB_CORE_PERIOD_PS=666.6``) it is 366.6 ps for ``shot_ready`` and 336.6 ps for ``dens_valid``. The misses
+on both releases' layouts stand as open items.
 
 BIST
 ----
@@ -850,3 +857,90 @@ the ``clk_apb`` registers that follow the decode are brought into the database, 
 Gates that lose every load are removed. Each new flop becomes a scan flop in the shortest core chain near it, takes its
 clock from the nearest leaf of the ungated ``clk_core`` tree, and is placed on free sites with every start cell fixed.
 Only new nets and nets that gained or lost pins are routed again. The rules are listed with the patch in ``eco/``.
+
+Release 1.2: the 1.5 GHz grade
+------------------------------
+
+The chip also takes a faster grade of the same block: release 1.1's function with ``clk_core`` at 1.5 GHz (666.6 ps),
+in release 1.0's outline and pins so that it drops into the same place in the chip's floorplan. The grade is a new
+layout of release 1.1's sources, not an ECO, and it is signed off as a configuration of its own (``sdb_fast``).
+Releases 1.0 and 1.1 keep their layouts.
+
+Every target of release 1.0 holds with the period scaled and the port budgets kept in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.35 GHz grade
+     - 1.5 GHz grade
+   * - core period, setup at SS with 5% OCV and 22 ps uncertainty
+     - 740.7 ps
+     - 666.6 ps
+   * - shot bus: outside budget
+     - 300 ps
+     - 300 ps
+   * - density bus: outside budget
+     - 330 ps
+     - 330 ps
+   * - crossings and asynchronous inputs
+     - 740 ps
+     - 666.6 ps
+   * - reset to ``shot_ready`` / ``dens_valid`` (one period less the output budget)
+     - 440 / 410 ps
+     - 366.6 / 336.6 ps
+
+The room that a port path has inside the block is the period less the outside budget and the 22 ps of uncertainty,
+less the capturing register's setup and the 5% OCV between the mean clock arrival, from which the budgets count, and
+that register's own clock. On the grade's tree this leaves about 275 ps after the shot bus and about 232 ps from
+``dens_ready`` to the output register's load enables, against some 350 and 310 ps at 1.35 GHz. The SDC takes the
+grade's period from ``SDB_CORE_PERIOD_PS`` and sets the one-period bounds from it, so the same constraint files serve
+both grades.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's layout met 740.7 ps with 18.1 ps to spare, with its worst path in pipe 0's area unit (``depth`` to
+``depth_square_high``), so the grade needs some 74 ps more on its worst paths. We take it from three places:
+
+* Synthesis at the grade's period. Synthesis maps the pipes' decode and area arithmetic for 666.6 ps, and its own
+  estimate at 666.6 ps misses by 51 ps against 48 ps for release 1.0's run at 740.7 ps, so the logic comes out
+  deeper-sized but not slower by the period's difference.
+* SLVT cells. The grade's layout may use SLVT logic, which repair swaps in only on the paths that need it; synthesis
+  keeps to RVT and LVT, and the scan flops stay RVT, since the stages bar every scan cell from repair. The port
+  synchronizers of the reset path are the only SLVT flops. The SLVT share must stay under 28% of cells.
+* A 10 ps setup margin in every timing repair, so that the extracted sign-off keeps slack after the flow's own
+  estimate.
+
+The floorplan, the macro slots, the bumps and the clock structure are release 1.0's. The bank's one-cycle path, from
+the register file's read data through the add to the ``s2_sum`` register, keeps its release 1.0 shape. At 666.6 ps it
+has 666.6 ps less 22 ps of uncertainty, 240 ps of access (218 ps with the register file's 10% derate), about 33 ps of
+the register's setup and some 32 ps by which the register file's ``rclk`` on the ungated field branch arrives after
+the gated ``s2_sum`` register's clock: about 340 ps for the adder and the forward mux. It becomes one of the grade's
+worst paths, and its slack rests on the register file's typical-only view, so it is an estimate. A register file
+whose access at SS scaled like a flop's clock to output (1.46 times the typical figure) would take that path some
+50 ps over, and the grade keeps no margin for it. 1.5 GHz therefore holds for the register file view as it stands.
+
+Reset to the port flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's reset path to each port flag is built rather than left to the reset net's tree (``flow/reset_path.tcl``,
+at placement). Each port's synchronizer, its bypass gate and the port gate are placed beside the port's output buffer
+and take SLVT cells, and an inverter chain of its own carries ``rst_core_n`` from the pin's input buffer to the
+synchronizer: about 245 um to ``dens_valid`` on the east edge and 146 um to ``shot_ready`` on the west edge. With
+about 60 ps from ``RESETN`` to ``QN`` in the SLVT flop and some 85 ps through the gates and the output buffer, the chain
+has about 190 ps for 245 um. The chain, the gates, the nets from each synchronizer to its port and the pin's input
+buffer with its net are held from repair, and the synchronizer flops from the tree stage on, so that no later stage
+adds delay there. Hold at the two port pins then rests on the synchronizers' clock.
+
+The bound is the one of the section Reset to the port flags, one period less the output budget. A reading that also
+takes the 22 ps of setup uncertainty from it gives 344.6 and 314.6 ps, and the grade is held to that tighter figure too
+in its run record.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, so the virus draws about 11% more than release 1.1's 95.2 mW, some 106 mW. The
+drop scales with it, from 1.41% to about 1.6% on the same grid, within the 2.4% bar. The virus and sustained windows
+are measured again at the grade's period, since the bench's runs end at other times.

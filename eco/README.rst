@@ -30,6 +30,18 @@ the plan's review (the design review's Release 1.1 table):
 - The goals on cells added and nets rerouted are the patch's synthesis figures plus a stated allowance for the
   post-route repair's buffers.
 
+Clock leaves for the next ECO
+-----------------------------
+
+The leaf rule above (the nearest ungated leaf with room, at most four new flops a leaf and no more sinks than the
+largest start leaf, which holds 13) cost release 1.1 most of its skew margin: ``clk_core`` skew rose from 20.9 to
+29.4 ps against the tree bound of 30 ps. The leaves near the counter were full, so 37 of the 44 flops of the sums and
+the counter went to leaves that each drive one register file clock pin, 30 to 66 um away and later than the mean
+already. ``make clock-check`` also writes ``clock_leaves.rpt`` beside ``clock.rpt``, with the late insertion of each
+leaf's sinks. A next ECO should start from that report of its start layout, keep off the register file leaves, take
+leaves whose insertion lies below the mean, and bound the delay that a leaf gains rather than its count of sinks.
+The ECO 1 run record, section Clock skew, gives the leaves and their figures.
+
 Bench and model
 ---------------
 
@@ -53,19 +65,24 @@ number of cycles compared and of lanes counted, or says that it did not run. Cop
 cycles fail it in the saturation run.
 
 The binds stand under ``SDB_LAG_CHECK``. The project's own runs define it, and so does the second copy of the bench
-that ``signoff/sdb_eco1.toml`` lists as an extra bench. The sign-off's own bench must keep to the ports, so it compiles
-the check without its binds, on the RTL and on the netlists alike, and each of its runs prints that the check did not
-run. A netlist has neither module, so even with ``SDB_LAG_CHECK`` defined the binds find nothing there, and the line
-says so. In the sign-off the check therefore runs in the coverage check, which runs the extra bench on the RTL and
-fails when one of its runs fails. The mutant check runs the extra bench on a flat design, where the check cannot
-bind, and the bench check runs the ports-only bench alone. An extra bench does not count at a release.
+that ``signoff/sdb_eco1.toml`` lists as an extra bench. The sign-off's own
+bench must keep to the ports, so it compiles the check without its binds, on the RTL and on the netlists alike, and
+each of its runs prints that the check did not run. A netlist has neither module, so even with ``SDB_LAG_CHECK``
+defined the binds find nothing there, and the line says so. In the sign-off the check therefore runs in the coverage
+check, which runs the extra bench on the RTL and fails when one of its runs fails. The mutant check runs the extra
+bench on a flat design, where the check cannot bind, and the bench check runs the ports-only bench alone. An extra
+bench does not count at a release.
 
-=============================  ====================================================================
-Target                         What it runs
-=============================  ====================================================================
-``make eco-model``             the copy's model tests
-``make bench-eco``             the copy's 12 bench runs in Verilator, with the lag check
-``make bench-eco-four-state``  the same runs in four states
-``make bench-eco-fails``       a copy that leaves lane 3 of every bank out, which must fail
-``make bench-eco-lag-fails``   copies whose count lags by three and by five cycles, which must fail the lag check
-=============================  ====================================================================
+The patched bench prints the same power windows as the released one, so the ECO's sign-off configuration includes
+the released window files unchanged. ``make power-window-check-eco`` checks that they still agree.
+
+===============================  ========================================================================
+Target                           What it runs
+===============================  ========================================================================
+``make eco-model``               the copy's model tests
+``make bench-eco``               the copy's 12 bench runs in Verilator, with the lag check
+``make bench-eco-four-state``    the same runs in four states
+``make bench-eco-fails``         a copy that leaves lane 3 of every bank out, which must fail
+``make bench-eco-lag-fails``     copies whose count lags by three and by five cycles, which must fail the lag check
+``make power-window-check-eco``  the copy's virus and sustained power windows against the committed files
+===============================  ========================================================================
