@@ -53,10 +53,10 @@ fast-ir-map: fast
 fast-equiv: fast
 	$(FAST_MAKE) equiv EQUIV_VTS="RVT LVT SLVT" EQUIV_FLOP_VTS="RVT SLVT"
 
-# The locked bench on release 1.1's sources at the grade's period
+# The locked bench on release 1.1's sources at the grade's period, with the lag check of SATURATED
 fast-bench: fast-src
 	python3 $(ECO_SRC)/tb/run_bench.py verilator --design $(FAST_DIR)/design.json --out $(BENCH_OUT)/fast \
-	    --jobs $(BENCH_JOBS)
+	    --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
 
 # The own checks of the sign-off on the grade's layout. Every check runs, and the target fails if any failed.
 FAST_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \

@@ -65,7 +65,7 @@ number of cycles compared and of lanes counted, or says that it did not run. Cop
 cycles fail it in the saturation run.
 
 The binds stand under ``SDB_LAG_CHECK``. The project's own runs define it, and so does the second copy of the bench
-that ``signoff/sdb_eco1.toml`` lists as an extra bench. The sign-off's own
+that ``signoff/sdb_eco1.toml`` and the grade's ``signoff/sdb_fast.toml`` list as an extra bench. The sign-off's own
 bench must keep to the ports, so it compiles the check without its binds, on the RTL and on the netlists alike, and
 each of its runs prints that the check did not run. A netlist has neither module, so even with ``SDB_LAG_CHECK``
 defined the binds find nothing there, and the line says so. In the sign-off the check therefore runs in the coverage

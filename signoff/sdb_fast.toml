@@ -66,6 +66,17 @@ output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The bench once more, with the lag check of SATURATED bound into the banks and the core registers, as in
+# signoff/sdb_eco1.toml. It runs in the coverage check's runs of the RTL, and finds nothing to bind to in the mutant
+# check's flat design.
+[[extra_bench]]
+top = "sdb_tb"
+files = ["build/eco/src/tb/sdb_ref_pkg.sv", "build/eco/src/tb/sdb_lag_check.sv", "build/eco/src/tb/sdb_tb.sv"]
+defines = ["SDB_LAG_CHECK=1"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sustained", "+test=virus", "+test=latency", "+test=random", "+test=malformed", "+test=ready_stress",
+    "+test=apb", "+test=bist", "+test=bist_fault +ram_fault_64=5:7", "+test=resets", "+test=model", "+test=saturation"]
+
 # Register file views from `make register-file-views`, without power: each register file draws the
 # specification's fixed figure (power.macro_mw) alone.
 

@@ -190,8 +190,8 @@ Open at the commit of this README:
   (`runs/mutants-release-1.0.rst`). In the ECO configuration mutant 24, which the release run proved equivalent,
   was left undecided and survives.
 - SATURATED's four-cycle lag is checked in RTL simulation only, by the lag check (`eco/README.rst`), which the
-  project's own runs and the extra bench of `signoff/sdb_eco1.toml` bind into the banks and
-  core registers. In the sign-off it runs in the coverage check alone. The bench check, the netlist runs and
+  project's own runs and the extra bench of `signoff/sdb_eco1.toml` and `signoff/sdb_fast.toml` bind into the banks
+  and core registers. In the sign-off it runs in the coverage check alone. The bench check, the netlist runs and
   the mutant check see the ports alone, which bound the lag only to within about 12 cycles, and at a release the
   extra bench does not count.
 - The ECO stage buys little: 1,270 hold buffers for a few ps of fast-corner hold, most of them on scan links.
