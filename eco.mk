@@ -130,18 +130,20 @@ eco-model: eco-src
 	ln -sfn $(CURDIR)/tests $(ECO_SRC)/tests
 	$(PYTHON) -m pytest -q -c $(ECO_SRC)/model/pytest.ini $(ECO_SRC)/model
 
-# The patched bench on the patched copy: every run in Verilator, as the sign-off builds it, and in four states
+# The patched bench on the patched copy: every run in Verilator, as the sign-off builds it, and in four states,
+# each with the lag check of SATURATED bound into the RTL
 ECO_BENCH_OUT := $(BENCH_OUT)/eco
+ECO_LAG_CHECK := --define SDB_LAG_CHECK=1
 .PHONY: bench-eco bench-eco-four-state bench-eco-fails
 
 bench-eco: eco-src
 	python3 $(ECO_SRC)/tb/run_bench.py verilator --design $(ECO_SRC)/design.json --out $(ECO_BENCH_OUT)/verilator \
-	    --jobs $(BENCH_JOBS)
+	    --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
 
 bench-eco-four-state: eco-src
 	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
 	python3 $(ECO_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(ECO_SRC)/design.json \
-	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS)
+	    --out $(ECO_BENCH_OUT)/four-state --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
 
 # Power windows of the patched bench against the committed ones, which the ECO's sign-off configuration includes
 POWER_WINDOW_ECO_OUT := build/power-window-eco
@@ -165,3 +167,23 @@ bench-eco-fails: eco-src
 	    --only test=saturation >> $(ECO_BENCH_OUT)/lane-bad.log
 	grep -E 'BENCH FAIL: .*SATURATED after the saturation case: read 0x[0-9a-f]{8}, expected 0x000002dc' \
 	    $(ECO_BENCH_OUT)/lane-bad/four-state/logs/test-saturation.log
+
+# With SATURATED three cycles behind the bank writes, or five, the saturation run must fail on the lag check
+ECO_LAG_FAILS := bench-eco-lag-3-fails bench-eco-lag-5-fails
+.PHONY: bench-eco-lag-fails $(ECO_LAG_FAILS)
+
+bench-eco-lag-fails: $(ECO_LAG_FAILS)
+
+$(ECO_LAG_FAILS): bench-eco-lag-%-fails: eco-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	rm -rf $(ECO_BENCH_OUT)/lag-$*
+	@mkdir -p $(ECO_BENCH_OUT)
+	$(PYTHON) scripts/eco_copy.py $(ECO_BENCH_OUT)/lag-$*/src $(ECO_PATCHES) tests/cases/saturated_lag_$*.patch \
+	    > $(ECO_BENCH_OUT)/lag-$*.log
+	! python3 $(ECO_BENCH_OUT)/lag-$*/src/tb/run_bench.py "$(SIM4_COMMAND)" $(ECO_LAG_CHECK) \
+	    --design $(ECO_BENCH_OUT)/lag-$*/src/design.json --out $(ECO_BENCH_OUT)/lag-$*/four-state --jobs 1 \
+	    --only test=saturation >> $(ECO_BENCH_OUT)/lag-$*.log
+	grep -m 1 -E 'BENCH FAIL: .*lag check: SATURATED [0-9]+ in core cycle [0-9]+, expected [0-9]+' \
+	    $(ECO_BENCH_OUT)/lag-$*/four-state/logs/test-saturation.log
+	grep -E '^lag check: SATURATED compared in [0-9]+ core cycles .* [1-9][0-9]* cycles failed$$' \
+	    $(ECO_BENCH_OUT)/lag-$*/four-state/logs/test-saturation.log
