@@ -26,3 +26,7 @@ release-1.0,make signoff --release (clean clone),+18.1 (func SS),0,+19.2 (FF eve
 handoff-views,views and hand-off (released layout),not measured,not measured,not measured,not measured,not measured,not recorded,routed layout of commit 778f62c (release 1.0) copied from the release run; views at commit 39a9eb9: slow and fast byte for byte as released and a new typical view; the views hold no derate (TT clock-to-output 9 to 23 ps short of the sign-off's late arrivals and within 5 ps with 5% applied); reset-ports at commit 8c1fa8b: dens_valid 470.0 ps at SS; virus VCD at commit 210cbfb: the design's 808256 variables alone in 475 MB (the bench had 109 in 0.4 MB); see handoff-views.rst
 eco-1,ECO on the release layout and signoff sdb_eco1 --record,+16.3 (func SS),0,+17.0 (FF every mode),0,0,10483,ECO of commit 330f2e3 on release 1.0's rebuilt layout: 697 cells added and 115 removed and 1848 nets rerouted and 0 moved; SIGNOFF PASS sdb_eco1 (29 checks; frozen 7 of 7); 95.17 mW; VDD 1.41% and VSS 1.39%; clk_core skew 29.4 ps; see eco-1.rst
 release-1.1,make signoff --release (clean clone; both configurations),+16.3 (func SS; sdb +18.1),0,+17.0 (FF every mode; sdb +19.2),0,0,10483,clean checkout of commit c4cd1cf: start DEF equal to release 1.0's; SIGNOFF PASS sdb (29 checks) and sdb_eco1 (30 checks; frozen and record 20 of 20); 12 own steps pass; virus 95.17 against sustained 80.32 mW on the ECO layout; see release-1.1.rst
+fast-trial,signoff --only slack (grade trial by hand),+4.1 (func SS),0,+21.7 (FF),0,0,not recorded,1.5 GHz grade at commit 79e6b2d with release 1.0's flow and settings; flow +0.4 ps setup; reset to dens_valid 389.0 ps against 336.6; see fast-closure.rst
+fast-base,finish (make fast FAST_SETTINGS=),+0.4 (flow),0,+20.5 (flow),0,0,15895,the same with make's rules at commit 0660922; 0% SLVT; dens_valid 389.0 ps (52.4 over); see fast-closure.rst
+fast-grade-1,finish and signoff --only slack clocks electrical exceptions constrained sdc,+24.8 (func SS),0,+19.9 (FF),0,0,15750,commit 45844de: SLVT for repair and 10 ps setup margin and the built reset path; 14.42% SLVT; dens_valid 303.1 ps; chain nets named like their cells (design review R22); see fast-closure.rst
+fast-record,signoff sdb_fast --record,+23.8 (func SS),0,+19.6 (FF every mode),0,0,15701,commit 4bf7570: SIGNOFF PASS sdb_fast (29 checks; frozen 4 of 4); 103.62 mW (sustained 86.38); VDD 1.62% and VSS 1.60%; clk_core skew 25.5 ps; 14.75% SLVT; reset to dens_valid 305.5 ps and shot_ready 264.0 ps; 9 own steps pass; see fast-signoff.rst

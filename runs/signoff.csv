@@ -35,3 +35,21 @@ sdb_eco1,setup_slack_ns,0.016285
 sdb_eco1,synth_cells,58778
 sdb_eco1,timed_endpoints,75359
 sdb_eco1,wire_length_um,447364
+sdb_fast,bench_cycles,2970
+sdb_fast,bench_pipe_rate_permille,902
+sdb_fast,bench_power_window_end_ns,1213.79
+sdb_fast,bench_power_window_start_ns,361.971
+sdb_fast,bench_tile_latency_cycles,14
+sdb_fast,cell_area_um2,10621.6
+sdb_fast,core_area_um2,23129.2
+sdb_fast,die_area_um2,23129.2
+sdb_fast,excepted_endpoints,1798
+sdb_fast,exceptions,11
+sdb_fast,hold_slack_ns,0.019612
+sdb_fast,max_delays_ns,0.6666
+sdb_fast,period_ns,0.6666
+sdb_fast,power_mw,103.621
+sdb_fast,setup_slack_ns,0.023847
+sdb_fast,synth_cells,60949
+sdb_fast,timed_endpoints,75359
+sdb_fast,wire_length_um,455403
