@@ -3,8 +3,8 @@
 Magway-SDB bins the shots of a mask writer into a 64 x 64-cell density tile. Two shot pipes clip each shot
 against the cells of its 4 x 4-cell window, the covered area of every cell is added into a double-buffered
 tile held in 16 two-port register files, and a closed tile streams out east as 256 beats of 256 bits while
-the next one accumulates. The block is one flat level, top module `sdb`, in ASAP7 at 1.35 GHz, with full
-scan, clock gating and memory BIST over APB. The specification is `doc/spec.rst`, the behaviour at the ports
+the next one accumulates. The block is one flat level, top module `sdb`, in ASAP7 at 1.35 GHz, and in a
+1.5 GHz grade in the same outline and pins, with full scan, clock gating and memory BIST over APB. The specification is `doc/spec.rst`, the behaviour at the ports
 and registers `doc/interface.rst`, the review of the plan `doc/design_review.rst`, and what the chip needs to
 place the block `doc/integration.rst`.
 
@@ -25,8 +25,17 @@ bank lanes that clip at 65535) as a functional ECO on release 1.0's routed datab
 cells added, 115 gates removed, 1,848 nets rerouted, and no start cell moved. On the ECO layout of commit 330f2e3,
 `signoff run signoff/sdb_eco1.toml --record` gave `SIGNOFF PASS sdb_eco1: 29 passed` with `frozen` judged, and
 its own checks passed (`runs/eco-1.rst`, figures in `runs/signoff.csv`). Release 1.1 (commit c4cd1cf) is **signed
-off** at both configurations by its release run (see Release 1.1). `signoff/pending` lists two misses of an own
-check that `make signoff` does not run, the core reset's path to `dens_valid` on each layout (see Open items).
+off** at both configurations by its release run (see Release 1.1).
+
+Release 1.2 adds the 1.5 GHz grade `sdb_fast`: release 1.1's function with `clk_core` at 666.6 ps, in a layout of
+its own (`make fast`, `build/fast`) within release 1.0's outline, ports and pin places, and signed off as a third
+configuration (`signoff/sdb_fast.toml`). On the grade's layout of commit 4bf7570, `signoff run
+signoff/sdb_fast.toml --record` gave `SIGNOFF PASS sdb_fast: 29 passed` with `frozen` judged against release 1.0's
+routed DEF, and its nine own steps passed (`runs/fast-signoff.rst`; the closure in `runs/fast-closure.rst`). The
+release run of release 1.2 is in the section Release 1.2.
+
+`signoff/pending` lists two misses of an own step, the core reset's path to `dens_valid` on the layouts of
+releases 1.0 and 1.1 (see Open items). `make signoff` reports them as open, not as passed.
 
 The RTL is frozen at commit 495bc41. At 62% starting utilization its cells and macros give the outline
 191.214 x 120.96 um (23,129 um2, 1.58 : 1), with 8 bump pads a rail.
@@ -62,7 +71,30 @@ run of the ECO layout (eco-1, commit 330f2e3) and its own checks:
 | scan chains | core chains within 2% | 768 to 783 flops (1.95%) |
 | coverage and mutants | 90%; 85% and 70% | 100% lines and branches; 27 of 30 and 20 of 20 |
 
+The 1.5 GHz grade keeps every target of release 1.0 with the core clock at 666.6 ps (`signoff/sdb_fast.limits.toml`).
+Its figures, from the grade's record run (fast-record, commit 4bf7570) and its own steps, beside the 1.35 GHz grade's
+(release 1.0, final-signoff, commit 778f62c):
+
+| target (specification) | limit at 1.5 GHz | 1.5 GHz grade | 1.35 GHz grade |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 22 ps uncertainty | 666.6 ps | +23.8 ps setup in func and bist, +116.9 ps in shift | +18.1 ps at 740.7 ps, +150.5 ps |
+| hold at SS, TT and FF | 0 ps | +19.6 ps at FF in every mode (+51.2 ps at SS) | +19.2 ps (+50.0 ps) |
+| port budgets | 300 ps shot bus, 330 ps density bus, 5 ns APB | met in every mode and corner | met |
+| memory BIST at core speed | 1.5 GHz, through APB on the final netlist | bist mode timed at 666.6 ps; the bench's bist runs pass on the final netlist (gatesim) | at 1.35 GHz |
+| static IR at the virus power | 2.4% per rail (3% at 1.25 times) | VDD 1.62%, VSS 1.60% at 103.62 mW (2.03% and 2.00% at 1.25 times) | 1.41%, 1.39% at 94.86 mW |
+| virus power above the sustained workload's | in total and in each group, windows at the grade's period | 103.62 against 86.38 mW (1.20 times), ahead in every group | 94.86 against 80.01 mW |
+| marker to first beat; sustained rate | at most 22 cycles; at least 750 per mille | 14 cycles; 902 | 14; 914 |
+| SLVT share | at most 28% of cells | 14.75% | 0% |
+| clock skew over every register and register file | 30 ps (tree bound) | clk_core 25.5 ps, 352.5 to 378.0 ps; clk_apb 1.5 ps | 20.9 ps, 350.8 to 371.7 ps |
+| reset to `shot_ready` / `dens_valid` | one period less the output budget: 366.6 / 336.6 ps | 264.0 / 305.5 ps | 386.2 / 470.0 ps against 440 / 410 (listed miss) |
+| outline, ports, pins and pin order | release 1.0's (`frozen`) | unchanged, 191.214 x 120.96 um | the reference |
+| size, utilization | about 58,000 cells | 60,949 synthesized, 68% | 58,035, 67.0% |
+| router DRC, equivalence | 0; proved | 0; sign-off equiv and rtl pass, `make fast-equiv` proves it | 0; proved |
+| coverage and mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 (3 more proved equivalent) and 20 of 20 | 100%; 27 of 30, 19 of 20 |
+
 Every figure that touches the register files rests on their abstract, typical-only views and is an estimate.
+At 1.5 GHz this includes the bank's read into `s2_sum`, within a few ps of the grade's worst path (design review
+R26).
 For power and drop, the register files draw only the specification's fixed 1.8 and 1.0 mW: the sign-off reads
 copies of their Liberty views without the kit's power (`make register-file-views`), with every timing arc
 unchanged, and counts the virus's activity over the power window that the bench prints.
@@ -91,25 +123,36 @@ rebuilt release 1.0's layout byte for byte, applied the ECO, and gave `SIGNOFF P
 `SIGNOFF PASS sdb_eco1: 30 passed` under the release bars (record and frozen included, nothing open), and all 12
 own steps of both layouts passed (`runs/release-1.1.rst`). Its figures are those of the targets table above.
 
+## Release 1.2
+
+Release 1.2 adds the 1.5 GHz grade to releases 1.0 and 1.1, which keep their layouts: the grade's layout from
+`make fast`, its sign-off configuration `signoff/sdb_fast.toml` and its hand-off from `make fast-handoff` (routed
+database, GDS, DEF, LEF, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC at 1.5 GHz, with a manifest),
+its virus vectors from `make fast-virus-vectors` and its drop map from `make fast-ir-map`. The release run is
+recorded in `runs/release-1.2.rst` once it has been made.
+
 ## Building and testing
 
-The test command is `make ci`. After a short preparation it runs four parts side by side: the model tests of both
+The test command is `make ci`. After a short preparation it runs five parts side by side: the model tests of both
 releases, the register crossing bench, the marker barrier case, the committed power windows and the own checks' bad
 cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`; the same on
-`signoff/sdb_eco1.toml`, after the lag check's bad cases; and the flow at full size through detailed routing and
-the GDS, followed side by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock,
-floorplan and SLVT checks, the reset-to-port check's bad case and the early sign-off, by the equivalence proof and
-its bad case, and by the ECO on the rebuilt layout with its start check, its equivalence proof and its own checks.
-Each own check also runs once on a bad input and must fail there. A clean-clone run of commit 07830e3, alone on 15
-cores and under `env -i`, passed in 24 minutes (1,427 s), the two sign-off function parts with their mutants being
-the longest beside the layout.
+`signoff/sdb_eco1.toml`, after the lag check's bad cases; the same on the 1.5 GHz grade's `signoff/sdb_fast.toml`;
+and the flow at full size through detailed routing and the GDS, followed side by side by its exit bars (router
+markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks, the reset-to-port check's bad case and
+the early sign-off, by the equivalence proof and its bad case, by the ECO on the rebuilt layout with its start
+check, its equivalence proof and its own checks, and by the grade's layout with its exit bars, scan shift, clock,
+floorplan, SLVT and reset checks, its early sign-off and its equivalence proof. Each own check also runs once on a
+bad input and must fail there. A clean-clone run of commit 07830e3 (four parts, before the grade) passed in 24
+minutes alone on 15 cores under `env -i`; the time with the grade is in `runs/release-1.2.rst`.
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
-release 1.1 on it, runs the whole sign-off of `signoff/sdb.toml` and `signoff/sdb_eco1.toml` side by side
-(`SIGNOFF_RECORD=--record` keeps their figures, `SIGNOFF_RECORD=--release` applies the release bars), then each
-layout's own scripts: scan shift and four-state reset on the routed netlist, the clock check, the floorplan checks,
-the SLVT share, virus against sustained power, and on the ECO layout the new flops' chains and clocks. It fails if
-any of them fails.
+release 1.1 on it, builds the 1.5 GHz grade's layout, runs the whole sign-off of `signoff/sdb.toml`,
+`signoff/sdb_eco1.toml` and `signoff/sdb_fast.toml` side by side (`SIGNOFF_RECORD=--record` keeps their figures,
+`SIGNOFF_RECORD=--release` applies the release bars), then each layout's own steps: scan shift and four-state
+reset on the routed netlist, the clock check, the floorplan checks, the SLVT share, virus against sustained power,
+the reset to the port flags, on the ECO layout the new flops' chains and clocks, and on the grade its power
+windows. `scripts/step_status.py` gives each step's verdict: a failed step that `signoff/pending` lists under
+STEP-CONFIG is open, any other failure fails the target.
 
 | target | what it does |
 |---|---|
@@ -129,7 +172,13 @@ any of them fails.
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
 | `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge, and with `FLOW_DIR=build/eco` the ECO's cells by kind and the routed wires from the counter to `rsp_rdata` |
-| `make signoff` | the sign-off of both releases, as above |
+| `make signoff` | the sign-off of the three configurations, as above |
+| `make fast`, `make fast-place` (any stage) | the 1.5 GHz grade's layout under `build/fast/`: release 1.1's sources at 666.6 ps in release 1.0's plan, with `flow/settings/fast.tcl` |
+| `make fast-bench`, `make fast-equiv`, `make fast-early` | the patched bench at the grade's period, the grade's final netlist against the RTL, and its early sign-off |
+| `make fast-checks`, `make fast-reset-ports`, `make fast-path-classes` | the own steps on the grade's layout, its reset to the port flags, and the worst slack by path class (`PATH_STAGE`) |
+| `make fast-handoff`, `make fast-port-figures`, `make fast-virus-vectors`, `make fast-ir-map` | the grade's hand-off folder `build/handoff-fast/`, port figures from its views, virus vectors and drop map |
+| `make power-window-fast`, `make power-window-check-fast` | the grade's power windows at 666.6 ps, written into or checked against `signoff/sdb_fast_virus.toml` and `signoff/sdb_fast_sustained.toml` |
+| `make path-classes` | worst setup slack at SS by path class on a saved stage of `FLOW_DIR` |
 | `make eco-src`, `make eco` | release 1.1: the patched copy of the sources under `build/eco/src`, and the ECO on release 1.0's routed layout into `build/eco/` |
 | `make start-check`, `make eco-equiv`, `make eco-checks` | the start layout against release 1.0's DEF hash, the ECO's netlist against the patched RTL, and the own scripts on the ECO layout |
 | `make eco-model`, `make bench-eco`, `make bench-eco-four-state` | the patched model's tests and the patched bench, with the lag check of SATURATED |
@@ -138,7 +187,7 @@ any of them fails.
 | `LAYOUT_DIR=...` | runs `views`, `handoff`, `port-figures` and `reset-ports` on another routed layout folder with the same `route/` files (default `build/flow`) |
 | `make early`, `make check-floorplan-routed` | early sign-off, and the floorplan and scan target check |
 
-`signoff run signoff/sdb.toml` and `signoff run signoff/sdb_eco1.toml` are the project's sign-off; only SIGNOFF PASS is signed off. The project needs
+`signoff run` on `signoff/sdb.toml`, `signoff/sdb_eco1.toml` and `signoff/sdb_fast.toml` is the project's sign-off; only SIGNOFF PASS is signed off. The project needs
 that command, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis, place-and-route,
 simulation and equivalence tools that `tools/README.rst` names, with their versions and the step each runs.
 `build/` may be a link to a cache folder; every result in it is rebuilt from the committed files.
@@ -170,7 +219,10 @@ Open at the commit of this README:
   misses: 470.0 ps at SS on release 1.0's layout (60.0 ps over), where the reset reaches its synchronizer through
   two more buffers than the `shot_ready` one, and 502.7 ps on release 1.1's ECO layout (92.7 ps over), where the
   ECO's placement repair added two buffers to the reset net (the specification, section Reset to the port
-  flags). `shot_ready` passes on both (386.2 and 406.9 ps). The check is not one of the steps of `make signoff`.
+  flags). `shot_ready` passes on both (386.2 and 406.9 ps). The check is a step of `make signoff`, which reports
+  these two misses as open. Whether `signoff run --release` accepts rows of the project's own steps in
+  `signoff/pending` is known only from the release run. The 1.5 GHz grade builds its reset path and meets both
+  bounds (264.0 and 305.5 ps).
 - The equivalence bad case swaps the gate behind `apb_pready`. With an AND2 at a flop's D pin swapped the
   checker ended with no answer (exit 2) after its 900 s budget.
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
@@ -186,7 +238,12 @@ Open at the commit of this README:
 - In the ECO layout the sum registers and the counter stand together beside the bank field, so the wire to the
   core registers lies in the cycle from the counter to `rsp_rdata`, not between two registers as planned. It
   meets timing.
-- Mutants 16 and 30 survive in both configurations and change no port under the interface's stimulus
+- At 1.5 GHz the bank's read from a register file into `s2_sum` sits within a few ps of the grade's worst path,
+  and its slack rests on the register file's typical-only view (design review R26). A register file whose access
+  at SS scaled like a flop's clock to output would miss by about 50 ps; the grade keeps no margin for it.
+- The grade's reset to `dens_valid` keeps 31.1 ps against its bound, but only 9.1 ps against a reading that also
+  takes the 22 ps of uncertainty from it (design review R24).
+- Mutants 16 and 30 survive in all three configurations and change no port under the interface's stimulus
   (`runs/mutants-release-1.0.rst`). In the ECO configuration mutant 24, which the release run proved equivalent,
   was left undecided and survives.
 - SATURATED's four-cycle lag is checked in RTL simulation only, by the lag check (`eco/README.rst`), which the
