@@ -610,6 +610,22 @@ The first three core lines of the power window, from the layout of commit 2147ed
     C 392.570 1 1 00237c000cd93be500282bfc0fe82015 1 1 1
     C 393.310 1 1 002f4bf7ca7c0081002e0ab3ccfd1471 1 1 1
 
+The 1.5 GHz grade
+-----------------
+
+The 1.5 GHz grade (release 1.2) drops into the same place: its outline, ports, pin places and pin order equal release
+1.0's, and the sign-off's ``frozen`` check holds it to them. The chip clocks ``clk_core`` at 666.6 ps and keeps every
+port budget in picoseconds. ``make fast-handoff`` writes the grade's hand-off folder ``build/handoff-fast/`` with the
+same files as above, built from its own layout: the Liberty views and SPEF at SS, TT and FF, and each mode's SDC at
+each corner with ``clk_core`` at 666.6 ps. ``make fast-port-figures`` reads the port figures from its views, ``make
+fast-virus-vectors`` writes its virus vectors at 666.6 ps over its own power window (``signoff/sdb_fast_virus.toml``,
+361.971 to 1213.785 ns), and ``make fast-ir-map`` its drop map with the worst instances.
+
+The grade draws more: 103.62 mW on the virus against 94.86 mW, with a static drop of 1.62% on VDD and 1.60% on VSS
+from the same bumps (``runs/fast-signoff.rst``). Its clock insertion at SS is 352.5 to 378.0 ps on ``clk_core``,
+close to release 1.0's. The reset reaches ``dens_valid`` in 305.5 ps and ``shot_ready`` in 264.0 ps at SS, within one
+period less each port's output budget, so a receiver that samples the flags one cycle after the reset sees them low.
+
 Sign-off record
 ---------------
 
