@@ -30,3 +30,4 @@ fast-trial,signoff --only slack (grade trial by hand),+4.1 (func SS),0,+21.7 (FF
 fast-base,finish (make fast FAST_SETTINGS=),+0.4 (flow),0,+20.5 (flow),0,0,15895,the same with make's rules at commit 0660922; 0% SLVT; dens_valid 389.0 ps (52.4 over); see fast-closure.rst
 fast-grade-1,finish and signoff --only slack clocks electrical exceptions constrained sdc,+24.8 (func SS),0,+19.9 (FF),0,0,15750,commit 45844de: SLVT for repair and 10 ps setup margin and the built reset path; 14.42% SLVT; dens_valid 303.1 ps; chain nets named like their cells (design review R22); see fast-closure.rst
 fast-record,signoff sdb_fast --record,+23.8 (func SS),0,+19.6 (FF every mode),0,0,15701,commit 4bf7570: SIGNOFF PASS sdb_fast (29 checks; frozen 4 of 4); 103.62 mW (sustained 86.38); VDD 1.62% and VSS 1.60%; clk_core skew 25.5 ps; 14.75% SLVT; reset to dens_valid 305.5 ps and shot_ready 264.0 ps; 9 own steps pass; see fast-signoff.rst
+release-1.2,make signoff --release (clean clone; three configurations),+23.8 (sdb_fast func SS; sdb +18.1; sdb_eco1 +16.3),0,+19.6 (sdb_fast FF; sdb +19.2; sdb_eco1 +17.0),0,0,15701 (sdb_fast),clean checkout of commit f4cf27a: start DEF equal to release 1.0's and grade DEF equal to its record run's; SIGNOFF PASS sdb (29) and sdb_eco1 (30) and sdb_fast (30) with record 20 of 20 each; own steps 7+1 open and 7+1 open (reset-ports listed) and 9; 63 minutes; see release-1.2.rst

@@ -31,8 +31,8 @@ Release 1.2 adds the 1.5 GHz grade `sdb_fast`: release 1.1's function with `clk_
 its own (`make fast`, `build/fast`) within release 1.0's outline, ports and pin places, and signed off as a third
 configuration (`signoff/sdb_fast.toml`). On the grade's layout of commit 4bf7570, `signoff run
 signoff/sdb_fast.toml --record` gave `SIGNOFF PASS sdb_fast: 29 passed` with `frozen` judged against release 1.0's
-routed DEF, and its nine own steps passed (`runs/fast-signoff.rst`; the closure in `runs/fast-closure.rst`). The
-release run of release 1.2 is in the section Release 1.2.
+routed DEF, and its nine own steps passed (`runs/fast-signoff.rst`; the closure in `runs/fast-closure.rst`).
+Release 1.2 (commit f4cf27a) is **signed off** at all three configurations by its release run (see Release 1.2).
 
 `signoff/pending` lists two misses of an own step, the core reset's path to `dens_valid` on the layouts of
 releases 1.0 and 1.1 (see Open items). `make signoff` reports them as open, not as passed.
@@ -128,8 +128,12 @@ own steps of both layouts passed (`runs/release-1.1.rst`). Its figures are those
 Release 1.2 adds the 1.5 GHz grade to releases 1.0 and 1.1, which keep their layouts: the grade's layout from
 `make fast`, its sign-off configuration `signoff/sdb_fast.toml` and its hand-off from `make fast-handoff` (routed
 database, GDS, DEF, LEF, netlist, Liberty and SPEF at SS, TT and FF, each mode's SDC at 1.5 GHz, with a manifest),
-its virus vectors from `make fast-virus-vectors` and its drop map from `make fast-ir-map`. The release run is
-recorded in `runs/release-1.2.rst` once it has been made.
+its virus vectors from `make fast-virus-vectors` and its drop map from `make fast-ir-map`. Release 1.2 is commit
+f4cf27a. On a clean checkout of it, `make signoff SIGNOFF_RECORD=--release` rebuilt release 1.0's layout byte for
+byte, applied the ECO, built the grade, and gave `SIGNOFF PASS sdb: 29 passed`, `SIGNOFF PASS sdb_eco1: 30 passed`
+and `SIGNOFF PASS sdb_fast: 30 passed` under the release bars (record included, `frozen` judged in both derived
+configurations) in 63 minutes. The grade's nine own steps passed, and those of releases 1.0 and 1.1 passed but
+for the reset to `dens_valid`, which is open and listed (`runs/release-1.2.rst`).
 
 ## Building and testing
 
@@ -142,8 +146,8 @@ markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks, th
 the early sign-off, by the equivalence proof and its bad case, by the ECO on the rebuilt layout with its start
 check, its equivalence proof and its own checks, and by the grade's layout with its exit bars, scan shift, clock,
 floorplan, SLVT and reset checks, its early sign-off and its equivalence proof. Each own check also runs once on a
-bad input and must fail there. A clean-clone run of commit 07830e3 (four parts, before the grade) passed in 24
-minutes alone on 15 cores under `env -i`; the time with the grade is in `runs/release-1.2.rst`.
+bad input and must fail there. A clean-clone run of commit 12574e5 under `env -i` passed in 15.4 minutes (924 s)
+on 15 cores, with a gate-level simulation of the grade beside it for its first nine minutes (`runs/release-1.2.rst`).
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
 release 1.1 on it, builds the 1.5 GHz grade's layout, runs the whole sign-off of `signoff/sdb.toml`,
