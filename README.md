@@ -135,6 +135,11 @@ and `SIGNOFF PASS sdb_fast: 30 passed` under the release bars (record included, 
 configurations) in 63 minutes. The grade's nine own steps passed, and those of releases 1.0 and 1.1 passed but
 for the reset to `dens_valid`, which is open and listed (`runs/release-1.2.rst`).
 
+![Floorplan of the 1.5 GHz grade](runs/fast-floorplan.png)
+
+The grade's routed layout of commit 4bf7570 (the layout of the record and release runs), drawn by `make
+fast-floorplan-picture`: release 1.0's floorplan, macro slots and pins, with the grade's own placement.
+
 ## Building and testing
 
 The test command is `make ci`. After a short preparation it runs five parts side by side: the model tests of both
@@ -224,9 +229,9 @@ Open at the commit of this README:
   two more buffers than the `shot_ready` one, and 502.7 ps on release 1.1's ECO layout (92.7 ps over), where the
   ECO's placement repair added two buffers to the reset net (the specification, section Reset to the port
   flags). `shot_ready` passes on both (386.2 and 406.9 ps). The check is a step of `make signoff`, which reports
-  these two misses as open. Whether `signoff run --release` accepts rows of the project's own steps in
-  `signoff/pending` is known only from the release run. The 1.5 GHz grade builds its reset path and meets both
-  bounds (264.0 and 305.5 ps).
+  these two misses as open; the release run of release 1.2 showed that `signoff run --release` passes with these
+  rows of the project's own steps listed. The 1.5 GHz grade builds its reset path and meets both bounds (264.0
+  and 305.5 ps).
 - The equivalence bad case swaps the gate behind `apb_pready`. With an AND2 at a flop's D pin swapped the
   checker ended with no answer (exit 2) after its 900 s budget.
 - The register files draw the specification's fixed power, so the virus leads the sustained workload there
