@@ -44,5 +44,6 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 12574e5 (the CI content of f4cf27a; later commits touch documents only), under
-``env -i`` with only ``PATH``, passed in 924 s (15.4 minutes) with its five parts. The grade's virus-vector run,
-a gate-level build in the simulator, ran beside it for its first nine minutes, so the time is not one taken alone.
+``env -i`` with only ``PATH``, passed in 924 s (15.4 minutes) with its five parts, with the grade's virus-vector run
+beside it for its first nine minutes. A second clean clone, of commit 53949b9, ran alone on the machine's 15 cores
+and passed in 973 s (16.2 minutes).

@@ -151,8 +151,8 @@ markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks, th
 the early sign-off, by the equivalence proof and its bad case, by the ECO on the rebuilt layout with its start
 check, its equivalence proof and its own checks, and by the grade's layout with its exit bars, scan shift, clock,
 floorplan, SLVT and reset checks, its early sign-off and its equivalence proof. Each own check also runs once on a
-bad input and must fail there. A clean-clone run of commit 12574e5 under `env -i` passed in 15.4 minutes (924 s)
-on 15 cores, with a gate-level simulation of the grade beside it for its first nine minutes (`runs/release-1.2.rst`).
+bad input and must fail there. A clean-clone run of commit 53949b9, alone on 15 cores under `env -i`, passed in
+16.2 minutes (973 s) (`runs/release-1.2.rst`).
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
 release 1.1 on it, builds the 1.5 GHz grade's layout, runs the whole sign-off of `signoff/sdb.toml`,
