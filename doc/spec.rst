@@ -944,3 +944,103 @@ Power and drop
 Dynamic power grows with the clock, so the virus draws about 11% more than release 1.1's 95.2 mW, some 106 mW. The
 drop scales with it, from 1.41% to about 1.6% on the same grid, within the 2.4% bar. The virus and sustained windows
 are measured again at the grade's period, since the bench's runs end at other times.
+
+Release 1.3: spare cells and a metal-programmable ID
+----------------------------------------------------
+
+After tape-out a small change must be possible by new metal masks alone, with the base layers (wells, implants,
+active, gate and the cells' own first metal) reused. Release 1.3 therefore adds two things to the 1.5 GHz grade: an
+ID register whose bits can be changed in metal, and a designed set of spare cells. The result is a new layout,
+``sdb_spare``, with release 1.1's function at 666.6 ps and every target of the grade. A first metal-only change on its
+routed database, ``sdb_metal1``, proves both. Releases 1.0, 1.1 and 1.2 keep their layouts.
+
+Metal-programmable ID
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 ID bits comes from a small wrapper, ``sdb_metal_bit``, like the clock gate and synchronizer wrappers.
+It holds one tie-high and one tie-low cell of the kit, and its output is wired to the one that gives the bit's value.
+Synthesis keeps both cells, since they are instances of kit cells, and the layout holds them as placed. Each pair
+stands beside the read gate of its bit in the APB read logic, so a change of the bit moves one short net from one
+cell's output to the other's and nothing else. The base reads 0x5344_4201 as before, so the bench and equivalence
+with release 1.1's RTL are unchanged. Bits 7:0 are the metal revision, which a metal change raises.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters on a grid of 24 um over the core: 8 columns at x = 12, 36, ... 180 um and 5 rows at
+y = 12, 36, 60, 84 and 108 um. A grid point that falls on a register file moves to the nearest row area where logic
+stands, which puts the bank field's clusters into its channels. With the 24 um pitch every point of the core lies
+within 12 um of a grid point in x and in y, so every logic cell has a cluster within 24 um along the wires
+(``scripts/spare_check.py`` measures it from each logic cell's centre to the nearest spare, Manhattan, and fails at
+25 um). Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - polarity, the select of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - two-input logic
+   * - ``NAND4xp75``, ``NOR4xp75``
+     - 2, 2
+     - wide AND and OR (the kit has these only in fractional drives, of which xp75 is the larger)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - and-or and or-and
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with a spare inverter on the select (the kit has no mux cell)
+   * - ``BUFx4``, ``BUFx8``
+     - 1, 1
+     - about 50 um of wire, and hold delay
+   * - ``SDFHx1``
+     - 2
+     - scan flops
+   * - ``TIELOx1``
+     - 2
+     - hold every spare input low
+
+The gates are SLVT, because a change must meet 666.6 ps with the spares' own drives and no sizing, and the scan
+flops are the grade's RVT ``SDFHx1``. At about 40 clusters that is some 720 spares, 1.2% of the grade's 60,949 cells,
+and 640 SLVT cells, which take the SLVT share from 14.75% to about 16%. Every spare input is tied low through the
+cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
+held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``:
+the tree builder hangs them on the nearest ungated leaf, so a used flop is clocked whatever the enables do, and the
+stitching stage puts them into the core chains, which it keeps within 2% of each other by count. Their names begin
+with ``spare``, and they are placed by query after global placement and drawn in the layout picture by type.
+
+The spares add leakage, and the 80 flops add about 0.7% to the clock tree's sinks. Both are in the power figures.
+
+Routing for metal changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net that a metal change touches is routed again as a whole, so its old wires go too. The plan's target is that a
+change touches at most eight masks, M2 to M5 and V1 to V4. The base therefore gives M2 to M5 alone to the nets that a
+likely change taps or cuts: the spares' tie nets, the ID pairs and their read nets, and every net of the core and APB
+registers, where status bits, counters and the read paths lie. The change itself is routed in a session of its own
+from the base's DEF, in which every other net is held as fixed special wiring, on M2 to M5, and its wiring is put
+back into the base's DEF. M1, M6 to M9 and their vias then stay as in the base, and ``[frozen]`` judges them.
+
+The first metal change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``sdb_metal1`` reads ID 0x5344_4202, and STATUS bit 6 (``saturated``) is high while SATURATED is non-zero. The core
+reset clears SATURATED and so the bit, and the bit is read like the other STATUS bits. Both hold for this build only
+(see the interface).
+
+The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit takes
+a 32-bit OR of ``saturated_count`` and the decode of word 0x4, ORed into the read data of bit 6 ahead of
+``rsp_rdata[6]``. From the spares that is eight ``NOR4`` and two ``NAND4`` for the OR, a ``NOR4`` and an inverter for
+the decode, and two ``NOR2`` and an inverter to combine them, about 15 gates and four clusters' worth of wide gates.
+In the grade's layout the counter and the response register stand some 15 um apart near the south edge, so the cone
+has the whole 666.6 ps period less the counter's clock to output, and hold at FF is the counter's own path through
+five gates or more.
