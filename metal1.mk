@@ -1,0 +1,64 @@
+# Release 1.3: the first metal-only change sdb_metal1 on the spare-cell base's routed database. Pins of existing
+# cells are reconnected and the touched nets routed again on M2 to M5, with every other wire held (eco/metal/).
+
+METAL1_DIR ?= build/metal1
+METAL1_START_DIR ?= build/spare
+METAL1_SETTINGS ?= flow/settings/spare.tcl
+METAL1_START_HASH ?= eco/metal1/spare.sha256
+METAL1_BASE ?= spare
+METAL1_RECONNECT ?= $(METAL1_DIR)/change/reconnect.txt
+METAL1_SESSION = FLOW_DIR=$(METAL1_DIR) SDB_FLOW_SETTINGS=$(METAL1_SETTINGS)
+
+.PHONY: metal1 metal1-start-check metal-dry-run
+
+# The base's routed DEF, as make rebuilds it, against its recorded hash
+metal1-start-check: $(METAL1_BASE)
+	$(PYTHON) eco/start_check.py $(METAL1_START_HASH) --def $(METAL1_START_DIR)/route/sdb_final.def
+
+# The change to its GDS and picture. The flow's finish stage writes the views from the change's database. Nothing
+# moved, so it places no filler, and its DEF is the spliced one byte for byte.
+METAL1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(METAL1_DIR) CORE_PERIOD_PS=$(FAST_PERIOD_PS) \
+    FLOW_SETTINGS=$(METAL1_SETTINGS)
+metal1: metal1-start-check
+	@mkdir -p $(METAL1_DIR)/floorplan
+	cp $(METAL1_START_DIR)/floorplan/plan.json $(METAL1_DIR)/floorplan/
+	$(METAL1_MAKE) finish
+	cmp $(METAL1_DIR)/change/patched.def $(METAL1_DIR)/route/sdb_final.def
+
+metal1_inputs = $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_START_DIR)/finish/sdb.odb $(METAL1_RECONNECT) \
+    eco/metal/held.tcl eco/metal/route.tcl eco/metal/splice.py eco/metal/database.tcl flow/platform.tcl \
+    flow/settings.tcl $(METAL1_SETTINGS)
+
+$(METAL1_DIR)/change/inputs.sha: $(METAL1_RECONNECT) FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(metal1_inputs) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# Reconnections on the base's DEF, the touched nets routed around the held ones, their wiring put back into the
+# base's DEF, and the database of that DEF in place of the flow's post-route repair
+$(METAL1_DIR)/eco/sdb.odb: $(METAL1_DIR)/change/inputs.sha
+	@mkdir -p $(@D)
+	METAL_START_ODB=$(METAL1_START_DIR)/finish/sdb.odb $(METAL1_SESSION) $(PNR_SCRIPT) eco/metal/held.tcl \
+	    > $(METAL1_DIR)/change/held.log 2>&1 || (tail -20 $(METAL1_DIR)/change/held.log; exit 1)
+	METAL_START_DEF=$(METAL1_START_DIR)/route/sdb_final.def METAL_RECONNECT=$(METAL1_RECONNECT) $(METAL1_SESSION) \
+	    /usr/bin/time -f 'metal: route session %e s, %M kB' $(PNR_SCRIPT) eco/metal/route.tcl \
+	    > $(METAL1_DIR)/change/route.log 2>&1 || (tail -30 $(METAL1_DIR)/change/route.log; exit 1)
+	grep '^metal:' $(METAL1_DIR)/change/route.log
+	$(PYTHON) eco/metal/splice.py $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_DIR)/change/routed.def \
+	    $(METAL1_DIR)/change/touched.txt $(METAL1_DIR)/change/patched.def
+	$(METAL1_SESSION) $(PNR_SCRIPT) eco/metal/database.tcl > $(@D)/database.log 2>&1 \
+	    || (tail -20 $(@D)/database.log; exit 1)
+	grep '^metal:' $(@D)/database.log
+
+# Dry run of the machinery on the 1.5 GHz grade's routed layout: a few loads of tie-high nets moved to the nearest
+# other tie-high cell, which leaves the function as it was
+METAL_DRY_DIR ?= build/metal-dry
+METAL_DRY_BASE ?= fast
+metal-dry-run:
+	@mkdir -p $(METAL_DRY_DIR)
+	$(MAKE) --no-print-directory metal1 METAL1_DIR=$(METAL_DRY_DIR) METAL1_START_DIR=$(FAST_DIR) \
+	    METAL1_SETTINGS=$(FAST_SETTINGS) METAL1_START_HASH=eco/metal/release-1.2.sha256 METAL1_BASE=$(METAL_DRY_BASE) \
+	    METAL1_RECONNECT=$(METAL_DRY_DIR)/reconnect.txt
+
+$(METAL_DRY_DIR)/reconnect.txt: $(FAST_DIR)/route/sdb_final.def tests/cases/metal_tie_loads.py
+	$(PYTHON) tests/cases/metal_tie_loads.py $< $@
