@@ -7,9 +7,11 @@ METAL1_SETTINGS ?= flow/settings/spare.tcl
 METAL1_START_HASH ?= eco/metal1/spare.sha256
 METAL1_BASE ?= spare
 METAL1_RECONNECT ?= $(METAL1_DIR)/change/reconnect.txt
+METAL1_MASKS := M2 M3 M4 M5 V1 V2 V3 V4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 METAL1_SESSION = FLOW_DIR=$(METAL1_DIR) SDB_FLOW_SETTINGS=$(METAL1_SETTINGS)
 
-.PHONY: metal1 metal1-start-check metal-dry-run
+.PHONY: metal1 metal1-start-check mask-compare mask-compare-fails metal-dry-run
 
 # The base's routed DEF, as make rebuilds it, against its recorded hash
 metal1-start-check: $(METAL1_BASE)
@@ -50,13 +52,33 @@ $(METAL1_DIR)/eco/sdb.odb: $(METAL1_DIR)/change/inputs.sha
 	    || (tail -20 $(@D)/database.log; exit 1)
 	grep '^metal:' $(@D)/database.log
 
+# Masks of the change against the base's, layer by layer: only M2 to M5 and V1 to V4 may differ
+mask-compare: metal1
+	$(KLAYOUT_PYTHON) scripts/mask_compare.py $(METAL1_START_DIR)/route/sdb_final.gds $(METAL1_DIR)/route/sdb_final.gds \
+	    --masks $(METAL1_MASKS) --list $(METAL1_DIR)/route/masks.txt > $(METAL1_DIR)/route/mask_compare.rpt \
+	    || (cat $(METAL1_DIR)/route/mask_compare.rpt; exit 1)
+	tail -2 $(METAL1_DIR)/route/mask_compare.rpt
+
+# The base's GDS with one inverter moved by a site must fail on the base layers and on M1
+METAL1_MOVED := $(METAL1_DIR)/moved
+mask-compare-fails: $(METAL1_BASE)
+	@mkdir -p $(METAL1_MOVED)
+	$(PYTHON) tests/cases/start_moved_cell.py $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_MOVED)/sdb_final.def INVx
+	klayout -zz -r flow/gds.py -rd def_file=$(METAL1_MOVED)/sdb_final.def -rd gds_file=$(METAL1_MOVED)/sdb_final.gds \
+	    > $(METAL1_MOVED)/gds.log 2>&1 || (tail -20 $(METAL1_MOVED)/gds.log; exit 1)
+	! $(KLAYOUT_PYTHON) scripts/mask_compare.py $(METAL1_START_DIR)/route/sdb_final.gds $(METAL1_MOVED)/sdb_final.gds \
+	    --masks $(METAL1_MASKS) > $(METAL1_MOVED)/mask_compare.log
+	grep -xE 'FAIL  base layers differ: well fin GATE GCut Active Nselect Pselect LIG LISD V0 SDT( SLVT| LVT)? BOUNDARY' \
+	    $(METAL1_MOVED)/mask_compare.log
+	grep -x 'FAIL  metal masks outside $(METAL1_MASKS) differ: M1' $(METAL1_MOVED)/mask_compare.log
+
 # Dry run of the machinery on the 1.5 GHz grade's routed layout: a few loads of tie-high nets moved to the nearest
 # other tie-high cell, which leaves the function as it was
 METAL_DRY_DIR ?= build/metal-dry
 METAL_DRY_BASE ?= fast
 metal-dry-run:
 	@mkdir -p $(METAL_DRY_DIR)
-	$(MAKE) --no-print-directory metal1 METAL1_DIR=$(METAL_DRY_DIR) METAL1_START_DIR=$(FAST_DIR) \
+	$(MAKE) --no-print-directory mask-compare METAL1_DIR=$(METAL_DRY_DIR) METAL1_START_DIR=$(FAST_DIR) \
 	    METAL1_SETTINGS=$(FAST_SETTINGS) METAL1_START_HASH=eco/metal/release-1.2.sha256 METAL1_BASE=$(METAL_DRY_BASE) \
 	    METAL1_RECONNECT=$(METAL_DRY_DIR)/reconnect.txt
 
