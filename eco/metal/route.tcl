@@ -52,7 +52,7 @@ proc pin_vias {net} {
 
 set start_places [placements]
 
-# Reconnections: instance, pin and net a line
+# Reconnections: instance, pin and net a line, where a net of - leaves the pin open
 set touched [dict create]
 set created {}
 set count 0
@@ -72,15 +72,20 @@ while {[gets $input line] >= 0} {
         fail "no pin $pin on $name"
     }
     set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
+    if {$net_name eq "-"} {
+        set net ""
+    } elseif {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
         $net setSigType SIGNAL
         lappend created $net_name
     }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {$net ne "" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
         fail "$net_name is a supply or special net"
     }
     set old [$iterm getNet]
+    if {$old eq "NULL" && $net eq ""} {
+        fail "$name/$pin is open already"
+    }
     if {$old ne "NULL"} {
         if {[$old getName] eq $net_name} {
             fail "$name/$pin is on $net_name already"
@@ -88,9 +93,11 @@ while {[gets $input line] >= 0} {
         dict set touched [$old getName] [pin_vias $old]
         $iterm disconnect
     }
-    $iterm connect $net
-    if {![dict exists $touched $net_name]} {
-        dict set touched $net_name [pin_vias $net]
+    if {$net ne ""} {
+        $iterm connect $net
+        if {![dict exists $touched $net_name]} {
+            dict set touched $net_name [pin_vias $net]
+        }
     }
     incr count
 }
@@ -196,6 +203,9 @@ foreach name [lsort [dict keys $touched]] {
 }
 foreach name [lsort $removed] {
     puts $out "removed $name"
+}
+foreach name [lsort $created] {
+    puts $out "created $name"
 }
 close $out
 set out [open $reports/pin_vias.txt w]

@@ -53,14 +53,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="the base's routed DEF")
     parser.add_argument("routed", help="DEF of the routing session")
-    parser.add_argument("touched", help="touched and removed nets, one 'touched NAME' or 'removed NAME' a line")
+    parser.add_argument("touched", help="nets of the change, one 'touched NAME', 'removed NAME' or 'created NAME' a line")
     parser.add_argument("output")
     args = parser.parse_args()
 
     touched, removed = [], []
     for line in open(args.touched):
         kind, name = line.split()
-        {"touched": touched, "removed": removed}[kind].append(name)
+        {"touched": touched, "removed": removed, "created": []}[kind].append(name)
 
     base_head, base_nets, base_order, base_tail = read_sections(args.base)
     routed_head, routed_nets, _, _ = read_sections(args.routed)
@@ -92,7 +92,8 @@ def main():
         used_vias.update(re.findall(r"\) (\S+)(?: ;)?$", "".join(routed_nets[name]), re.M))
     added_vias = {name: text for name, text in new_vias.items() if name in used_vias}
 
-    order = [name for name in base_order if name not in removed] + created
+    # The DEF writer orders nets by name.
+    order = sorted([name for name in base_order if name not in removed] + created)
     with open(args.output, "w") as out:
         for line in base_head:
             if added_vias and re.match(r"VIAS \d+ ;", line):
