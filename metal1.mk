@@ -11,7 +11,7 @@ METAL1_MASKS := M2 M3 M4 M5 V1 V2 V3 V4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 METAL1_SESSION = FLOW_DIR=$(METAL1_DIR) SDB_FLOW_SETTINGS=$(METAL1_SETTINGS)
 
-.PHONY: metal1 metal1-start-check mask-compare mask-compare-fails metal-dry-run
+.PHONY: metal1 metal1-start-check mask-compare mask-compare-fails metal1-equiv metal-dry-run
 
 # The base's routed DEF, as make rebuilds it, against its recorded hash
 metal1-start-check: $(METAL1_BASE)
@@ -26,6 +26,13 @@ metal1: metal1-start-check
 	cp $(METAL1_START_DIR)/floorplan/plan.json $(METAL1_DIR)/floorplan/
 	$(METAL1_MAKE) finish
 	cmp $(METAL1_DIR)/change/patched.def $(METAL1_DIR)/route/sdb_final.def
+
+# The change's reconnections: the ID pairs, the spares chosen for STATUS bit 6 and the cut, from the base's database
+$(METAL1_DIR)/change/reconnect.txt: $(METAL1_START_DIR)/finish/sdb.odb eco/metal1/design.tcl flow/platform.tcl
+	@mkdir -p $(@D)
+	METAL_START_ODB=$(METAL1_START_DIR)/finish/sdb.odb $(METAL1_SESSION) $(PNR_SCRIPT) eco/metal1/design.tcl \
+	    > $(@D)/design.log 2>&1 || (tail -20 $(@D)/design.log; exit 1)
+	grep '^design:' $(@D)/design.log
 
 metal1_inputs = $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_START_DIR)/finish/sdb.odb $(METAL1_RECONNECT) \
     eco/metal/held.tcl eco/metal/route.tcl eco/metal/splice.py eco/metal/database.tcl flow/platform.tcl \
@@ -71,6 +78,13 @@ mask-compare-fails: $(METAL1_BASE)
 	grep -xE 'FAIL  base layers differ: well fin GATE GCut Active Nselect Pselect LIG LISD V0 SDT( SLVT| LVT)? BOUNDARY' \
 	    $(METAL1_MOVED)/mask_compare.log
 	grep -x 'FAIL  metal masks outside $(METAL1_MASKS) differ: M1' $(METAL1_MOVED)/mask_compare.log
+
+# Equivalence of the change's netlist and the patched RTL, by the release's own rule on the change's folder. The
+# RTL names the ID pairs' tie cells, so the reference reads their library too.
+METAL1_EQUIV_REFERENCE = $(EQUIV_REFERENCE_LIBRARIES) $(EQUIV_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+metal1-equiv: metal1 metal1-synth
+	$(METAL1_MAKE) SYNTH_SOURCES="$(METAL1_SYNTH_SOURCES)" equiv EQUIV_VTS="RVT LVT SLVT" EQUIV_FLOP_VTS="RVT SLVT" \
+	    EQUIV_REFERENCE_LIBRARIES="$(METAL1_EQUIV_REFERENCE)"
 
 # Dry run of the machinery on the 1.5 GHz grade's routed layout: a few loads of tie-high nets moved to the nearest
 # other tie-high cell, which leaves the function as it was
