@@ -161,16 +161,14 @@ if {[file size $reports/drc.rpt] > 0} {
 }
 puts "metal: touched nets routed without violations"
 
-# Layers of the new wires, and the nets whose vias onto cell pins moved
+# Layers of the new wires, and the vias onto cell pins, which lie on M1
 set layers [dict create]
 set unrouted {}
-set moved_vias {}
+set end_vias [dict create]
 foreach name [lsort [dict keys $start_vias]] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set vias {}
-    } else {
-        set vias [pin_vias $net]
+    if {$net ne "NULL"} {
+        dict set end_vias $name [pin_vias $net]
         if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend unrouted $name
         }
@@ -181,8 +179,28 @@ foreach name [lsort [dict keys $start_vias]] {
             }
         }
     }
-    if {$vias ne [dict get $start_vias $name]} {
-        lappend moved_vias "$name [llength [dict get $start_vias $name]] [llength $vias]"
+}
+
+# A via onto a pin that stands where one stood before, on whichever net, leaves M1 as it was.
+proc via_places {vias} {
+    set places [dict create]
+    dict for {name list} $vias {
+        foreach place $list {
+            dict lappend places $place $name
+        }
+    }
+    return $places
+}
+set before [via_places $start_vias]
+set after [via_places $end_vias]
+set moved_vias {}
+foreach {from to kind} [list $before $after gone $after $before new] {
+    dict for {place names} $from {
+        if {![dict exists $to $place]} {
+            foreach name $names {
+                lappend moved_vias [format "%-36s %-4s %s" $name $kind [lmap value $place {expr {double($value) / [$block getDbUnitsPerMicron]}}]]
+            }
+        }
     }
 }
 puts "metal: shapes by layer: [join [lmap {layer shapes} [lsort -stride 2 $layers] {string cat $layer " " $shapes}] {, }]"
@@ -209,10 +227,11 @@ foreach name [lsort $created] {
 }
 close $out
 set out [open $reports/pin_vias.txt w]
-puts $out "# net, vias onto cell pins in the base and after the change, for the nets where they differ"
-foreach line $moved_vias {
+puts $out "# net, and a via onto a cell pin that is gone or new there, x and y in um"
+foreach line [lsort $moved_vias] {
     puts $out $line
 }
 close $out
-puts "metal: [llength $moved_vias] nets with other vias onto cell pins"
+set nets [lsort -unique [lmap line $moved_vias {lindex $line 0}]]
+puts "metal: [llength $moved_vias] vias onto cell pins gone or new, on [llength $nets] nets"
 write_def $reports/routed.def
