@@ -294,7 +294,8 @@ lappend gates [list address_2 invx2 [list [lindex $qn 2]]]
 lappend gates [list not_status nand4 [list [lindex $qn 3] address_2 [lindex $qn 1] [lindex $qn 0]]]
 lappend gates [list not_saturated_read ao22 {count_none_low count_none_high not_status not_status}]
 # Where D follows the cut net, the net takes the OR of the new term, and where D is its inverse, the AND of its
-# inverse (an AO22 whose B inputs stay on the tie).
+# inverse (an AO22 whose B inputs stay on the tie). The read data lies on the crossing from req_addr, bound to one
+# core period: on a trial base an inverter and a NAND2 left it 24 ps, and an AO22 for the OR 4 ps.
 if {$polarity eq "same"} {
     lappend gates [list read_inverse invx2 [list $half]]
     lappend gates [list read_half nand2 {read_inverse not_saturated_read}]
