@@ -31,7 +31,7 @@ endif
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report path-classes \
-    reset-ports reset-ports-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+    reset-ports reset-ports-fails sync-stages-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
     handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
@@ -74,7 +74,7 @@ pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pi
 taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
 pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
-place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/platform.tcl $(SDC_FILES)
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/sync_stages.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
@@ -184,6 +184,14 @@ reset-ports-fails:
 	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/reset_ports_bad.log
 	! $(PYTHON) scripts/reset_ports.py $(CHECKS_OUT)/reset_ports_none.rpt > $(CHECKS_OUT)/reset_ports_none.log
 	grep -x '0 passed, 2 failed' $(CHECKS_OUT)/reset_ports_none.log
+
+# The port synchronizers are found by query: an instance with four flops in their place must stop the report
+sync-stages-fails: $(LAYOUT_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	! LAYOUT_ODB=$(LAYOUT_ODB) RESET_SPEF=$(LAYOUT_DIR)/route/sdb_final.spef RESET_REPORT=$(CHECKS_OUT)/sync_stages_bad.rpt \
+	    RESET_SYNCS="u_shot_port_reset_sync u_apb_regs.u_ack_sync" $(PNR_SCRIPT) flow/reset_ports.tcl \
+	    > $(CHECKS_OUT)/sync_stages_bad.log 2>&1
+	grep -E 'sync_stages: u_apb_regs.u_ack_sync holds 4 sequential cells, 2 expected' $(CHECKS_OUT)/sync_stages_bad.log
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v

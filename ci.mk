@@ -65,7 +65,7 @@ ci-layout-checks:
 	cmp $(FLOW_DIR)/floorplan/bumps.toml signoff/sdb_power.toml
 	$(MAKE) scan-shift scan-shift-fails
 	$(MAKE) clock-check clock-check-fails
-	$(MAKE) reset-ports-fails
+	$(MAKE) reset-ports-fails sync-stages-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) slvt-share
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early

@@ -31,12 +31,15 @@ proc slvt_twin {inst} {
     return $twin
 }
 
+source [file dirname [info script]]/sync_stages.tcl
+
 set sta_preset_clear_arcs_enabled 1
 set reset_input [inst_of [get_pins -of_objects [get_nets -of_objects [get_ports rst_core_n]] -filter "direction == input"]]
 set feed_net [[$reset_input findITerm Y] getNet]
 
 foreach port {shot_ready dens_valid} sync {u_shot_port_reset_sync u_dens_port_reset_sync} {
-    set flop "$sync.stage\\\[1\\\]\$_DFF_PN0_"
+    lassign [sync_stages $sync] first_stage second_stage
+    set flop [string map {[ \\[ ] \\]} [$second_stage getName]]
     set ends [find_timing_paths -from [get_ports rst_core_n] -through [get_pins $flop/QN] -to [get_ports $port] \
         -unconstrained]
     if {[llength $ends] != 1} {
@@ -65,7 +68,7 @@ foreach port {shot_ready dens_valid} sync {u_shot_port_reset_sync u_dens_port_re
     lassign [inst_centre $output_buffer] x y
     set die [$block getDieArea]
     set inward [expr {$x < [$die xMax] / 2.0 / $dbu ? 2.0 : -2.0}]
-    set moved [concat $gates [list [$block findInst "$sync.stage\[0\]\$_DFF_PN0_"]]]
+    set moved [concat $gates [list $first_stage]]
     foreach inst $moved {
         set x [expr {$x + $inward}]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -80,7 +83,7 @@ foreach port {shot_ready dens_valid} sync {u_shot_port_reset_sync u_dens_port_re
 
     # Reset pins of the synchronizer and its bypass, on a chain from the input buffer
     set loads {}
-    foreach inst [list [$block findInst "$sync.stage\[0\]\$_DFF_PN0_"] [$block findInst "$sync.stage\[1\]\$_DFF_PN0_"]] {
+    foreach inst [list $first_stage $second_stage] {
         lappend loads [$inst findITerm RESETN]
     }
     set bypass [$block findInst $sync.u_bypass]
