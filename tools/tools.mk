@@ -47,7 +47,7 @@ $(FLOW_DIR)/%/path_classes.rpt: $(FLOW_DIR)/%/sdb.odb flow/path_classes.tcl $(GR
 	cat $@
 
 # Core reset to the port flags on a routed database and its SPEF
-$(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/layout_corner.tcl $(GRADE_INPUTS) $(SDC_FILES)
+$(RESET_REPORT): $(RESET_ODB) flow/reset_ports.tcl flow/sync_stages.tcl flow/layout_corner.tcl $(GRADE_INPUTS) $(SDC_FILES)
 	@mkdir -p $(@D)
 	LAYOUT_ODB=$(RESET_ODB) RESET_SPEF=$(RESET_SPEF) RESET_REPORT=$@ $(PNR) -threads $(TOOL_THREADS) -no_splash \
 	    -exit flow/reset_ports.tcl > $(@D)/reset_ports.log 2>&1 || (tail -30 $(@D)/reset_ports.log; exit 1)
