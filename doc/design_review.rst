@@ -356,3 +356,90 @@ specification's section Reset to the port flags defines it, and the grade's run 
 the tighter 314.6 ps. R26, R27 and R28: the plan's section on the grade now gives the bank path's real budget as an
 estimate, keeps the scan flops RVT and gives each port's room. R29: ``make signoff`` runs the grade after release 1.0's
 layout, and CI takes the grade's flow through detailed routing with its exit bars.
+
+Release 1.3
+-----------
+
+The rows below come from a reading of the plan of release 1.3 (the specification's section Release 1.3: spare cells
+and a metal-programmable ID) against the 1.5 GHz grade's routed layout of release 1.2, which the spare-cell base
+repeats apart from its spares. Positions and connections are read from that layout's routed DEF and netlist, and
+timing from a one-corner session at SS on its database and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - The OR of the first metal change has the wrong polarity. Every register is an ``SDFHx1`` that holds the true
+       value and gives it out only on ``QN``, so the 32 nets that leave ``saturated_count`` (``_000147_`` to
+       ``_000178_``) carry the complement of the count. Bit 0's next state shows it: ``OR2`` and ``NAND2`` of the two
+       ``QN`` nets and the inverted reset, the XOR of the true bits. The plan's eight ``NOR4`` on these nets give the
+       AND of each group of four, and its tree reads 1 at a count of 0. The OR takes eight ``NAND4`` on the ``QN``
+       nets, two ``NOR4`` and a ``NAND2``. Nor can the term go in at ``rsp_rdata[6]``: the read data and the hold are
+       one ``OAI21`` (``_082083_``, fed by the flop's own ``QN``), so an OR at ``D`` bypasses the read enable, changes
+       the bit between reads while ``clk_apb`` samples it, and fails equivalence. The read data of bit 6 exist only as
+       ``_030802_`` (``AO21`` output, the complement of the read word while a read is served, 1 otherwise).
+     - serious
+     - The plan lists the gates by the real polarity: 8 ``NAND4``, 2 ``NOR4`` and a ``NAND2`` for the OR, one
+       ``NOR4`` for the decode of word 0x4 on the netlist's existing address inverters (``_015564_``, ``_015565_``,
+       ``_015567_``) and ``req_addr[2]``'s ``QN``, and an inverter of ``_030802_`` with an ``AOI22`` that gives
+       ``_030802_`` and not (count non-zero and word 0x4) to the ``OAI21``'s ``B`` pin, 14 gates in all.
+     - the bench's STATUS bit 6 tests on ``sdb_metal1`` (low after core reset, high for a count of exactly one), the
+       sign-off's ``equiv`` of ``signoff/sdb_metal1.toml``, and ``make metal1``'s setup and hold at SS and FF
+   * - R31
+     - The change is not within the plan's reach. Its eight ``NAND4`` take every ``NAND4`` of four clusters (nine
+       ``NOR4``, or five clusters, in the plan's own list), but only two grid points stand within 25 um of the
+       counter's flops (x 65.8 to 72.0 um, y 6.2 to 14.3 um): (60, 12) at 6.4 to 17.0 um and (84, 12) at 12.7 to
+       22.0 um. The next, (36, 12) and (60, 36), are 30.4 to 41.0 um away, and (84, 36) 35.3 to 46.0 um. Counter and
+       response register also stand 21.7 um apart (counter centre to ``rsp_rdata[6]`` at (52.9, 4.1) um), not 15 um.
+       Each of the 32 ``QN`` nets carries 2.4 to 5.5 fF today with 0.6 to 1.6 fF of wire, and a 40 um branch adds about
+       7 fF. The counter's own worst setup slack is 171.6 ps at SS (``saturated_count[0]`` to ``[8]``), so the
+       change likely still meets timing (an estimate), but outside the reach that the spare check proves.
+     - serious
+     - The clusters of the core and APB registers hold four ``NAND4`` and four ``NOR4`` each, or the plan places a
+       third cluster between (60, 12) and (84, 12), so that the change's first level stands within 25 um of every
+       counter bit. The plan corrects the distance.
+     - ``make spare-checks`` with ``scripts/spare_check.py`` listing each type's count within 25 um of the
+       ``u_core_regs`` counters, and setup at SS of ``signoff/sdb_metal1.toml`` with the changed paths in the ECO
+       record
+   * - R32
+     - The ungated leaves do not reach every cluster. Of the grade's 11,604 ``clk_core`` flops, 10,723 stand behind
+       the 11 clock gates and 881 on free-running leaves. Eight grid points lie more than 24 um from every
+       free-running flop: (180, 36) at 38.2 um, (36, 108) at 34.6 um, (60, 108) at 30.9 um, (108, 108) at 26.6 um,
+       (180, 60) at 25.6 um, (132, 108) at 25.1 um, (180, 108) and (156, 108) at 24.0 um. Their spare flops need new
+       branches of the free-running tree where it has no sink, while the grade's skew of 25.5 ps leaves 4.5 ps to the
+       30 ps bound. The plan gives no skew figure with the spares.
+     - minor
+     - The plan states the skew it expects with the 80 spare flops and the clusters without a free-running leaf
+       nearby, and either hangs those clusters' flops on their region's gated leaf (a used one then runs with its
+       region's clock) or keeps them free-running with the skew figure of the first trial.
+     - the ``clk_core`` skew bar of ``signoff/sdb_spare.toml`` and the skew before and after in the spare plan's
+       record
+   * - R33
+     - A reconnection changes M1. The routed DEF writes every pin's via at layer M1 (249,758 ``VIA12`` records in
+       the grade's nets), and ``VIA12`` carries an M1 pad of 18 by 22 nm. Moving a spare input from its tie net
+       removes a ``VIA12`` from one net and adds one to another, so a comparison of wiring by net sees M1 changed at
+       every touched pin. Where the router picks another access point the merged M1 changes too: pins ``B`` and
+       ``C`` of ``NAND4xp75`` have a horizontal bar 18 nm tall (y 101 to 119 nm), which a 22 nm pad overhangs by
+       2 nm. M1 then becomes a ninth mask, and ``[frozen]`` with M1 in ``layers`` fails the ECO.
+     - serious
+     - The ECO's routing keeps each reconnected pin's via on the base's access point, and the mask comparison
+       judges merged geometry per layer. If the ``layers`` judgment of ``[frozen]`` still counts the pads as M1
+       wiring, the plan names M1 among the changed layers of ``sdb_metal1`` and restates the target as nine masks.
+     - the mask comparison of ``make metal1`` with a bad case of one via pad moved off its pin, and the ``frozen``
+       check of ``signoff/sdb_metal1.toml``
+   * - R34
+     - The plan's counts do not add up. A cluster holds 21 cells (17 gates, 2 scan flops, 2 tie cells), so the
+       8 by 5 grid gives 840 spares with 680 SLVT gates, not 720 and 640. The top grid row at y = 108 um lies
+       12.96 um below the core's top edge at 120.96 um, not within 12 um. Four grid points, (108, 12), (132, 12),
+       (108, 108) and (132, 108), fall on register files and move into channels 2.8 to 14.2 um away, so the 24 um
+       claim holds only where the check measures it. The SLVT share stays far below 28%.
+     - minor
+     - The plan corrects the counts and states that the distance bound rests on ``scripts/spare_check.py`` alone.
+     - ``make spare-checks`` (count by type, largest distance, with its bad case) and the sign-off's SLVT share of
+       ``signoff/sdb_spare.toml``
