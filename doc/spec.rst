@@ -967,12 +967,16 @@ with release 1.1's RTL are unchanged. Bits 7:0 are the metal revision, which a m
 Spare cells
 ~~~~~~~~~~~
 
-The spares stand in clusters on a grid of 24 um over the core: 8 columns at x = 12, 36, ... 180 um and 5 rows at
-y = 12, 36, 60, 84 and 108 um. A grid point that falls on a register file moves to the nearest row area where logic
-stands, which puts the bank field's clusters into its channels. With the 24 um pitch every point of the core lies
-within 12 um of a grid point in x and in y, so every logic cell has a cluster within 24 um along the wires
-(``scripts/spare_check.py`` measures it from each logic cell's centre to the nearest spare, Manhattan, and fails at
-25 um). Each cluster holds:
+The spares stand in clusters, one at the centre of each bin of an 8 by 5 grid over the core (bins of 23.9 by
+24.2 um, centres at x = 12.0, 35.9, ... 179.3 um and y = 12.1, 36.3, ... 108.9 um). A centre that falls on a register
+file moves to the nearest row area where logic stands, which puts the bank field's clusters into its channels. Two
+more clusters stand at the middle of the core registers' and the APB registers' logic, where register map changes
+land, and hold four 4-input NANDs and four 4-input NORs each instead of two. Every point of a bin lies within
+24.1 um of its centre along the wires, but moved centres and the bins' edges make that a guide only: the bound that
+counts is the one that ``scripts/spare_check.py`` measures on the layout, from each logic cell's centre to the
+nearest spare, Manhattan, failing at 25 um. Each cluster holds:
+
+Each cluster holds:
 
 .. list-table::
    :header-rows: 1
@@ -1010,12 +1014,17 @@ within 12 um of a grid point in x and in y, so every logic cell has a cluster wi
      - hold every spare input low
 
 The gates are SLVT, because a change must meet 666.6 ps with the spares' own drives and no sizing, and the scan
-flops are the grade's RVT ``SDFHx1``. At about 40 clusters that is some 720 spares, 1.2% of the grade's 60,949 cells,
-and 640 SLVT cells, which take the SLVT share from 14.75% to about 16%. Every spare input is tied low through the
+flops are the grade's RVT ``SDFHx1``. A cluster holds 21 cells (17 gates, 2 flops and 2 tie cells), and the two
+register clusters 25. The 42 clusters hold 890 cells, 1.5% of the grade's 60,949, with 722 SLVT gates, which take
+the SLVT share from 14.75% to about 16%. Every spare input is tied low through the
 cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
-held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``:
-the tree builder hangs them on the nearest ungated leaf, so a used flop is clocked whatever the enables do, and the
-stitching stage puts them into the core chains, which it keeps within 2% of each other by count. Their names begin
+held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``,
+so a used flop is clocked whatever the enables do, and the stitching stage puts them into the core chains, which it
+keeps within 2% of each other by count. Of the grade's 11,604 core flops only 881 are on ungated leaves, and eight
+bins have none within 24 um, so the tree builder must grow free-running branches there. The grade's skew is 25.5 ps
+against 30, and the first trial gives the figure with the spares. If it breaks the bound, the flops of the clusters
+far from an ungated leaf take their region's gated leaf instead, and a change that uses one of them must then run
+with that region's clock. Their names begin
 with ``spare``, and they are placed by query after global placement and drawn in the layout picture by type.
 
 The spares add leakage, and the 80 flops add about 0.7% to the clock tree's sinks. Both are in the power figures.
@@ -1028,7 +1037,10 @@ change touches at most eight masks, M2 to M5 and V1 to V4. The base therefore gi
 likely change taps or cuts: the spares' tie nets, the ID pairs and their read nets, and every net of the core and APB
 registers, where status bits, counters and the read paths lie. The change itself is routed in a session of its own
 from the base's DEF, in which every other net is held as fixed special wiring, on M2 to M5, and its wiring is put
-back into the base's DEF. M1, M6 to M9 and their vias then stay as in the base, and ``[frozen]`` judges them.
+back into the base's DEF. M1, M6 to M9 and their vias then stay as in the base, and ``[frozen]`` judges them. A reconnected pin still takes a
+new ``VIA12``, whose M1 pad lies on the cell's M1 pin. The mask comparison therefore judges merged geometry layer by
+layer, where a pad inside its pin changes nothing, and the change's routing keeps the pads on the pins. If the sign-off
+counts a moved pad as M1 wiring, the change touches nine masks, and that is listed as open.
 
 The first metal change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,10 +1049,14 @@ The first metal change
 reset clears SATURATED and so the bit, and the bit is read like the other STATUS bits. Both hold for this build only
 (see the interface).
 
-The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit takes
-a 32-bit OR of ``saturated_count`` and the decode of word 0x4, ORed into the read data of bit 6 ahead of
-``rsp_rdata[6]``. From the spares that is eight ``NOR4`` and two ``NAND4`` for the OR, a ``NOR4`` and an inverter for
-the decode, and two ``NOR2`` and an inverter to combine them, about 15 gates and four clusters' worth of wide gates.
-In the grade's layout the counter and the response register stand some 15 um apart near the south edge, so the cone
-has the whole 666.6 ps period less the counter's clock to output, and hold at FF is the counter's own path through
-five gates or more.
+The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit
+needs the polarity of the netlist. Every register is a scan flop that gives its value out only on ``QN``, so the 32
+nets that leave ``saturated_count`` carry the complement of the count, and the OR of the count is eight 4-input NANDs
+on those nets, two 4-input NORs and a 2-input NAND. The decode of word 0x4 is one 4-input NOR on the address
+inverters that the read mux already has and on ``req_addr[2]``'s ``QN``. The term cannot go in at
+``rsp_rdata[6]``'s data pin, where a single ``OAI21`` holds both the read data and the hold, because there it would
+bypass the read enable. It goes in at that gate's read input instead, the complement of bit 6's read word: an
+inverter of that net and an ``AOI22`` of it with the count and decode terms feed the ``OAI21``, 14 gates in all. In
+the grade's layout the counter stands 21.7 um from ``rsp_rdata[6]`` near the south edge, with the register clusters
+beside both, so the cone has the whole 666.6 ps period less the counter's clock to output (the counter's own worst
+setup slack is 171.6 ps), and hold at FF is the counter's own path through four gates or more.
