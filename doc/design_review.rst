@@ -443,3 +443,10 @@ timing from a one-corner session at SS on its database and SPEF.
      - The plan corrects the counts and states that the distance bound rests on ``scripts/spare_check.py`` alone.
      - ``make spare-checks`` (count by type, largest distance, with its bad case) and the sign-off's SLVT share of
        ``signoff/sdb_spare.toml``
+
+The plan took these rows as follows (commit 0db56e4). R30: the specification's section on the first metal change
+lists the gates by the netlist's polarity, with the term at the ``OAI21``'s read input. R31: two register clusters
+with four 4-input NANDs and four 4-input NORs each stand at the middle of the core and APB registers' logic. R32: the
+spare flops stay free-running in the first trial, which gives the skew, with the region's gated leaf as the fallback.
+R33: the mask comparison judges merged geometry per layer, and a moved pad that the sign-off counts as M1 wiring is
+listed as a ninth mask. R34: the counts are corrected and the distance bound rests on ``scripts/spare_check.py``.
