@@ -168,6 +168,43 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 PATH_STAGE ?= place
 path-classes: $(FLOW_DIR)/$(PATH_STAGE)/path_classes.rpt
 
+# Setup at SS in func and bist with the register files' clock-to-output, then their setup, derated in steps on a
+# routed layout and the sign-off's extraction of it (SIGNOFF_CONFIG names the layout's configuration). The register
+# files have a typical view only, so the report is an estimate for the chip to set against a real SS model.
+MARGIN_RUN ?= $(LAYOUT_DIR)/signoff-parasitics
+MARGIN_SPEF ?= $(MARGIN_RUN)/parasitics/SS.spef
+MARGIN_REPORT ?= $(LAYOUT_DIR)/route/register_file_margin$(RESET_GRADE).rpt
+.PHONY: register-file-margin
+register-file-margin: $(MARGIN_REPORT)
+
+$(MARGIN_RUN)/parasitics/SS.spef: $(LAYOUT_ODB) $(VIEWS)/fakeregfile_128x64.lib $(VIEWS)/fakeregfile_64x64.lib
+	@mkdir -p $(MARGIN_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(MARGIN_RUN) > $(MARGIN_RUN).log
+	test -s $@
+
+$(MARGIN_REPORT): $(LAYOUT_ODB) $(MARGIN_SPEF) flow/register_file_margin.tcl flow/layout_corner.tcl $(GRADE_INPUTS) \
+    $(SDC_FILES)
+	@mkdir -p $(@D)
+	@rm -f $@
+	for mode in func bist; do \
+	  LAYOUT_ODB=$(LAYOUT_ODB) MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_MODE=$$mode MARGIN_REPORT=$(basename $@)_$$mode.rpt \
+	    $(PNR_SCRIPT) flow/register_file_margin.tcl > $(basename $@)_$$mode.log 2>&1 \
+	    || { tail -30 $(basename $@)_$$mode.log; exit 1; }; \
+	done
+	cat $(basename $@)_func.rpt $(basename $@)_bist.rpt > $@
+	grep -E '^(mode|register file|largest|next)' $@
+
+# The layout's own SPEF without the clk_core port's net must stop the report on that net
+.PHONY: register-file-margin-fails
+register-file-margin-fails: $(LAYOUT_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) tests/cases/spef_drop_net.py $(LAYOUT_DIR)/route/sdb_final.spef clk_core $(CHECKS_OUT)/margin_bad.spef
+	! LAYOUT_ODB=$(LAYOUT_ODB) MARGIN_SPEF=$(CHECKS_OUT)/margin_bad.spef MARGIN_MODE=func \
+	    MARGIN_REPORT=$(CHECKS_OUT)/margin_bad.rpt $(PNR_SCRIPT) flow/register_file_margin.tcl \
+	    > $(CHECKS_OUT)/margin_bad.log 2>&1
+	grep -E '^Error: register_file_margin.tcl, [0-9]+ clk_core drives a loaded net without parasitics in $(CHECKS_OUT)/margin_bad.spef$$' \
+	    $(CHECKS_OUT)/margin_bad.log
+
 # Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow,
 # against one core period of the grade less each port's output budget
 reset-ports: $(RESET_REPORT)

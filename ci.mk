@@ -68,6 +68,7 @@ ci-layout-checks:
 	$(MAKE) reset-ports-fails
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-fails
 	$(MAKE) slvt-share
+	$(MAKE) register-file-margin-fails
 	$(MAKE) early SIGNOFF_EARLY=$(CI_OUT)/signoff-early
 
 ci-equiv:

@@ -11,7 +11,8 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) SYNTH_SOURCES="$(E
     CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_SETTINGS=$(FAST_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
 
 .PHONY: fast fast-src $(addprefix fast-,$(FAST_STAGES)) fast-early fast-views fast-handoff fast-reset-ports fast-path-classes \
-    fast-port-figures fast-equiv fast-checks fast-bench fast-virus-vectors fast-ir-map fast-floorplan-picture
+    fast-port-figures fast-equiv fast-checks fast-bench fast-virus-vectors fast-ir-map fast-floorplan-picture \
+    fast-register-file-margin
 
 # The grade's design list: release 1.1's, with the core clock at the grade's period
 fast-src: $(FAST_DIR)/design.json
@@ -30,10 +31,14 @@ fast: fast-finish
 fast-early: fast-place
 	signoff run signoff/sdb_fast.toml --early $(FAST_DIR)/place/sdb.def --out $(FAST_DIR)/signoff-early
 
-# Hand-off of release 1.2 from the grade's layout, its port figures and the reset's path to the port flags
+# Hand-off of release 1.2 from the grade's layout, its port figures, the reset's path to the port flags and the
+# setup margin for slower register files
 FAST_HANDOFF ?= build/handoff-fast
 fast-views fast-reset-ports fast-port-figures fast-path-classes fast-floorplan-picture: fast-%: fast
 	$(FAST_MAKE) $*
+
+fast-register-file-margin: fast
+	$(FAST_MAKE) register-file-margin SIGNOFF_CONFIG=signoff/sdb_fast.toml
 
 fast-handoff: fast
 	$(FAST_MAKE) handoff-layout HANDOFF=$(FAST_HANDOFF)
