@@ -501,6 +501,50 @@ register file clock pins in the three timing views, the register files' part of 
 the BIST run, whose faults come from the register files' simulation models. Before tape-out the views of the real
 memories replace these, and the block must be timed and analysed again.
 
+Register file margin
+--------------------
+
+Both grades' worst setup paths at SS include a bank read from a register file. The typical view gives 218 ps of
+clock-to-output on every read pin and 50 ps of setup on every input, and sign-off derates the clock-to-output late
+by 10%. ``make register-file-margin`` (``make fast-register-file-margin`` for the grade) gives the margin that a
+real SS model can be set against. It times setup at SS in ``func`` and ``bist`` on the routed layout with the
+sign-off's own SS extraction, scales the register files' late clock-to-output in steps of 0.05 on top of the 10%,
+then their setup times alone, and reports the largest step at which setup still passes. At step 1.00 its worst
+slack is the sign-off's: +18.0 ps against +18.1 ps at 1.35 GHz, and +23.8 ps against +23.8 ps at 1.5 GHz.
+
+.. list-table:: Register file margin at SS, ``make register-file-margin`` at commit 6ea3d89 on release 1.0's layout
+   and release 1.2's grade (``runs/register-file-margin.rst``)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - figure
+     - 1.35 GHz (release 1.0)
+     - 1.5 GHz grade
+   * - clock-to-output: largest step met, worst slack
+     - 1.05, +9.3 ps
+     - 1.10, +1.5 ps
+   * - next step, worst slack
+     - 1.10, -2.7 ps
+     - 1.15, -10.5 ps
+   * - worst path at both steps
+     - bank 4's read, ``g_bank[4].g_ram[0]`` to ``s2_sum[61]``
+     - bank 1's read, ``g_bank[1].g_ram[1]`` to ``s2_sum[60]``
+   * - late clock-to-output at which setup fails
+     - about 261 ps
+     - about 265 ps
+   * - setup in ``func``: largest step met, next step
+     - 2.25 (+0.2 ps), 2.30 (-2.3 ps), at the shot FIFO's ``wen_in``
+     - 2.30 (+1.7 ps), 2.35 (-0.8 ps), at bank 4's ``waddr_in``
+   * - setup in ``bist``
+     - met up to 3.00
+     - met up to 3.00
+
+The clock-to-output steps are the same in ``func`` and ``bist``. A real SS view would be signed off with the cells'
+5% derate, so the block meets setup with it if its clock-to-output at the bank's read pins is at most about 249 ps
+for the 1.35 GHz grade and 253 ps for the 1.5 GHz grade (1.14 and 1.16 times the typical view's), and its setup
+time at most about 113 and 117 ps. These are estimates with the layout tool's timer, and a slower output edge of the
+real memory would take some more. The hold side and the TT and FF corners were not scaled.
+
 Virus vectors
 -------------
 
