@@ -42,6 +42,7 @@ include checks.mk
 include signoff.mk
 include eco.mk
 include fast.mk
+include sources.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,0 +1,80 @@
+# Release 1.3: the sources of the spare-cell base, as a patched copy under build/. eco/spare/*.patch applies after
+# release 1.1's patches. The copy runs the 1.5 GHz grade's core clock.
+
+SPARE_DIR ?= build/spare
+SPARE_SRC := $(SPARE_DIR)/src
+SPARE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/spare/*.patch))
+SPARE_ID := 0x53444201
+
+# Folder, patches and design files of a copy by its name (spare or metal1), and the name of a copy's folder
+COPIES := spare
+spare_dir := $(SPARE_DIR)
+spare_patches := $(SPARE_PATCHES)
+copy_of = spare
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+SPARE_SYNTH_SOURCES = $(call design_files,$(SPARE_SRC)/design.json)
+
+.PHONY: $(addsuffix -src,$(COPIES)) $(addsuffix -model,$(COPIES)) $(addsuffix -synth,$(COPIES)) \
+    $(addsuffix -id-pairs,$(COPIES)) id-pairs-fails spare-synth-equiv sources-lint
+
+# Copies and design lists. Content stamps rebuild a copy only when a released source or a patch changes.
+$(addsuffix -src,$(COPIES)): %-src: $$($$*_dir)/design.json
+
+$(SPARE_DIR)/src.sha: %/src.sha: $(ECO_RELEASED) $$($$(call copy_of,$$*)_patches) \
+    scripts/eco_copy.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARE_SRC)/design.json: %/src/design.json: %/src.sha
+	$(PYTHON) scripts/eco_copy.py $*/src $($(call copy_of,$*)_patches)
+
+$(SPARE_DIR)/design.json: %/design.json: %/src/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ns $(FAST_PERIOD_NS)
+
+# Reference model of each copy against its hand-worked counts
+$(addsuffix -model,$(COPIES)): %-model: %-src
+	ln -sfn $(CURDIR)/tests $($*_dir)/src/tests
+	$(PYTHON) -m pytest -q -c $($*_dir)/src/model/pytest.ini $($*_dir)/src/model
+
+# Each copy in Verilator's lint, with the bench's cell models
+sources-lint: $(addsuffix -src,$(COPIES))
+	verilator --lint-only --top-module sdb $(SPARE_SRC)/tb/models/*.v $(SPARE_SYNTH_SOURCES)
+
+# Synthesis of each copy by the release's own rule and script at the grade's period. A layout of the copy that
+# passes its flow settings as SPARE_SETTINGS shares the synthesis.
+SPARE_SYNTH_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_DIR) SYNTH_SOURCES="$(SPARE_SYNTH_SOURCES)" \
+    CORE_PERIOD_PS=$(FAST_PERIOD_PS) $(if $(SPARE_SETTINGS),FLOW_SETTINGS=$(SPARE_SETTINGS))
+
+spare-synth: spare-src
+	$(SPARE_SYNTH_MAKE) $(SPARE_DIR)/synth/sdb_synth.v
+
+# Both tie cells of every ID bit in the synthesized netlist, with the read ones giving the copy's ID
+spare-id-pairs: spare-synth
+	$(PYTHON) scripts/id_pairs.py $(SPARE_DIR)/synth/sdb_synth.v --id $(SPARE_ID)
+
+# The base's netlist with bit 0 read from its tie-low cell and bit 3's tie-high cell gone must fail on those two
+id-pairs-fails: spare-synth
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) tests/cases/id_pair_break.py $(SPARE_DIR)/synth/sdb_synth.v $(CHECKS_OUT)/id_pairs_bad.v
+	! $(PYTHON) scripts/id_pairs.py $(CHECKS_OUT)/id_pairs_bad.v --id $(SPARE_ID) > $(CHECKS_OUT)/id_pairs_bad.log
+	grep -x 'FAIL  bit 0: reads 0 from u_apb_regs.g_id\[0\].u_bit.u_low, ID 0x53444201 has 1' $(CHECKS_OUT)/id_pairs_bad.log
+	grep -x 'FAIL  bit 3: no tie-high cell' $(CHECKS_OUT)/id_pairs_bad.log
+	grep -x '30 passed, 2 failed' $(CHECKS_OUT)/id_pairs_bad.log
+
+# Equivalence of the base's synthesized netlist and release 1.1's RTL, where the tie cells prove as constants.
+# The rule's folder and sources are its own, so the base's synthesis is not rebuilt from release 1.1's files.
+SPARE_SYNTH_EQUIV := $(SPARE_DIR)/synth_equiv
+spare-synth-equiv: spare-synth eco-src
+	$(MAKE) --no-print-directory $(SPARE_SYNTH_EQUIV)/proof.txt
+
+$(SPARE_SYNTH_EQUIV)/proof.txt: FLOW_DIR = $(SPARE_DIR)
+$(SPARE_SYNTH_EQUIV)/proof.txt: SYNTH_SOURCES = $(ECO_SYNTH_SOURCES)
+$(SPARE_SYNTH_EQUIV)/proof.txt: $(SPARE_DIR)/synth/sdb_synth.v $(ECO_SRC)/design.json tools/equiv.yaml \
+    tools/equiv_netlist.py
+	@rm -f $@ $(@D)/report.json
+	$(call equiv_prepare,$(@D),$(SPARE_DIR)/synth/sdb_synth.v)
+	cd $$(realpath $(@D)) && /usr/bin/time -f 'wall %e s' -o time.txt $(EQUIV) --config job.yaml > run.log 2>&1 \
+	    || (tail -5 run.log; exit 1)
+	grep -E 'Verdict|wall' $(@D)/run.log $(@D)/time.txt > $@
+	cat $@
