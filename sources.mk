@@ -1,18 +1,27 @@
-# Release 1.3: the sources of the spare-cell base, as a patched copy under build/. eco/spare/*.patch applies after
-# release 1.1's patches. The copy runs the 1.5 GHz grade's core clock.
+# Release 1.3: the sources of the spare-cell base and of its first metal change, as patched copies under build/.
+# eco/spare/*.patch applies after release 1.1's patches, and eco/metal1/*.patch after those. Both copies run the
+# 1.5 GHz grade's core clock.
 
 SPARE_DIR ?= build/spare
 SPARE_SRC := $(SPARE_DIR)/src
 SPARE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/spare/*.patch))
 SPARE_ID := 0x53444201
 
+METAL1_DIR ?= build/metal1
+METAL1_SRC := $(METAL1_DIR)/src
+METAL1_PATCHES := $(SPARE_PATCHES) $(sort $(wildcard eco/metal1/*.patch))
+METAL1_ID := 0x53444202
+
 # Folder, patches and design files of a copy by its name (spare or metal1), and the name of a copy's folder
-COPIES := spare
+COPIES := spare metal1
 spare_dir := $(SPARE_DIR)
 spare_patches := $(SPARE_PATCHES)
-copy_of = spare
+metal1_dir := $(METAL1_DIR)
+metal1_patches := $(METAL1_PATCHES)
+copy_of = $(if $(filter $(METAL1_DIR),$(1)),metal1,spare)
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 SPARE_SYNTH_SOURCES = $(call design_files,$(SPARE_SRC)/design.json)
+METAL1_SYNTH_SOURCES = $(call design_files,$(METAL1_SRC)/design.json)
 
 .PHONY: $(addsuffix -src,$(COPIES)) $(addsuffix -model,$(COPIES)) $(addsuffix -synth,$(COPIES)) \
     $(addsuffix -id-pairs,$(COPIES)) id-pairs-fails spare-synth-equiv sources-lint
@@ -20,16 +29,16 @@ SPARE_SYNTH_SOURCES = $(call design_files,$(SPARE_SRC)/design.json)
 # Copies and design lists. Content stamps rebuild a copy only when a released source or a patch changes.
 $(addsuffix -src,$(COPIES)): %-src: $$($$*_dir)/design.json
 
-$(SPARE_DIR)/src.sha: %/src.sha: $(ECO_RELEASED) $$($$(call copy_of,$$*)_patches) \
+$(SPARE_DIR)/src.sha $(METAL1_DIR)/src.sha: %/src.sha: $(ECO_RELEASED) $$($$(call copy_of,$$*)_patches) \
     scripts/eco_copy.py FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SPARE_SRC)/design.json: %/src/design.json: %/src.sha
+$(SPARE_SRC)/design.json $(METAL1_SRC)/design.json: %/src/design.json: %/src.sha
 	$(PYTHON) scripts/eco_copy.py $*/src $($(call copy_of,$*)_patches)
 
-$(SPARE_DIR)/design.json: %/design.json: %/src/design.json scripts/grade_design.py
+$(SPARE_DIR)/design.json $(METAL1_DIR)/design.json: %/design.json: %/src/design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ns $(FAST_PERIOD_NS)
 
 # Reference model of each copy against its hand-worked counts
@@ -37,21 +46,30 @@ $(addsuffix -model,$(COPIES)): %-model: %-src
 	ln -sfn $(CURDIR)/tests $($*_dir)/src/tests
 	$(PYTHON) -m pytest -q -c $($*_dir)/src/model/pytest.ini $($*_dir)/src/model
 
-# Each copy in Verilator's lint, with the bench's cell models
+# Both copies in Verilator's lint, with the bench's cell models
 sources-lint: $(addsuffix -src,$(COPIES))
 	verilator --lint-only --top-module sdb $(SPARE_SRC)/tb/models/*.v $(SPARE_SYNTH_SOURCES)
+	verilator --lint-only --top-module sdb $(METAL1_SRC)/tb/models/*.v $(METAL1_SYNTH_SOURCES)
 
 # Synthesis of each copy by the release's own rule and script at the grade's period. A layout of the copy that
-# passes its flow settings as SPARE_SETTINGS shares the synthesis.
+# passes its flow settings as SPARE_SETTINGS or METAL1_SETTINGS shares the synthesis.
 SPARE_SYNTH_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_DIR) SYNTH_SOURCES="$(SPARE_SYNTH_SOURCES)" \
     CORE_PERIOD_PS=$(FAST_PERIOD_PS) $(if $(SPARE_SETTINGS),FLOW_SETTINGS=$(SPARE_SETTINGS))
+METAL1_SYNTH_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(METAL1_DIR) SYNTH_SOURCES="$(METAL1_SYNTH_SOURCES)" \
+    CORE_PERIOD_PS=$(FAST_PERIOD_PS) $(if $(METAL1_SETTINGS),FLOW_SETTINGS=$(METAL1_SETTINGS))
 
 spare-synth: spare-src
 	$(SPARE_SYNTH_MAKE) $(SPARE_DIR)/synth/sdb_synth.v
 
+metal1-synth: metal1-src
+	$(METAL1_SYNTH_MAKE) $(METAL1_DIR)/synth/sdb_synth.v
+
 # Both tie cells of every ID bit in the synthesized netlist, with the read ones giving the copy's ID
 spare-id-pairs: spare-synth
 	$(PYTHON) scripts/id_pairs.py $(SPARE_DIR)/synth/sdb_synth.v --id $(SPARE_ID)
+
+metal1-id-pairs: metal1-synth
+	$(PYTHON) scripts/id_pairs.py $(METAL1_DIR)/synth/sdb_synth.v --id $(METAL1_ID)
 
 # The base's netlist with bit 0 read from its tie-low cell and bit 3's tie-high cell gone must fail on those two
 id-pairs-fails: spare-synth

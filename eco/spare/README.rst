@@ -39,7 +39,7 @@ Target                          What it runs
 ``make spare-id-pairs``         both tie cells of every ID bit in that netlist, and the ID that the read ones give
 ``make id-pairs-fails``         the same check on a netlist with two broken pairs, which must fail on those two
 ``make spare-synth-equiv``      equivalence of that netlist and release 1.1's RTL
-``make sources-lint``           Verilator's lint of the copy
+``make sources-lint``           Verilator's lint of this copy and the metal change's
 ==============================  ==================================================================================
 
 Run on this copy, ``make spare-id-pairs`` found 64 tie cells in 32 pairs that read 0x53444201, and
