@@ -343,7 +343,7 @@ The slave is APB with a 12-bit byte address and 32-bit data on ``clk_apb``. Only
    * - 0x000
      - ID
      - RO
-     - 0x5344_4201
+     - 0x5344_4201; 0x5344_4202 in the ``sdb_metal1`` build
    * - 0x004
      - SCRATCH
      - RW
@@ -351,7 +351,8 @@ The slave is APB with a 12-bit byte address and 32-bit data on ``clk_apb``. Only
    * - 0x010
      - STATUS
      - RO
-     - [0] core_ready, [1] bist_busy, [2] bist_done, [3] bist_fail, [4] tile_lost, [5] draining, others 0
+     - [0] core_ready, [1] bist_busy, [2] bist_done, [3] bist_fail, [4] tile_lost, [5] draining, [6] saturated
+       (``sdb_metal1`` build only), others 0
    * - 0x014
      - BIST_CTRL
      - WO
@@ -384,7 +385,13 @@ The slave is APB with a 12-bit byte address and 32-bit data on ``clk_apb``. Only
 STATUS bits: core_ready is high once the core is out of reset and its post-reset clear is done. bist_busy is high from
 the start write until BIST ends. bist_done is set when BIST ends and cleared at the next start. bist_fail is the OR of
 BIST_FAIL. tile_lost is set when BIST began with an open tile (a shot accepted since the last marker) and is cleared at
-the next BIST. draining is high while a tile is being sent.
+the next BIST. draining is high while a tile is being sent. saturated is high while SATURATED is non-zero. It exists
+in the ``sdb_metal1`` build alone, and bit 6 reads 0 in every other build. The core reset clears SATURATED and so the
+bit. The bit adds no lag of its own: a STATUS read that the core serves in a cycle shows bit 6 high exactly when a
+SATURATED read served in that cycle would return a non-zero count.
+
+ID bits 7:0 are the metal revision, which a change made in metal alone raises. The ``sdb_metal1`` build is the first
+such change and reads revision 2.
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset alone.
 

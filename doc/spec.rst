@@ -959,10 +959,11 @@ Metal-programmable ID
 
 Each of the 32 ID bits comes from a small wrapper, ``sdb_metal_bit``, like the clock gate and synchronizer wrappers.
 It holds one tie-high and one tie-low cell of the kit, and its output is wired to the one that gives the bit's value.
-Synthesis keeps both cells, since they are instances of kit cells, and the layout holds them as placed. Each pair
-stands beside the read gate of its bit in the APB read logic, so a change of the bit moves one short net from one
-cell's output to the other's and nothing else. The base reads 0x5344_4201 as before, so the bench and equivalence
-with release 1.1's RTL are unchanged. Bits 7:0 are the metal revision, which a metal change raises.
+Synthesis drops a kit cell that nothing reads, even one that the RTL instantiates, so the wrapper marks both cells
+``dont_touch``. The layout holds them as placed. Each pair stands beside the read gate of its bit in the APB read
+logic, so a change of the bit moves one short net from one cell's output to the other's and nothing else. The base
+reads 0x5344_4201 as before, so the bench and equivalence with release 1.1's RTL are unchanged. Bits 7:0 are the metal
+revision, which a metal change raises.
 
 Spare cells
 ~~~~~~~~~~~
