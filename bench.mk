@@ -58,3 +58,58 @@ regs-unit-fails:
 	! REGS_OUT=$(BENCH_OUT)/regs-bad/bench REGS_RTL=$(BENCH_OUT)/regs-bad/rtl tests/unit/regs/run.sh \
 	    > $(BENCH_OUT)/regs-bad.log
 	grep -m 3 -E '^FAIL .* core reset at .* read completes with ' $(BENCH_OUT)/regs-bad/bench/run.log
+
+# Release 1.3's first metal change: the patched bench on its copy at the grade's period, in Verilator as the sign-off
+# builds it and in four states, each with the lag check of SATURATED bound into the RTL
+METAL1_BENCH_OUT := $(BENCH_OUT)/metal1
+.PHONY: bench-metal1 bench-metal1-four-state bench-metal1-fails
+
+bench-metal1: metal1-src
+	python3 $(METAL1_SRC)/tb/run_bench.py verilator --design $(METAL1_DIR)/design.json \
+	    --out $(METAL1_BENCH_OUT)/verilator --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
+
+bench-metal1-four-state: metal1-src
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	python3 $(METAL1_SRC)/tb/run_bench.py "$(SIM4_COMMAND)" --design $(METAL1_DIR)/design.json \
+	    --out $(METAL1_BENCH_OUT)/four-state --jobs $(BENCH_JOBS) $(ECO_LAG_CHECK)
+
+# One run of a bad copy of the metal change, which must fail: $(1) the copy's name, $(2) its patch in tests/cases,
+# $(3) the run
+define metal1_bad_run
+	test -n "$(SIM4_COMMAND)" || { echo "SIM4_COMMAND is not set"; exit 1; }
+	test -n "$(METAL1_PATCHES)" || { echo "METAL1_PATCHES is not set"; exit 1; }
+	rm -rf $(METAL1_BENCH_OUT)/$(1)
+	@mkdir -p $(METAL1_BENCH_OUT)
+	$(PYTHON) scripts/eco_copy.py $(METAL1_BENCH_OUT)/$(1)/src $(METAL1_PATCHES) tests/cases/$(2) \
+	    > $(METAL1_BENCH_OUT)/$(1).log
+	$(PYTHON) scripts/grade_design.py $(METAL1_BENCH_OUT)/$(1)/src/design.json $(METAL1_BENCH_OUT)/$(1)/design.json \
+	    --clock clk_core --period-ns $(FAST_PERIOD_NS) >> $(METAL1_BENCH_OUT)/$(1).log
+	! python3 $(METAL1_BENCH_OUT)/$(1)/src/tb/run_bench.py "$(SIM4_COMMAND)" $(ECO_LAG_CHECK) \
+	    --design $(METAL1_BENCH_OUT)/$(1)/design.json --out $(METAL1_BENCH_OUT)/$(1)/four-state --jobs 1 \
+	    --only test=$(3) >> $(METAL1_BENCH_OUT)/$(1).log
+endef
+
+METAL1_FAILS := bench-metal1-saturated-low-fails bench-metal1-without-bit0-fails bench-metal1-id-fails
+.PHONY: $(METAL1_FAILS)
+
+bench-metal1-fails: $(METAL1_FAILS)
+
+# With STATUS bit 6 held low, the saturation case's count of 732 must read as a clear bit
+bench-metal1-saturated-low-fails:
+	$(call metal1_bad_run,saturated-low,status_saturated_low.patch,saturation)
+	grep -E -x 'BENCH FAIL: [0-9.]+ ns: STATUS after the saturation case: read 0x00000001, expected 0x00000041 \(mask 0xffffffff\)' \
+	    $(METAL1_BENCH_OUT)/saturated-low/four-state/logs/test-saturation.log
+
+# With the count's lowest bit left out of the OR, the single-lane case's count of one must read as a clear bit, while
+# the saturation case's larger count alone would not show it
+bench-metal1-without-bit0-fails:
+	$(call metal1_bad_run,without-bit0,status_saturated_without_bit0.patch,saturation)
+	grep -E -x 'BENCH FAIL: [0-9.]+ ns: STATUS after the single-lane case: read 0x00000001, expected 0x00000041 \(mask 0xffffffff\)' \
+	    $(METAL1_BENCH_OUT)/without-bit0/four-state/logs/test-saturation.log
+	! grep 'STATUS after the saturation case' $(METAL1_BENCH_OUT)/without-bit0/four-state/logs/test-saturation.log
+
+# With the ID at revision 1, the register test must read the old ID
+bench-metal1-id-fails:
+	$(call metal1_bad_run,id,id_revision_1.patch,apb)
+	grep -E -x 'BENCH FAIL: [0-9.]+ ns: ID: read 0x53444201, expected 0x53444202 \(mask 0xffffffff\)' \
+	    $(METAL1_BENCH_OUT)/id/four-state/logs/test-apb.log
