@@ -8,6 +8,8 @@ EQUIV := eqcheck
 TOOL_THREADS := 8
 # A layout script of our own in one session: $(PNR_SCRIPT) SCRIPT.tcl
 PNR_SCRIPT = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
+# Procs over the layout tool's own commands, which the stages source where OpenROAD has no command
+export LAYOUT_HOOKS := tools/hooks.tcl
 
 # Four-state simulation of the bench: a file list and plusargs follow; a random start state for a seed
 SIM4_COMMAND := $(SIM) sim --seed 1
