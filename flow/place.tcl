@@ -11,6 +11,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -random_seed 1
 estimate_parasitics -placement
 
+# Spare clusters and the ID bits' tie pairs, placed by query ahead of repair and legalization
+if {[setting spares 0]} {
+    source [file dirname [info script]]/spare.tcl
+    estimate_parasitics -placement
+}
+
 # Port buffers at the pins, ahead of repair
 # The clock ports get the trees' root buffers instead, and the scan pins are buffered when the chains are stitched.
 buffer_ports

@@ -119,6 +119,17 @@ foreach net [$block getNets] {
     }
 }
 
+# The spare flops' SI pins leave their cluster's held tie net here, which is held again once they are stitched.
+set spare_tie_nets {}
+if {[setting spares 0]} {
+    foreach net [$block getNets] {
+        if {[string match spare_*_tie_net_* [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend spare_tie_nets $net
+        }
+    }
+}
+
 # Stitch: scan_in, SI to QN along the chain, scan_out
 set report [open $reports/chains.rpt w]
 puts $report [format "%-5s %-7s %6s %10s  %s" chain clock length inversions "first .. last"]
@@ -160,6 +171,9 @@ foreach chain $chains {
     incr index
 }
 close $report
+foreach net $spare_tie_nets {
+    $net setDoNotTouch 1
+}
 
 # Port buffers on the scan pins, which had no load or driver of their own when placement buffered the others
 for {set index 0} {$index < [llength $chains]} {incr index} {
