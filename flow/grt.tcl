@@ -28,6 +28,16 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2-M7 0.3
+
+# Nets that a metal-only change may touch keep to the layers that it may redraw. The range is stored with each net
+# in the database, and nets behind new buffers take it over, so the later stages keep it.
+set change_layers [setting change_layers {}]
+if {[llength $change_layers]} {
+    source [file dirname [info script]]/change_nets.tcl
+    source $::env(LAYOUT_HOOKS)
+    hold_change_nets $change_layers
+}
+
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -allow_congestion \
     -guide_file $reports/guides.txt
 
@@ -42,6 +52,9 @@ detailed_placement
 check_placement
 
 # The repair moved and added cells, so their nets are routed again.
+if {[llength $change_layers]} {
+    hold_change_nets $change_layers
+}
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -allow_congestion \
     -guide_file $reports/guides.txt
 estimate_parasitics -global_routing
