@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Spare cells of a routed sdb layout (DEF) against the plan: mix by cluster, count, reach, scan chains, and the
+layers of the nets that a metal-only change may touch."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+import numpy
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "flow"))
+from check_floorplan import Layout, ScanChains  # noqa: E402
+from layout_picture import master_pins, master_sizes, unescape  # noqa: E402
+
+REACH_UM = 25.0
+SHARE = 0.01
+BALANCE = 1.02
+CHANGE_LAYERS_ABOVE = {"M6", "M7"}
+SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTERS = re.compile(r"^u_(core|apb)_regs\.")
+SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
+SETTING = re.compile(r"^\s*set grade\((\w+)\) (\{[^}]*\}|\S+)", re.M)
+
+
+def read_settings(path):
+    """The spare settings of a flow settings file, and the cluster mix that they give (type: master, count)."""
+    values = {name: value.strip("{}").split() for name, value in SETTING.findall(open(path).read())}
+    missing = [name for name in ("spare_mix", "spare_pitch", "spare_gate_vt", "spare_flop", "spare_flops",
+                                 "spare_tie", "spare_ties") if name not in values]
+    if missing:
+        sys.exit(f"{path}: no setting {', '.join(missing)}")
+    mix = {}
+    words = values["spare_mix"]
+    for index in range(0, len(words), 3):
+        kind, cell, count = words[index:index + 3]
+        mix[kind] = (f"{cell}_ASAP7_75t_{values['spare_gate_vt'][0]}", int(count))
+    mix["flop"] = (values["spare_flop"][0], int(values["spare_flops"][0]))
+    mix["tie"] = (values["spare_tie"][0], int(values["spare_ties"][0]))
+    return mix, float(values["spare_pitch"][0])
+
+
+class RoutedLayout(Layout):
+    """The floorplan check's layout, with each signal net's use and routed layers."""
+
+    def __init__(self, path):
+        self.net_use = {}
+        self.net_layers = {}
+        super().__init__(path)
+
+    def take(self, section, entry):
+        super().take(section, entry)
+        if section == "NETS":
+            name = entry.split()[1]
+            use = re.search(r"\+ USE (\w+)", entry)
+            self.net_use[name] = use.group(1) if use else "SIGNAL"
+            layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d)", entry))
+            for low, high in re.findall(r"\bVIA(\d)(\d)\b", entry):
+                layers |= {f"M{low}", f"M{high}"}
+            self.net_layers[name] = layers
+
+
+def change_nets(layout, pins):
+    """Spare tie nets, the ID pairs' nets, and the nets of the core and APB registers with the logic cones that feed
+    them, back to registers and ports."""
+    masters = {name: master for name, (master, place) in layout.components.items()}
+    sequential = {master for master, directions in pins.items() if "CLK" in directions or "clk" in directions
+                  or master.startswith("fakeregfile")}
+    net_of = {}
+    for net, connections in layout.connections.items():
+        for cell, pin in connections:
+            if cell in masters:
+                net_of[(cell, pin)] = net
+
+    def signal(net):
+        return net is not None and layout.net_use.get(net) == "SIGNAL"
+
+    nets, pending = set(), []
+    for cell, master in masters.items():
+        plain = unescape(cell)
+        tie = master.startswith("TIE") and (plain.startswith("spare_") or "g_id[" in plain)
+        register = REGISTERS.match(plain)
+        if not tie and not register:
+            continue
+        for pin, direction in pins.get(master, {}).items():
+            net = net_of.get((cell, pin))
+            if pin in SKIPPED_PINS or not signal(net) or net in nets:
+                continue
+            nets.add(net)
+            if register and direction == "INPUT":
+                pending.append(net)
+    while pending:
+        net = pending.pop()
+        for cell, pin in layout.connections.get(net, []):
+            master = masters.get(cell)
+            if master is None or master in sequential or pins.get(master, {}).get(pin) != "OUTPUT":
+                continue
+            for before_pin, direction in pins[master].items():
+                before = net_of.get((cell, before_pin))
+                if direction == "INPUT" and signal(before) and before not in nets:
+                    nets.add(before)
+                    pending.append(before)
+    return nets
+
+
+def stitched_lengths(path):
+    """Length of each chain by index, from the stitch stage's chain report."""
+    lengths = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0].isdigit():
+            lengths[int(words[0])] = int(words[2])
+    if not lengths:
+        sys.exit(f"{path}: no chains")
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", help="routed layout")
+    parser.add_argument("chains", help="chain report of the stitch stage")
+    parser.add_argument("settings", help="flow settings with the spare mix and grid")
+    args = parser.parse_args()
+
+    mix, pitch = read_settings(args.settings)
+    layout = RoutedLayout(args.def_file)
+    sizes = master_sizes()
+    pins = master_pins()
+    failures = []
+
+    def check(ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            failures.append(text)
+
+    # Spares by cluster and type
+    clusters = collections.defaultdict(collections.Counter)
+    spares, logic, wrong = [], [], []
+    for name, (master, place) in layout.components.items():
+        if not STANDARD_CELL.search(master) or PHYSICAL.match(master) or place is None:
+            continue
+        width, height = sizes[master]
+        centre = (place[0] + width / 2, place[1] + height / 2)
+        match = SPARE.match(unescape(name))
+        if match:
+            cluster, kind = int(match.group(1)), match.group(2)
+            if master != mix.get(kind, (None, 0))[0]:
+                wrong.append(f"{unescape(name)} {master}")
+            clusters[cluster][kind] += 1
+            if kind != "tie":
+                spares.append(centre)
+        else:
+            logic.append(centre)
+
+    check(not wrong, "every spare of the plan's cell" + (f" (not {', '.join(wrong[:3])})" if wrong else ""))
+    grid = round(layout.width / pitch) * round(layout.height / pitch)
+    check(len(clusters) == grid, f"{len(clusters)} spare clusters, one on each of {grid} grid points")
+    wanted = {kind: count for kind, (master, count) in mix.items()}
+    short = [f"c{cluster:02d}" for cluster, counts in sorted(clusters.items()) if counts != wanted]
+    check(not short, "every cluster holds " + ", ".join(f"{count} {kind}" for kind, count in wanted.items())
+          + (f" (not {', '.join(short)})" if short else ""))
+    totals = collections.Counter()
+    for counts in clusters.values():
+        totals.update(counts)
+    print("note  by type: " + ", ".join(f"{totals[kind]} {kind}" for kind in wanted))
+
+    # Count against the logic
+    check(len(spares) >= SHARE * len(logic), f"{len(spares)} spare gates and flops, {len(spares) / len(logic):.2%} "
+          f"of {len(logic)} logic cells (at least {SHARE:.0%})")
+
+    # Reach: Manhattan distance from each logic cell's centre to the nearest spare
+    targets = numpy.array(spares)
+    cells = numpy.array(logic)
+    nearest = numpy.empty(len(cells))
+    for start in range(0, len(cells), 2048):
+        block = cells[start:start + 2048]
+        distance = numpy.abs(block[:, None, 0] - targets[None, :, 0]) + numpy.abs(block[:, None, 1] - targets[None, :, 1])
+        nearest[start:start + 2048] = distance.min(axis=1)
+    worst = int(numpy.argmax(nearest))
+    check(nearest[worst] <= REACH_UM, f"largest distance to a spare {nearest[worst]:.1f} um, from the cell at "
+          f"{cells[worst][0]:.1f} {cells[worst][1]:.1f} um (at most {REACH_UM:g} um)")
+
+    # Scan chains of the spare flops
+    scan = {name for name, (master, place) in layout.components.items() if master.startswith("SDFH")}
+    chains = ScanChains(layout, scan)
+    stitched = stitched_lengths(args.chains)
+    core, held = [], set()
+    for index in sorted(stitched):
+        net = next((net for net, connections in layout.connections.items()
+                    if ("PIN", f"scan_in[{index}]") in connections), None)
+        flops, end = chains.walk(net) if net else ([], None)
+        clocks = {chains.clock_of(flop) for flop in flops}
+        check(len(flops) == stitched[index] and end == f"scan_out[{index}]",
+              f"chain {index}: {len(flops)} flops from scan_in[{index}] to {end}, {stitched[index]} stitched")
+        if clocks == {"clk_core"}:
+            core.append(len(flops))
+            held.update(flops)
+    spare_flops = {name for name in scan if (match := SPARE.match(unescape(name))) and match.group(2) == "flop"}
+    outside = sorted(spare_flops - held)
+    check(spare_flops and not outside, f"{len(spare_flops) - len(outside)} of {len(spare_flops)} spare flops in "
+          f"clk_core chains" + (f" (not {', '.join(outside[:3])})" if outside else ""))
+    check(core and max(core) <= BALANCE * min(core),
+          f"{len(core)} clk_core chains of {min(core or [0])} to {max(core or [0])} flops within {BALANCE - 1:.0%}")
+
+    # Layers of the nets that a metal-only change may touch
+    nets = change_nets(layout, pins)
+    routed = [net for net in nets if layout.net_layers.get(net)]
+    high = sorted(net for net in nets if layout.net_layers.get(net, set()) & CHANGE_LAYERS_ABOVE)
+    check(routed, f"{len(routed)} of {len(nets)} nets that a metal change may touch are routed")
+    check(not high, f"{len(high)} of them with wire on {' or '.join(sorted(CHANGE_LAYERS_ABOVE))}"
+          + (f" ({', '.join(high[:3])})" if high else ""))
+
+    print(f"{len(failures)} failed" if failures else "spare checks passed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
