@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan picture of the routed layout: cell density, register files named by unit, and the pins by edge.
-On an ECO's layout it also marks the ECO's cells and draws the routed wires between two groups of registers."""
+On an ECO's layout it also marks the ECO's cells and draws the routed wires between two groups of registers, and on
+the spare-cell base it marks the spares by kind."""
 
 import argparse
 import collections
@@ -37,81 +38,28 @@ def macro_label(role):
 ECO_KINDS = (("new flops", 0xffd400, 1.8), ("gates", 0xff7f00, 1.0), ("placement repair buffers", 0x00b3b3, 1.0),
              ("post-route repair buffers", 0x8e44ad, 1.0))
 WIRE_COLOUR = 0xd7191c
-WIRE_WIDTH = 0.3
+
+# Spare cells by kind, from the type in their names (spare_cNN_TYPE_K), each with its colour, and the ID bits' tie
+# pairs with their marker size in um. A cluster is drawn magnified about its centre, so that its cells show.
+SPARE_KINDS = (("inverters", ("invx2", "invx4"), 0x1b9e77), ("NAND2, NOR2", ("nand2", "nor2"), 0xd95f02),
+               ("NAND4, NOR4", ("nand4", "nor4"), 0x7570b3), ("AOI22, OAI22, AO22", ("aoi22", "oai22", "ao22"), 0xe7298a),
+               ("XOR2", ("xor2",), 0x66a61e), ("buffers", ("bufx4", "bufx8"), 0xe6ab02), ("scan flops", ("flop",), 0xa6761d),
+               ("tie cells", ("tie",), 0x999999), ("ID tie pairs", (), 0xd7191c))
+SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_\d+$")
+ID_PAIR = re.compile(r"g_id\[\d+\]")
+CLUSTER_SCALE = 3.0
+ID_PAIR_SIZE = 0.9
 
 
-def eco_kind(name, new_flops, prefix):
-    if name in new_flops:
-        return "new flops"
-    if name.startswith(prefix + "place_repair_"):
-        return "placement repair buffers"
-    if name.startswith(prefix + "repair_"):
-        return "post-route repair buffers"
-    if name.startswith(prefix):
-        return "gates"
+def spare_kind(name, master):
+    """Kind of a spare cell and its cluster, or of an ID tie cell (cluster None), else None."""
+    match = SPARE_NAME.match(name)
+    if match:
+        kind = next((kind for kind, types, colour in SPARE_KINDS if match.group(2) in types), None)
+        return kind and (kind, int(match.group(1)))
+    if master.startswith("TIE") and ID_PAIR.search(name):
+        return "ID tie pairs", None
     return None
-
-
-def read_new_flops(path):
-    """Names of the new flops in the ECO's flop list, whose first column is the DEF's escaped name."""
-    names = set()
-    with open(path) as stream:
-        header = stream.readline().split()
-        if header[:1] != ["flop"]:
-            raise SystemExit(f"{path}: not a list of new flops")
-        for line in stream:
-            if line.strip():
-                names.add(line.split()[0].replace("\\", ""))
-    if not names:
-        raise SystemExit(f"{path}: no new flops")
-    return names
-
-
-def wires_between(nets, components, sources, sinks):
-    """Nets on the paths from the outputs of the source registers through logic alone to a D pin of a sink
-    register, and the sink registers that they reach."""
-    pins = master_pins()
-    master = {name: cell for name, cell, *_ in components}
-    sequential = {cell for cell, directions in pins.items() if any(pin.lower().endswith("clk") for pin in directions)}
-    net_of = {}
-    for net, (connections, _) in nets.items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
-
-    def outputs(instance):
-        directions = pins.get(master.get(instance), {})
-        return [net_of[(instance, pin)] for pin, direction in directions.items()
-                if direction == "OUTPUT" and (instance, pin) in net_of]
-
-    starts = [net for name in master if fnmatch.fnmatchcase(name, sources) for net in outputs(name)]
-    following = collections.defaultdict(set)
-    reached, ends, pending = set(starts), set(), list(starts)
-    reached_sinks = set()
-    while pending:
-        net = pending.pop()
-        for instance, pin in nets[net][0]:
-            if fnmatch.fnmatchcase(instance, sinks) and pin == "D":
-                ends.add(net)
-                reached_sinks.add(instance)
-            elif master.get(instance) not in sequential and pins.get(master.get(instance), {}).get(pin) == "INPUT":
-                for after in outputs(instance):
-                    following[net].add(after)
-                    if after not in reached:
-                        reached.add(after)
-                        pending.append(after)
-
-    # Keep the nets from which a sink is reached
-    leading = collections.defaultdict(set)
-    for net, afters in following.items():
-        for after in afters:
-            leading[after].add(net)
-    on_path, pending = set(ends), list(ends)
-    while pending:
-        for before in leading[pending.pop()]:
-            if before not in on_path:
-                on_path.add(before)
-                pending.append(before)
-    return on_path, reached_sinks
 
 
 def main():
@@ -123,6 +71,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="name prefix of the ECO's other cells")
     parser.add_argument("--wire-from", help="registers whose routed wires to the --wire-to registers are drawn")
     parser.add_argument("--wire-to")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells and the ID tie pairs by kind")
     args = parser.parse_args()
     if bool(args.wire_from) != bool(args.wire_to):
         parser.error("--wire-from and --wire-to go together")
@@ -154,6 +103,9 @@ def main():
     shades = [canvas.layer(colour) for colour in ramp((0xf2f4f8, 0x4a6b96), LEVELS)]
     macro_fill = canvas.layer(0xf6d9a8)
     outline = canvas.layer(0x000000, filled=False, width=1)
+    if args.spares:
+        spare_layers = {kind: canvas.layer(colour) for kind, types, colour in SPARE_KINDS}
+        spare_outline = canvas.layer(0x000000, filled=False, width=1)
     if args.new_flops or args.wire_from:
         wire_layer = canvas.layer(WIRE_COLOUR)
         kind_layers = {kind: canvas.layer(colour) for kind, colour, size in reversed(ECO_KINDS)}
@@ -218,6 +170,41 @@ def main():
         print("cells: " + ", ".join(f"{counts[kind]} {kind}" for kind, colour, size in ECO_KINDS))
         legend = [(kind_layers[kind], size, f"{kind} ({counts[kind]})", False)
                   for kind, colour, size in ECO_KINDS] + legend
+
+    if args.spares:
+        counts = collections.Counter()
+        clusters = collections.defaultdict(list)
+        for name, master, x, y, orientation in components:
+            found = spare_kind(name, master)
+            if found is None:
+                continue
+            kind, cluster = found
+            cell_width, cell_height = sizes[master]
+            counts[kind] += 1
+            if cluster is None:
+                middle_x, middle_y = x + cell_width / 2, y + cell_height / 2
+                half = ID_PAIR_SIZE / 2
+                canvas.box(spare_layers[kind], middle_x - half, middle_y - half, middle_x + half, middle_y + half)
+            else:
+                clusters[cluster].append((kind, x, y, cell_width, cell_height))
+        if not clusters:
+            raise SystemExit(f"no spare cells in {args.def_file}")
+        for cells in clusters.values():
+            centre_x = numpy.mean([x + cell_width / 2 for kind, x, y, cell_width, cell_height in cells])
+            centre_y = numpy.mean([y + cell_height / 2 for kind, x, y, cell_width, cell_height in cells])
+            boxes = []
+            for kind, x, y, cell_width, cell_height in cells:
+                box = (centre_x + (x - centre_x) * CLUSTER_SCALE, centre_y + (y - centre_y) * CLUSTER_SCALE,
+                       centre_x + (x + cell_width - centre_x) * CLUSTER_SCALE,
+                       centre_y + (y + cell_height - centre_y) * CLUSTER_SCALE)
+                canvas.box(spare_layers[kind], *box)
+                boxes.append(box)
+            canvas.box(spare_outline, min(box[0] for box in boxes), min(box[1] for box in boxes),
+                       max(box[2] for box in boxes), max(box[3] for box in boxes))
+        print(f"spares: {len(clusters)} clusters, "
+              + ", ".join(f"{counts[kind]} {kind}" for kind, types, colour in SPARE_KINDS))
+        legend += [(spare_layers[kind], 1.0, f"{kind} ({counts[kind]})", False) for kind, types, colour in SPARE_KINDS]
+        legend.append((spare_outline, 1.0, f"clusters at {CLUSTER_SCALE:g} times their size ({len(clusters)})", False))
 
     # Units at the mean place of their named cells, which are mostly registers, kept inside the die and clear of
     # the register files
