@@ -42,6 +42,7 @@ include checks.mk
 include signoff.mk
 include eco.mk
 include fast.mk
+include spare.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -74,11 +75,12 @@ pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pi
 taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
 pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
-place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/platform.tcl $(SDC_FILES)
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/spare.tcl flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
-grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
+grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/change_nets.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/reports.tcl \
+    flow/repair.tcl $(SDC_FILES)
 drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
@@ -225,15 +227,17 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	test -s $(FLOW_DIR)/place/sdb.png
 
 # Floorplan of the routed layout: cell density, register files by unit and pins by edge. On the ECO's layout it
-# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata.
+# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata, and on the spare-cell
+# base it marks the spares by kind.
 floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
 
 FLOORPLAN_PICTURE_ECO = $(if $(filter $(ECO_DIR),$(FLOW_DIR)),--new-flops $(ECO_DIR)/drt/flops.rpt \
     --wire-from 'u_core_regs.saturated_count[*' --wire-to 'u_core_regs.rsp_rdata[*')
+FLOORPLAN_PICTURE_SPARES = $(if $(filter $(SPARE_DIR),$(FLOW_DIR)),--spares)
 
 $(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
 	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@ \
-	    $(FLOORPLAN_PICTURE_ECO)
+	    $(FLOORPLAN_PICTURE_ECO) $(FLOORPLAN_PICTURE_SPARES)
 
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)

@@ -1,0 +1,51 @@
+# Release 1.3: the spare-cell base sdb_spare. The base's sources (make spare-src) laid out anew under build/spare
+# in release 1.0's outline and pins, with the 1.5 GHz grade's settings and the spare stage (flow/settings/spare.tcl).
+
+SPARE_DIR ?= build/spare
+SPARE_PERIOD_PS := 666.6
+SPARE_SETTINGS ?= flow/settings/spare.tcl
+SPARE_SOURCES ?= spare-src
+SPARE_STAGES := floorplan macros pins taps pdn scan place stitch cts grt drt eco finish
+SPARE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_DIR) SYNTH_SOURCES="$(SPARE_SYNTH_SOURCES)" \
+    CORE_PERIOD_PS=$(SPARE_PERIOD_PS) FLOW_SETTINGS=$(SPARE_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
+
+.PHONY: spare $(addprefix spare-,$(SPARE_STAGES)) spare-reset-ports spare-path-classes spare-floorplan-picture \
+    spare-check spare-check-fails spare-checks
+
+# Each stage of the base's layout: make spare-place, spare-grt, spare (to the GDS)
+$(addprefix spare-,$(SPARE_STAGES)): spare-%: $(SPARE_SOURCES) register-file-views
+	$(MAKE) --no-print-directory $(ECO_START_DIR)/floorplan/plan.tcl
+	$(SPARE_MAKE) $*
+
+spare: spare-finish
+
+spare-reset-ports spare-path-classes spare-floorplan-picture: spare-%: spare
+	$(SPARE_MAKE) $*
+
+# Spares by cluster and type, their reach, their chains and the layers of the nets that a metal change may touch
+spare-check: spare
+	$(PYTHON) scripts/spare_check.py $(SPARE_DIR)/route/sdb_final.def $(SPARE_DIR)/stitch/chains.rpt $(SPARE_SETTINGS)
+
+# A small layout whose south-west cluster is left out must fail on the cluster count and on the reach alone
+spare-check-fails:
+	@mkdir -p $(CHECKS_OUT)/spare_bad
+	$(PYTHON) tests/cases/spare_cluster_removed.py $(SPARE_SETTINGS) $(CHECKS_OUT)/spare_bad
+	! $(PYTHON) scripts/spare_check.py $(CHECKS_OUT)/spare_bad/sdb.def $(CHECKS_OUT)/spare_bad/chains.rpt \
+	    $(SPARE_SETTINGS) > $(CHECKS_OUT)/spare_bad.log
+	grep -x 'FAIL  5 spare clusters, one on each of 6 grid points' $(CHECKS_OUT)/spare_bad.log
+	grep -x 'FAIL  largest distance to a spare 43.7 um, from the cell at 1.2 1.3 um (at most 25 um)' \
+	    $(CHECKS_OUT)/spare_bad.log
+	grep -x '2 failed' $(CHECKS_OUT)/spare_bad.log
+
+# The own checks of the sign-off on the base's layout. Every check runs, and the target fails if any failed.
+SPARE_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
+    slvt-share-routed reset-ports spare-check
+SPARE_CHECKS_OUT ?= $(SPARE_DIR)/checks
+spare-checks: spare
+	@mkdir -p $(SPARE_CHECKS_OUT)
+	@rm -f $(SPARE_CHECKS_OUT)/status.txt
+	@for target in $(SPARE_CHECKS); do \
+	  $(SPARE_MAKE) $$target CHECKS_OUT=$(SPARE_CHECKS_OUT) > $(SPARE_CHECKS_OUT)/$$target.log 2>&1; \
+	  echo "$$target $$?" >> $(SPARE_CHECKS_OUT)/status.txt; \
+	done
+	$(PYTHON) scripts/step_status.py $(SPARE_CHECKS_OUT)/status.txt --config sdb_spare
