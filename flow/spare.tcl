@@ -44,127 +44,161 @@ proc master_of {name} {
     return $master
 }
 
-# Cluster contents
-set mix [setting spare_mix {}]
+# Cluster contents: the gates of the mix at the gates' threshold, and the scan flops. The clusters nearest to the
+# core and APB registers take the counts of the register mix in place of the mix's own.
 set gate_vt [setting spare_gate_vt SL]
 set flop_master [master_of [setting spare_flop SDFHx1_ASAP7_75t_R]]
 set tie_master [master_of [setting spare_tie TIELOx1_ASAP7_75t_R]]
 set ties [setting spare_ties 2]
-set cells {}
-foreach {type cell count} $mix {
-    for {set k 0} {$k < $count} {incr k} {
-        lappend cells [list $type $k [master_of ${cell}_ASAP7_75t_$gate_vt]]
+proc cluster_cells {counts} {
+    set cells {}
+    foreach {type cell count} [setting spare_mix {}] {
+        if {[dict exists $counts $type]} {
+            set count [dict get $counts $type]
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            lappend cells [list $type $k [master_of ${cell}_ASAP7_75t_$::gate_vt]]
+        }
     }
+    for {set k 0} {$k < [setting spare_flops 0]} {incr k} {
+        lappend cells [list flop $k $::flop_master]
+    }
+    if {![llength $cells]} {
+        error "spare: the spare_mix setting names no cells"
+    }
+    return $cells
 }
-for {set k 0} {$k < [setting spare_flops 0]} {incr k} {
-    lappend cells [list flop $k $flop_master]
-}
-if {![llength $cells]} {
-    error "spare: the spare_mix setting names no cells"
-}
+set plain_cells [cluster_cells {}]
+set register_cells [cluster_cells [setting spare_register_mix {}]]
 set row_height [expr {[$tie_master getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set block_width [setting spare_cluster_width 4.0]
 set half_width [expr {$block_width / 2.0}]
 
-set clock_net [[$block findBTerm clk_core] getNet]
-set enable_net [[$block findBTerm scan_en] getNet]
-
-# Grid points at the middle of each pitch, row by row from the south-west corner
+# Cluster points at the middle of each pitch, row by row from the south-west corner. A point on a register file or
+# its halo has no rows: the cluster goes to the nearest row stretch.
 set pitch [setting spare_pitch 24.0]
-set columns [expr {round($die_width / $pitch)}]
-set grid_rows [expr {round($die_height / $pitch)}]
-set report [open $reports/spares.rpt w]
-puts $report [format "%-7s %7s %7s  %7s %7s %7s  %s" cluster grid_x grid_y x y moved cells]
-set cluster 0
-set moved_count 0
-for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set grid_x [expr {($column + 0.5) * $pitch}]
-        set grid_y [expr {($grid_row + 0.5) * $pitch}]
-
-        # A point on a register file or its halo has no rows: the cluster goes to the nearest row stretch.
+set points {}
+for {set grid_y [expr {$pitch / 2}]} {$grid_y < $die_height} {set grid_y [expr {$grid_y + $pitch}]} {
+    for {set grid_x [expr {$pitch / 2}]} {$grid_x < $die_width} {set grid_x [expr {$grid_x + $pitch}]} {
         lassign [nearest_row_point $grid_x $grid_y $half_width] distance x y
         if {$distance eq ""} {
             error "spare: no row holds a cluster near $grid_x $grid_y"
         }
-        set moved [expr {abs($x - $grid_x) > $site_width ? $distance : 0.0}]
-        if {$moved > 0} {
-            incr moved_count
-        }
-
-        # Tie cells, each holding the inputs of the cells that it takes, the fewest pins first
-        set prefix [format "spare_c%02d" $cluster]
-        set tie_nets {}
-        set tie_pins {}
-        set placed {}
-        for {set k 0} {$k < $ties} {incr k} {
-            set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$k]
-            set net [odb::dbNet_create $block ${prefix}_tie_net_$k]
-            [$tie findITerm L] connect $net
-            lappend tie_nets $net
-            lappend tie_pins 0
-            lappend placed $tie
-        }
-        foreach item $cells {
-            lassign $item type k master
-            set inst [odb::dbInst_create $block $master ${prefix}_${type}_$k]
-            set least [lsearch -exact $tie_pins [tcl::mathfunc::min {*}$tie_pins]]
-            set net [lindex $tie_nets $least]
-            set pins 0
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                switch [[$iterm getMTerm] getName] {
-                    CLK { $iterm connect $clock_net }
-                    SE { $iterm connect $enable_net }
-                    default {
-                        $iterm connect $net
-                        incr pins
-                    }
-                }
-            }
-            lset tie_pins $least [expr {[lindex $tie_pins $least] + $pins}]
-            lappend placed $inst
-        }
-
-        # Rows of at most the block width, centred on the point; legalization takes them from here
-        set total 0.0
-        foreach inst $placed {
-            set total [expr {$total + [[$inst getMaster] getWidth] / double($dbu)}]
-        }
-        set line_count [expr {int(ceil($total / $block_width))}]
-        set left [expr {$x - $half_width}]
-        set cursor 0.0
-        set line 0
-        foreach inst $placed {
-            set cell_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-            if {$cursor + $cell_width > $block_width} {
-                set cursor 0.0
-                incr line
-            }
-            set cell_x [expr {$left + round($cursor / $site_width) * $site_width}]
-            set cell_y [expr {$y - $row_height / 2.0 + ($line - $line_count / 2) * $row_height}]
-            put $inst $cell_x $cell_y
-            set cursor [expr {$cursor + $cell_width}]
-        }
-
-        # Gates and tie nets are held from every repair. The flops stay free, since the tree builder must take them.
-        foreach inst $placed {
-            if {[$inst getMaster] ne $flop_master} {
-                $inst setDoNotTouch 1
-            }
-        }
-        foreach net $tie_nets {
-            $net setDoNotTouch 1
-        }
-        puts $report [format "%-7s %7.1f %7.1f  %7.1f %7.1f %7.1f  %d" $prefix $grid_x $grid_y $x $y $moved \
-            [llength $placed]]
-        incr cluster
+        lappend points [list $grid_x $grid_y $x $y [expr {abs($x - $grid_x) > $site_width ? $distance : 0.0}]]
     }
 }
+
+# Clusters nearest to a register of the core or APB registers
+set register_clusters [dict create]
+set patterns [setting spare_register_cells {}]
+foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+        set matched [expr {$matched || [string match $pattern [$inst getName]]}]
+    }
+    if {!$matched} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set best {}
+    set index 0
+    foreach point $points {
+        set distance [expr {abs([lindex $point 2] - $x) + abs([lindex $point 3] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index]
+        }
+        incr index
+    }
+    dict set register_clusters [lindex $best 1] 1
+}
+
+set clock_net [[$block findBTerm clk_core] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set report [open $reports/spares.rpt w]
+puts $report [format "%-9s %7s %7s  %7s %7s %7s  %5s  %s" cluster grid_x grid_y x y moved cells mix]
+set cluster 0
+set moved_count 0
+set spare_count 0
+foreach point $points {
+    lassign $point grid_x grid_y x y moved
+    if {$moved > 0} {
+        incr moved_count
+    }
+    set cells [expr {[dict exists $register_clusters $cluster] ? $register_cells : $plain_cells}]
+
+    # Tie cells, each holding the inputs of the cells that it takes, the fewest pins first
+    set prefix [format "spare_c%02d" $cluster]
+    set tie_nets {}
+    set tie_pins {}
+    set placed {}
+    for {set k 0} {$k < $ties} {incr k} {
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$k]
+        set net [odb::dbNet_create $block ${prefix}_tie_net_$k]
+        [$tie findITerm L] connect $net
+        lappend tie_nets $net
+        lappend tie_pins 0
+        lappend placed $tie
+    }
+    foreach item $cells {
+        lassign $item type k master
+        set inst [odb::dbInst_create $block $master ${prefix}_${type}_$k]
+        set least [lsearch -exact $tie_pins [tcl::mathfunc::min {*}$tie_pins]]
+        set net [lindex $tie_nets $least]
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            switch [[$iterm getMTerm] getName] {
+                CLK { $iterm connect $clock_net }
+                SE { $iterm connect $enable_net }
+                default {
+                    $iterm connect $net
+                    incr pins
+                }
+            }
+        }
+        lset tie_pins $least [expr {[lindex $tie_pins $least] + $pins}]
+        lappend placed $inst
+    }
+
+    # Rows of at most the block width, centred on the point; legalization takes them from here
+    set total 0.0
+    foreach inst $placed {
+        set total [expr {$total + [[$inst getMaster] getWidth] / double($dbu)}]
+    }
+    set line_count [expr {int(ceil($total / $block_width))}]
+    set left [expr {$x - $half_width}]
+    set cursor 0.0
+    set line 0
+    foreach inst $placed {
+        set cell_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        if {$cursor + $cell_width > $block_width} {
+            set cursor 0.0
+            incr line
+        }
+        set cell_x [expr {$left + round($cursor / $site_width) * $site_width}]
+        set cell_y [expr {$y - $row_height / 2.0 + ($line - $line_count / 2) * $row_height}]
+        put $inst $cell_x $cell_y
+        set cursor [expr {$cursor + $cell_width}]
+    }
+
+    # Gates and tie nets are held from every repair. The flops stay free, since the tree builder must take them.
+    foreach inst $placed {
+        if {[$inst getMaster] ne $flop_master} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+    puts $report [format "%-9s %7.1f %7.1f  %7.1f %7.1f %7.1f  %5d  %s" $prefix $grid_x $grid_y $x $y $moved \
+        [llength $placed] [expr {$cells eq $register_cells ? "register" : "plain"}]]
+    incr spare_count [expr {[llength $placed] - $ties}]
+    incr cluster
+}
 close $report
-puts [format "spare: %d clusters of %d cells on a %.0f um grid, %d moved off register files" $cluster \
-    [expr {[llength $cells] + $ties}] $pitch $moved_count]
+puts [format "spare: %d clusters on a %.0f um grid, %d of them by the core and APB registers, %d spares, %d moved off\
+    register files" $cluster $pitch [dict size $register_clusters] $spare_count $moved_count]
 
 # ID bits: each tie pair beside the gate that reads its bit
 set pairs [dict create]

@@ -27,6 +27,10 @@ set grade(spare_mix) {
     bufx8 BUFx8 1
 }
 set grade(spare_flops) 2
+# The clusters nearest to the core and APB registers hold four NAND4 and four NOR4, so that an OR of a whole counter
+# finds its first level within reach of every bit.
+set grade(spare_register_cells) {u_core_regs.* u_apb_regs.*}
+set grade(spare_register_mix) {nand4 4 nor4 4}
 set grade(id_bits) 32
 
 # Global route
