@@ -4,6 +4,8 @@ layers of the nets that a metal-only change may touch."""
 
 import argparse
 import collections
+import fnmatch
+import math
 import os
 import re
 import sys
@@ -23,15 +25,18 @@ SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTERS = re.compile(r"^u_(core|apb)_regs\.")
+COUNTER = re.compile(r"^(u_core_regs\.\w+_count)\[\d+\]")
 SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
 SETTING = re.compile(r"^\s*set grade\((\w+)\) (\{[^}]*\}|\S+)", re.M)
 
 
 def read_settings(path):
-    """The spare settings of a flow settings file, and the cluster mix that they give (type: master, count)."""
+    """The spare settings of a flow settings file: the cluster mix (type: master, count), the register clusters' mix,
+    the patterns of the registers that those clusters serve, and the grid's pitch."""
     values = {name: value.strip("{}").split() for name, value in SETTING.findall(open(path).read())}
     missing = [name for name in ("spare_mix", "spare_pitch", "spare_gate_vt", "spare_flop", "spare_flops",
-                                 "spare_tie", "spare_ties") if name not in values]
+                                 "spare_tie", "spare_ties", "spare_register_mix", "spare_register_cells")
+               if name not in values]
     if missing:
         sys.exit(f"{path}: no setting {', '.join(missing)}")
     mix = {}
@@ -41,7 +46,12 @@ def read_settings(path):
         mix[kind] = (f"{cell}_ASAP7_75t_{values['spare_gate_vt'][0]}", int(count))
     mix["flop"] = (values["spare_flop"][0], int(values["spare_flops"][0]))
     mix["tie"] = (values["spare_tie"][0], int(values["spare_ties"][0]))
-    return mix, float(values["spare_pitch"][0])
+    words = values["spare_register_mix"]
+    register_mix = dict(mix)
+    for index in range(0, len(words), 2):
+        kind, count = words[index:index + 2]
+        register_mix[kind] = (mix[kind][0], int(count))
+    return mix, register_mix, values["spare_register_cells"], float(values["spare_pitch"][0])
 
 
 class RoutedLayout(Layout):
@@ -126,7 +136,7 @@ def main():
     parser.add_argument("settings", help="flow settings with the spare mix and grid")
     args = parser.parse_args()
 
-    mix, pitch = read_settings(args.settings)
+    mix, register_mix, register_patterns, pitch = read_settings(args.settings)
     layout = RoutedLayout(args.def_file)
     sizes = master_sizes()
     pins = master_pins()
@@ -137,36 +147,47 @@ def main():
         if not ok:
             failures.append(text)
 
-    # Spares by cluster and type
+    # Spares by cluster and type, and the registers that the register clusters serve
     clusters = collections.defaultdict(collections.Counter)
-    spares, logic, wrong = [], [], []
+    places = collections.defaultdict(list)
+    spares, logic, wrong, registers = [], [], [], {}
     for name, (master, place) in layout.components.items():
         if not STANDARD_CELL.search(master) or PHYSICAL.match(master) or place is None:
             continue
         width, height = sizes[master]
         centre = (place[0] + width / 2, place[1] + height / 2)
-        match = SPARE.match(unescape(name))
+        plain = unescape(name)
+        match = SPARE.match(plain)
         if match:
             cluster, kind = int(match.group(1)), match.group(2)
             if master != mix.get(kind, (None, 0))[0]:
-                wrong.append(f"{unescape(name)} {master}")
+                wrong.append(f"{plain} {master}")
             clusters[cluster][kind] += 1
             if kind != "tie":
                 spares.append(centre)
+                places[cluster].append((kind, centre))
         else:
             logic.append(centre)
+            if any(fnmatch.fnmatchcase(plain, pattern) for pattern in register_patterns):
+                registers[plain] = centre
 
     check(not wrong, "every spare of the plan's cell" + (f" (not {', '.join(wrong[:3])})" if wrong else ""))
-    grid = round(layout.width / pitch) * round(layout.height / pitch)
+    grid = math.ceil(layout.width / pitch - 0.5) * math.ceil(layout.height / pitch - 0.5)
     check(len(clusters) == grid, f"{len(clusters)} spare clusters, one on each of {grid} grid points")
-    wanted = {kind: count for kind, (master, count) in mix.items()}
-    short = [f"c{cluster:02d}" for cluster, counts in sorted(clusters.items()) if counts != wanted]
-    check(not short, "every cluster holds " + ", ".join(f"{count} {kind}" for kind, count in wanted.items())
+    plain_counts = {kind: count for kind, (master, count) in mix.items()}
+    register_counts = {kind: count for kind, (master, count) in register_mix.items()}
+    rich = sorted(cluster for cluster, counts in clusters.items() if counts == register_counts)
+    short = [f"c{cluster:02d}" for cluster, counts in sorted(clusters.items())
+             if counts != plain_counts and counts != register_counts]
+    check(not short, "every cluster holds " + ", ".join(f"{count} {kind}" for kind, count in plain_counts.items())
+          + ", or the register mix with " + ", ".join(f"{count} {kind}" for kind, count in register_counts.items()
+                                                        if count != plain_counts[kind])
           + (f" (not {', '.join(short)})" if short else ""))
     totals = collections.Counter()
     for counts in clusters.values():
         totals.update(counts)
-    print("note  by type: " + ", ".join(f"{totals[kind]} {kind}" for kind in wanted))
+    print("note  by type: " + ", ".join(f"{totals[kind]} {kind}" for kind in plain_counts))
+    print("note  register mix in " + (", ".join(f"c{cluster:02d}" for cluster in rich) or "no cluster"))
 
     # Count against the logic
     check(len(spares) >= SHARE * len(logic), f"{len(spares)} spare gates and flops, {len(spares) / len(logic):.2%} "
@@ -183,6 +204,28 @@ def main():
     worst = int(numpy.argmax(nearest))
     check(nearest[worst] <= REACH_UM, f"largest distance to a spare {nearest[worst]:.1f} um, from the cell at "
           f"{cells[worst][0]:.1f} {cells[worst][1]:.1f} um (at most {REACH_UM:g} um)")
+
+    # The register clusters' reach from every register that they serve
+    if rich and registers:
+        rich_places = numpy.array([centre for cluster in rich for kind, centre in places[cluster]])
+        far = max((numpy.abs(rich_places - centre).sum(axis=1).min(), name) for name, centre in registers.items())
+        check(far[0] <= REACH_UM, f"{len(registers)} core and APB register cells, the farthest {far[0]:.1f} um from "
+              f"a register mix cluster ({far[1]}, at most {REACH_UM:g} um)")
+    else:
+        check(False, f"{len(registers)} core and APB register cells and {len(rich)} register mix clusters")
+
+    # Spares within reach of every bit of each counter of the core registers, by type
+    counters = collections.defaultdict(list)
+    for name, centre in registers.items():
+        match = COUNTER.match(name)
+        if match:
+            counters[match.group(1)].append(centre)
+    for counter, bits in sorted(counters.items()):
+        bits = numpy.array(bits)
+        reach = collections.Counter(kind for cluster in places for kind, centre in places[cluster]
+                                    if numpy.abs(bits - centre).sum(axis=1).max() <= REACH_UM)
+        print(f"note  within {REACH_UM:g} um of every bit of {counter}: "
+              + ", ".join(f"{reach[kind]} {kind}" for kind in plain_counts if kind != "tie"))
 
     # Scan chains of the spare flops
     scan = {name for name, (master, place) in layout.components.items() if master.startswith("SDFH")}

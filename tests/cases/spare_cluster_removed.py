@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes a small routed layout (sdb.def) and its chain report (chains.rpt) for the spare check: a 72 x 48 um die
-with a 3 x 2 grid of spare clusters whose south-west cluster is left out, logic cells every 6 um, two clk_core scan
-chains of the spare flops and the tie nets routed on M2."""
+with a 3 x 2 grid of spare clusters whose south-west cluster is left out, logic cells every 6 um, one counter bit of
+the core registers beside a cluster of the register mix, two clk_core scan chains of the spare flops and the tie nets
+routed on M2."""
 
 import argparse
 import os
@@ -17,6 +18,8 @@ from spare_check import read_settings  # noqa: E402
 WIDTH, HEIGHT = 72.0, 48.0
 LOGIC_CELL = "INVx2_ASAP7_75t_R"
 REMOVED = 0
+REGISTER_CLUSTER = 4
+REGISTER = ("u_core_regs.saturated_count\\[0\\]$_SDFF_PP0_", "SDFHx1_ASAP7_75t_R", 40.0, 30.0)
 
 
 def main():
@@ -24,7 +27,7 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("out")
     args = parser.parse_args()
-    mix, pitch = read_settings(args.settings)
+    mix, register_mix, register_patterns, pitch = read_settings(args.settings)
     pins = master_pins()
     sizes = master_sizes()
     components, nets, flops = [], [], []
@@ -40,7 +43,8 @@ def main():
         x0 = (cluster % columns + 0.5) * pitch - 2.0
         y0 = (cluster // columns + 0.5) * pitch
         prefix = f"spare_c{cluster:02d}"
-        cells = [(f"{prefix}_{kind}_{k}", master) for kind, (master, count) in mix.items() for k in range(count)]
+        counts = register_mix if cluster == REGISTER_CLUSTER else mix
+        cells = [(f"{prefix}_{kind}_{k}", master) for kind, (master, count) in counts.items() for k in range(count)]
         ties = [name for name, master in cells if "_tie_" in name]
         loads = {tie: [] for tie in ties}
         cursor, line = 0.0, 0
@@ -68,6 +72,8 @@ def main():
         for column in range(int(WIDTH // 6)):
             width, height = sizes[LOGIC_CELL]
             place(f"_logic_{row}_{column}_", LOGIC_CELL, 1.2 + 6 * column - width / 2, 1.3 + 6 * row - height / 2)
+
+    place(*REGISTER)
 
     # Two chains of the spare flops on clk_core
     half = len(flops) // 2
