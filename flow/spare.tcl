@@ -93,6 +93,7 @@ for {set grid_y [expr {$pitch / 2}]} {$grid_y < $die_height} {set grid_y [expr {
 set register_clusters [dict create]
 set patterns [setting spare_register_cells {}]
 foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} continue
     set matched 0
     foreach pattern $patterns {
         set matched [expr {$matched || [string match $pattern [$inst getName]]}]
@@ -223,22 +224,29 @@ dict for {bit pair} $pairs {
         error "spare: ID bit $bit has tie cells $masters, one TIEHI and one TIELO expected"
     }
 
-    # The gate that the bit's tie net feeds, else the one that drives the read flop's D
+    # The gate that the bit's tie net feeds, else the one that drives the read flop's D. The other cell's net has
+    # no load.
     set used {}
-    set loads {}
+    set nets {}
     foreach inst $pair {
         set net [[$inst getFirstOutput] getNet]
         if {$net eq "NULL"} continue
-        lappend used $net
+        lappend nets $net
+        set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads [$iterm getInst]
             }
         }
+        if {[llength $loads] > 0} {
+            lappend used $net
+            set gate_loads $loads
+        }
     }
     if {[llength $used] != 1} {
-        error "spare: ID bit $bit drives [llength $used] nets from its tie cells, one expected"
+        error "spare: ID bit $bit reads [llength $used] of its tie cells, one expected"
     }
+    set loads $gate_loads
     set gate ""
     if {[llength $loads] == 1} {
         set gate [lindex $loads 0]
@@ -264,7 +272,9 @@ dict for {bit pair} $pairs {
     foreach inst $pair {
         $inst setDoNotTouch 1
     }
-    [lindex $used 0] setDoNotTouch 1
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
     puts $report [format "%-4d %-14s %7.2f %7.2f  %s %s" $bit [$gate getName] $gate_x $gate_y [$high getName] \
         [$low getName]]
 }
