@@ -25,6 +25,8 @@ SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTERS = re.compile(r"^u_(core|apb)_regs\.")
+WIDE_GATES = ("nand4", "nor4")
+WIDE_INPUTS = 4
 COUNTER = re.compile(r"^(u_core_regs\.\w+_count)\[\d+\]")
 SKIPPED_PINS = {"CLK", "GCLK", "SE", "SI"}
 SETTING = re.compile(r"^\s*set grade\((\w+)\) (\{[^}]*\}|\S+)", re.M)
@@ -117,6 +119,29 @@ def change_nets(layout, pins):
     return nets
 
 
+def first_level(bits, gates):
+    """How many bits the gates can take, each bit by a gate within reach and each gate up to its inputs: a largest
+    matching of bits to gate inputs, by augmenting paths."""
+    if len(gates) == 0:
+        return 0
+    near = [numpy.nonzero(numpy.abs(gates - bit).sum(axis=1) <= REACH_UM)[0] for bit in bits]
+    holder = {}
+
+    def assign(bit, seen):
+        for gate in near[bit]:
+            for slot in range(WIDE_INPUTS):
+                key = (gate, slot)
+                if key in seen:
+                    continue
+                seen.add(key)
+                if key not in holder or assign(holder[key], seen):
+                    holder[key] = bit
+                    return True
+        return False
+
+    return sum(assign(bit, set()) for bit in range(len(bits)))
+
+
 def stitched_lengths(path):
     """Length of each chain by index, from the stitch stage's chain report."""
     lengths = {}
@@ -168,7 +193,8 @@ def main():
                 places[cluster].append((kind, centre))
         else:
             logic.append(centre)
-            if any(fnmatch.fnmatchcase(plain, pattern) for pattern in register_patterns):
+            if "CLK" in pins.get(master, {}) and any(fnmatch.fnmatchcase(plain, pattern)
+                                                     for pattern in register_patterns):
                 registers[plain] = centre
 
     check(not wrong, "every spare of the plan's cell" + (f" (not {', '.join(wrong[:3])})" if wrong else ""))
@@ -209,23 +235,30 @@ def main():
     if rich and registers:
         rich_places = numpy.array([centre for cluster in rich for kind, centre in places[cluster]])
         far = max((numpy.abs(rich_places - centre).sum(axis=1).min(), name) for name, centre in registers.items())
-        check(far[0] <= REACH_UM, f"{len(registers)} core and APB register cells, the farthest {far[0]:.1f} um from "
+        check(far[0] <= REACH_UM, f"{len(registers)} core and APB registers, the farthest {far[0]:.1f} um from "
               f"a register mix cluster ({far[1]}, at most {REACH_UM:g} um)")
     else:
-        check(False, f"{len(registers)} core and APB register cells and {len(rich)} register mix clusters")
+        check(False, f"{len(registers)} core and APB registers and {len(rich)} register mix clusters")
 
-    # Spares within reach of every bit of each counter of the core registers, by type
+    # Each counter of the core registers: the spares within reach of all its bits, by type, and whether the wide
+    # gates within reach can take every bit, four to a gate, as the first level of an OR of the whole count
     counters = collections.defaultdict(list)
     for name, centre in registers.items():
         match = COUNTER.match(name)
         if match:
             counters[match.group(1)].append(centre)
+    check(counters, f"{len(counters)} counters in the core registers")
     for counter, bits in sorted(counters.items()):
         bits = numpy.array(bits)
         reach = collections.Counter(kind for cluster in places for kind, centre in places[cluster]
                                     if numpy.abs(bits - centre).sum(axis=1).max() <= REACH_UM)
         print(f"note  within {REACH_UM:g} um of every bit of {counter}: "
               + ", ".join(f"{reach[kind]} {kind}" for kind in plain_counts if kind != "tie"))
+        for kind in WIDE_GATES:
+            gates = numpy.array([centre for cluster in places for each, centre in places[cluster] if each == kind])
+            taken = first_level(bits, gates)
+            check(taken == len(bits), f"{counter}: {taken} of {len(bits)} bits taken by {kind} within "
+                  f"{REACH_UM:g} um, {WIDE_INPUTS} to a gate")
 
     # Scan chains of the spare flops
     scan = {name for name, (master, place) in layout.components.items() if master.startswith("SDFH")}
@@ -251,9 +284,12 @@ def main():
 
     # Layers of the nets that a metal-only change may touch
     nets = change_nets(layout, pins)
-    routed = [net for net in nets if layout.net_layers.get(net)]
+    joined = [net for net in nets if sum(cell in layout.components or cell == "PIN"
+                                         for cell, pin in layout.connections[net]) > 1]
+    routed = [net for net in joined if layout.net_layers.get(net)]
     high = sorted(net for net in nets if layout.net_layers.get(net, set()) & CHANGE_LAYERS_ABOVE)
-    check(routed, f"{len(routed)} of {len(nets)} nets that a metal change may touch are routed")
+    check(joined and len(routed) == len(joined), f"{len(routed)} of the {len(joined)} nets of two pins or more that "
+          f"a metal change may touch are routed ({len(nets) - len(joined)} have one pin)")
     check(not high, f"{len(high)} of them with wire on {' or '.join(sorted(CHANGE_LAYERS_ABOVE))}"
           + (f" ({', '.join(high[:3])})" if high else ""))
 
