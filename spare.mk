@@ -10,7 +10,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_DIR) SYNTH_SOURCES="$
     CORE_PERIOD_PS=$(SPARE_PERIOD_PS) FLOW_SETTINGS=$(SPARE_SETTINGS) PLAN_FROM=$(ECO_START_DIR)
 
 .PHONY: spare $(addprefix spare-,$(SPARE_STAGES)) spare-reset-ports spare-path-classes spare-floorplan-picture \
-    spare-check spare-check-fails spare-checks
+    spare-equiv spare-check spare-check-fails spare-checks
 
 # Each stage of the base's layout: make spare-place, spare-grt, spare (to the GDS)
 $(addprefix spare-,$(SPARE_STAGES)): spare-%: $(SPARE_SOURCES) register-file-views
@@ -21,6 +21,21 @@ spare: spare-finish
 
 spare-reset-ports spare-path-classes spare-floorplan-picture: spare-%: spare
 	$(SPARE_MAKE) $*
+
+# Equivalence of the base's final netlist and release 1.1's RTL, with the SLVT views that its cells need. The rule
+# has a folder of its own, and its reference comes from release 1.1's sources while the base's synthesis stays.
+SPARE_EQUIV := $(SPARE_DIR)/equiv_final
+spare-equiv: spare eco-src
+	$(MAKE) --no-print-directory $(SPARE_EQUIV)/proof.txt EQUIV_VTS="RVT LVT SLVT" EQUIV_FLOP_VTS="RVT SLVT"
+
+$(SPARE_EQUIV)/proof.txt: FLOW_DIR = $(SPARE_DIR)
+$(SPARE_EQUIV)/proof.txt: SYNTH_SOURCES = $(ECO_SYNTH_SOURCES)
+$(SPARE_EQUIV)/proof.txt: $(SPARE_DIR)/route/sdb_final.v $(ECO_SRC)/design.json tools/equiv.yaml tools/equiv_netlist.py
+	@rm -f $@ $(@D)/report.json
+	$(call equiv_prepare,$(@D),$<)
+	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	grep Verdict $(@D)/run.log > $@
+	cat $@
 
 # Spares by cluster and type, their reach, their chains and the layers of the nets that a metal change may touch
 spare-check: spare
