@@ -968,14 +968,16 @@ revision, which a metal change raises.
 Spare cells
 ~~~~~~~~~~~
 
-The spares stand in clusters, one at the centre of each bin of an 8 by 5 grid over the core (bins of 23.9 by
-24.2 um, centres at x = 12.0, 35.9, ... 179.3 um and y = 12.1, 36.3, ... 108.9 um). A centre that falls on a register
-file moves to the nearest row area where logic stands, which puts the bank field's clusters into its channels. Two
-more clusters stand at the middle of the core registers' and the APB registers' logic, where register map changes
-land, and hold four 4-input NANDs and four 4-input NORs each instead of two. Every point of a bin lies within
-24.1 um of its centre along the wires, but moved centres and the bins' edges make that a guide only: the bound that
-counts is the one that ``scripts/spare_check.py`` measures on the layout, from each logic cell's centre to the
-nearest spare, Manhattan, failing at 25 um. Each cluster holds:
+The spares stand in clusters on a grid of 24 um from the core's south-west corner: 8 columns at x = 12, 36, ... 180 um
+and 5 rows at y = 12, 36, ... 108 um. A grid point that falls on a register file moves to the nearest row stretch
+that holds a cluster, which puts the bank field's clusters into its channels. The clusters nearest to any register
+of the core and APB registers, where register map changes land, hold four 4-input NANDs and four 4-input NORs instead
+of two, so that the first level of an OR of a whole 32-bit counter stands within reach of every bit. Every point of
+the core lies within 24 um of a grid point along the wires, give or take the moved points and the top row (12.96 um
+from the core's edge), so the bound that counts is the one that ``scripts/spare_check.py`` measures on the layout,
+from each logic cell's centre to the nearest spare, Manhattan, failing at 25 um. Each cluster holds:
+
+Each cluster holds:
 
 Each cluster holds:
 
@@ -1015,17 +1017,16 @@ Each cluster holds:
      - hold every spare input low
 
 The gates are SLVT, because a change must meet 666.6 ps with the spares' own drives and no sizing, and the scan
-flops are the grade's RVT ``SDFHx1``. A cluster holds 21 cells (17 gates, 2 flops and 2 tie cells), and the two
-register clusters 25. The 42 clusters hold 890 cells, 1.5% of the grade's 60,949, with 722 SLVT gates, which take
-the SLVT share from 14.75% to about 16%. Every spare input is tied low through the
-cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
+flops are the grade's RVT ``SDFHx1``. A cluster holds 21 cells (17 gates, 2 flops and 2 tie cells), and a
+register cluster 25. With five register clusters, as on the base's layout, the 40 clusters hold 780 spares and 80
+tie cells, 1.3% of the base's 61,172 synthesized cells, with 700 SLVT gates, far below the 28% SLVT bar. Every spare
+input is tied low through the cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
 held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``,
 so a used flop is clocked whatever the enables do, and the stitching stage puts them into the core chains, which it
 keeps within 2% of each other by count. Of the grade's 11,604 core flops only 881 are on ungated leaves, and eight
-bins have none within 24 um, so the tree builder must grow free-running branches there. The grade's skew is 25.5 ps
-against 30, and the first trial gives the figure with the spares. If it breaks the bound, the flops of the clusters
-far from an ungated leaf take their region's gated leaf instead, and a change that uses one of them must then run
-with that region's clock. Their names begin
+grid points have none within 24 um, so the tree builder must grow free-running branches there. The grade's skew is
+25.5 ps against 30. Had the spares broken the bound, the flops of the clusters far from an ungated leaf would have
+taken their region's gated leaf, but the base's first layout gives 25.3 ps with all 80 on the free-running clock. Their names begin
 with ``spare``, and they are placed by query after global placement and drawn in the layout picture by type.
 
 The spares add leakage, and the 80 flops add about 0.7% to the clock tree's sinks. Both are in the power figures.
@@ -1058,6 +1059,6 @@ inverters that the read mux already has and on ``req_addr[2]``'s ``QN``. The ter
 ``rsp_rdata[6]``'s data pin, where a single ``OAI21`` holds both the read data and the hold, because there it would
 bypass the read enable. It goes in at that gate's read input instead, the complement of bit 6's read word: an
 inverter of that net and an ``AOI22`` of it with the count and decode terms feed the ``OAI21``, 14 gates in all. In
-the grade's layout the counter stands 21.7 um from ``rsp_rdata[6]`` near the south edge, with the register clusters
+the grade's layout the counter stands 21.7 um from ``rsp_rdata[6]`` near the south edge, with register clusters
 beside both, so the cone has the whole 666.6 ps period less the counter's clock to output (the counter's own worst
 setup slack is 171.6 ps), and hold at FF is the counter's own path through four gates or more.
