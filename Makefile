@@ -31,7 +31,7 @@ endif
 .SECONDEXPANSION:
 .SECONDARY:
 .PHONY: synth floorplan macros pins taps pdn scan place stitch cts grt drt eco finish views ir early clock-report path-classes \
-    reset-ports reset-ports-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
+    reset-ports reset-ports-fails sync-stages-fails port-figures port-figures-fails scan-shift scan-shift-fails congestion check-floorplan \
     check-floorplan-routed check-floorplan-fails picture \
     handoff-layout handoff-fails ir-map ir-map-fails floorplan-picture FORCE
 
@@ -42,6 +42,8 @@ include checks.mk
 include signoff.mk
 include eco.mk
 include fast.mk
+include sources.mk
+include spare.mk
 include metal1.mk
 
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -75,11 +77,13 @@ pins_inputs = $(FLOW_DIR)/macros/sdb.odb $(FLOW_DIR)/pins/pins_place.tcl flow/pi
 taps_inputs = $(FLOW_DIR)/pins/sdb.odb flow/taps.tcl flow/platform.tcl
 pdn_inputs = $(FLOW_DIR)/taps/sdb.odb flow/pdn.tcl flow/platform.tcl
 scan_inputs = $(FLOW_DIR)/pdn/sdb.odb flow/scan.tcl flow/platform.tcl
-place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/platform.tcl $(SDC_FILES)
+place_inputs = $(FLOW_DIR)/scan/sdb.odb flow/place.tcl flow/reset_path.tcl flow/sync_stages.tcl flow/spare.tcl \
+    flow/platform.tcl $(SDC_FILES)
 ir_inputs = $(FLOW_DIR)/place/sdb.odb flow/ir.tcl $(SDC_FILES) flow/platform.tcl
 stitch_inputs = $(FLOW_DIR)/place/sdb.odb flow/stitch.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 cts_inputs = $(FLOW_DIR)/stitch/sdb.odb flow/cts.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
-grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
+grt_inputs = $(FLOW_DIR)/cts/sdb.odb flow/grt.tcl flow/change_nets.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/reports.tcl \
+    flow/repair.tcl $(SDC_FILES)
 drt_inputs = $(FLOW_DIR)/grt/sdb.odb flow/drt.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
 eco_inputs = $(FLOW_DIR)/drt/sdb.odb flow/eco.tcl flow/platform.tcl flow/reports.tcl flow/repair.tcl $(SDC_FILES)
 finish_inputs = $(FLOW_DIR)/eco/sdb.odb flow/finish.tcl flow/platform.tcl flow/reports.tcl $(SDC_FILES)
@@ -169,6 +173,43 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE)/clock.rpt
 PATH_STAGE ?= place
 path-classes: $(FLOW_DIR)/$(PATH_STAGE)/path_classes.rpt
 
+# Setup at SS in func and bist with the register files' clock-to-output, then their setup, derated in steps on a
+# routed layout and the sign-off's extraction of it (SIGNOFF_CONFIG names the layout's configuration). The register
+# files have a typical view only, so the report is an estimate for the chip to set against a real SS model.
+MARGIN_RUN ?= $(LAYOUT_DIR)/signoff-parasitics
+MARGIN_SPEF ?= $(MARGIN_RUN)/parasitics/SS.spef
+MARGIN_REPORT ?= $(LAYOUT_DIR)/route/register_file_margin$(RESET_GRADE).rpt
+.PHONY: register-file-margin
+register-file-margin: $(MARGIN_REPORT)
+
+$(MARGIN_RUN)/parasitics/SS.spef: $(LAYOUT_ODB) $(VIEWS)/fakeregfile_128x64.lib $(VIEWS)/fakeregfile_64x64.lib
+	@mkdir -p $(MARGIN_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(MARGIN_RUN) > $(MARGIN_RUN).log
+	test -s $@
+
+$(MARGIN_REPORT): $(LAYOUT_ODB) $(MARGIN_SPEF) flow/register_file_margin.tcl flow/layout_corner.tcl $(GRADE_INPUTS) \
+    $(SDC_FILES)
+	@mkdir -p $(@D)
+	@rm -f $@
+	for mode in func bist; do \
+	  LAYOUT_ODB=$(LAYOUT_ODB) MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_MODE=$$mode MARGIN_REPORT=$(basename $@)_$$mode.rpt \
+	    $(PNR_SCRIPT) flow/register_file_margin.tcl > $(basename $@)_$$mode.log 2>&1 \
+	    || { tail -30 $(basename $@)_$$mode.log; exit 1; }; \
+	done
+	cat $(basename $@)_func.rpt $(basename $@)_bist.rpt > $@
+	grep -E '^(mode|register file|largest|next)' $@
+
+# The layout's own SPEF without the clk_core port's net must stop the report on that net
+.PHONY: register-file-margin-fails
+register-file-margin-fails: $(LAYOUT_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) tests/cases/spef_drop_net.py $(LAYOUT_DIR)/route/sdb_final.spef clk_core $(CHECKS_OUT)/margin_bad.spef
+	! LAYOUT_ODB=$(LAYOUT_ODB) MARGIN_SPEF=$(CHECKS_OUT)/margin_bad.spef MARGIN_MODE=func \
+	    MARGIN_REPORT=$(CHECKS_OUT)/margin_bad.rpt $(PNR_SCRIPT) flow/register_file_margin.tcl \
+	    > $(CHECKS_OUT)/margin_bad.log 2>&1
+	grep -E '^Error: register_file_margin.tcl, [0-9]+ clk_core drives a loaded net without parasitics in $(CHECKS_OUT)/margin_bad.spef$$' \
+	    $(CHECKS_OUT)/margin_bad.log
+
 # Core reset to shot_ready and dens_valid through the synchronizers' preset arcs, which sign-off does not follow,
 # against one core period of the grade less each port's output budget
 reset-ports: $(RESET_REPORT)
@@ -185,6 +226,14 @@ reset-ports-fails:
 	grep -x '1 passed, 1 failed' $(CHECKS_OUT)/reset_ports_bad.log
 	! $(PYTHON) scripts/reset_ports.py $(CHECKS_OUT)/reset_ports_none.rpt > $(CHECKS_OUT)/reset_ports_none.log
 	grep -x '0 passed, 2 failed' $(CHECKS_OUT)/reset_ports_none.log
+
+# The port synchronizers are found by query: an instance with four flops in their place must stop the report
+sync-stages-fails: $(LAYOUT_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	! LAYOUT_ODB=$(LAYOUT_ODB) RESET_SPEF=$(LAYOUT_DIR)/route/sdb_final.spef RESET_REPORT=$(CHECKS_OUT)/sync_stages_bad.rpt \
+	    RESET_SYNCS="u_shot_port_reset_sync u_apb_regs.u_ack_sync" $(PNR_SCRIPT) flow/reset_ports.tcl \
+	    > $(CHECKS_OUT)/sync_stages_bad.log 2>&1
+	grep -E 'sync_stages: u_apb_regs.u_ack_sync holds 4 sequential cells, 2 expected' $(CHECKS_OUT)/sync_stages_bad.log
 
 # Scan shift through every chain in Verilator, on the stitched netlist or a later one
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch/sdb.v
@@ -226,15 +275,17 @@ picture: $(FLOW_DIR)/place/sdb.odb
 	test -s $(FLOW_DIR)/place/sdb.png
 
 # Floorplan of the routed layout: cell density, register files by unit and pins by edge. On the ECO's layout it
-# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata.
+# also marks the ECO's cells by kind and draws the routed wires from the counter to rsp_rdata, and on the spare-cell
+# base it marks the spares by kind.
 floorplan-picture: $(FLOW_DIR)/route/sdb_floorplan.png
 
 FLOORPLAN_PICTURE_ECO = $(if $(filter $(ECO_DIR),$(FLOW_DIR)),--new-flops $(ECO_DIR)/drt/flops.rpt \
     --wire-from 'u_core_regs.saturated_count[*' --wire-to 'u_core_regs.rsp_rdata[*')
+FLOORPLAN_PICTURE_SPARES = $(if $(filter $(SPARE_DIR),$(FLOW_DIR)),--spares)
 
 $(FLOW_DIR)/route/sdb_floorplan.png: $(FLOW_DIR)/finish/sdb.odb flow/floorplan_picture.py flow/layout_picture.py
 	$(PYTHON) flow/floorplan_picture.py $(FLOW_DIR)/route/sdb_final.def $(FLOW_DIR)/floorplan/plan.json $@ \
-	    $(FLOORPLAN_PICTURE_ECO)
+	    $(FLOORPLAN_PICTURE_ECO) $(FLOORPLAN_PICTURE_SPARES)
 
 # Drop map and worst instances of each rail from the per-pin voltages of a sign-off run with the power and ir
 # checks on this layout: signoff run signoff/sdb.toml --only power,ir --out $(IR_RUN)

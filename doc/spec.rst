@@ -959,20 +959,27 @@ Metal-programmable ID
 
 Each of the 32 ID bits comes from a small wrapper, ``sdb_metal_bit``, like the clock gate and synchronizer wrappers.
 It holds one tie-high and one tie-low cell of the kit, and its output is wired to the one that gives the bit's value.
-Synthesis keeps both cells, since they are instances of kit cells, and the layout holds them as placed. Each pair
-stands beside the read gate of its bit in the APB read logic, so a change of the bit moves one short net from one
-cell's output to the other's and nothing else. The base reads 0x5344_4201 as before, so the bench and equivalence
-with release 1.1's RTL are unchanged. Bits 7:0 are the metal revision, which a metal change raises.
+Synthesis drops a kit cell that nothing reads, even one that the RTL instantiates, so the wrapper marks both cells
+``dont_touch``. The layout holds them as placed. Each pair stands beside the read gate of its bit in the APB read
+logic, so a change of the bit moves one short net from one cell's output to the other's and nothing else. The base
+reads 0x5344_4201 as before, so the bench and equivalence with release 1.1's RTL are unchanged. Bits 7:0 are the metal
+revision, which a metal change raises.
 
 Spare cells
 ~~~~~~~~~~~
 
-The spares stand in clusters on a grid of 24 um over the core: 8 columns at x = 12, 36, ... 180 um and 5 rows at
-y = 12, 36, 60, 84 and 108 um. A grid point that falls on a register file moves to the nearest row area where logic
-stands, which puts the bank field's clusters into its channels. With the 24 um pitch every point of the core lies
-within 12 um of a grid point in x and in y, so every logic cell has a cluster within 24 um along the wires
-(``scripts/spare_check.py`` measures it from each logic cell's centre to the nearest spare, Manhattan, and fails at
-25 um). Each cluster holds:
+The spares stand in clusters on a grid of 24 um from the core's south-west corner: 8 columns at x = 12, 36, ... 180 um
+and 5 rows at y = 12, 36, ... 108 um. A grid point that falls on a register file moves to the nearest row stretch
+that holds a cluster, which puts the bank field's clusters into its channels. The clusters nearest to any register
+of the core and APB registers, where register map changes land, hold four 4-input NANDs and four 4-input NORs instead
+of two, so that the first level of an OR of a whole 32-bit counter stands within reach of every bit. Every point of
+the core lies within 24 um of a grid point along the wires, give or take the moved points and the top row (12.96 um
+from the core's edge), so the bound that counts is the one that ``scripts/spare_check.py`` measures on the layout,
+from each logic cell's centre to the nearest spare, Manhattan, failing at 25 um. Each cluster holds:
+
+Each cluster holds:
+
+Each cluster holds:
 
 .. list-table::
    :header-rows: 1
@@ -1010,12 +1017,16 @@ within 12 um of a grid point in x and in y, so every logic cell has a cluster wi
      - hold every spare input low
 
 The gates are SLVT, because a change must meet 666.6 ps with the spares' own drives and no sizing, and the scan
-flops are the grade's RVT ``SDFHx1``. At about 40 clusters that is some 720 spares, 1.2% of the grade's 60,949 cells,
-and 640 SLVT cells, which take the SLVT share from 14.75% to about 16%. Every spare input is tied low through the
-cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
-held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``:
-the tree builder hangs them on the nearest ungated leaf, so a used flop is clocked whatever the enables do, and the
-stitching stage puts them into the core chains, which it keeps within 2% of each other by count. Their names begin
+flops are the grade's RVT ``SDFHx1``. A cluster holds 21 cells (17 gates, 2 flops and 2 tie cells), and a
+register cluster 25. With five register clusters, as on the base's layout, the 40 clusters hold 780 spares and 80
+tie cells, 1.3% of the base's 61,172 synthesized cells, with 700 SLVT gates, far below the 28% SLVT bar. Every spare
+input is tied low through the cluster's tie cells, so a use only cuts a tie net and reconnects it, and the outputs are left open. The gates are
+held from every repair. The spare flops take ``scan_en``, a tied-low data input and the free-running ``clk_core``,
+so a used flop is clocked whatever the enables do, and the stitching stage puts them into the core chains, which it
+keeps within 2% of each other by count. Of the grade's 11,604 core flops only 881 are on ungated leaves, and eight
+grid points have none within 24 um, so the tree builder must grow free-running branches there. The grade's skew is
+25.5 ps against 30. Had the spares broken the bound, the flops of the clusters far from an ungated leaf would have
+taken their region's gated leaf, but the base's first layout gives 25.3 ps with all 80 on the free-running clock. Their names begin
 with ``spare``, and they are placed by query after global placement and drawn in the layout picture by type.
 
 The spares add leakage, and the 80 flops add about 0.7% to the clock tree's sinks. Both are in the power figures.
@@ -1028,7 +1039,10 @@ change touches at most eight masks, M2 to M5 and V1 to V4. The base therefore gi
 likely change taps or cuts: the spares' tie nets, the ID pairs and their read nets, and every net of the core and APB
 registers, where status bits, counters and the read paths lie. The change itself is routed in a session of its own
 from the base's DEF, in which every other net is held as fixed special wiring, on M2 to M5, and its wiring is put
-back into the base's DEF. M1, M6 to M9 and their vias then stay as in the base, and ``[frozen]`` judges them.
+back into the base's DEF. M1, M6 to M9 and their vias then stay as in the base, and ``[frozen]`` judges them. A reconnected pin still takes a
+new ``VIA12``, whose M1 pad lies on the cell's M1 pin. The mask comparison therefore judges merged geometry layer by
+layer, where a pad inside its pin changes nothing, and the change's routing keeps the pads on the pins. If the sign-off
+counts a moved pad as M1 wiring, the change touches nine masks, and that is listed as open.
 
 The first metal change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,10 +1051,14 @@ The first metal change
 reset clears SATURATED and so the bit, and the bit is read like the other STATUS bits. Both hold for this build only
 (see the interface).
 
-The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit takes
-a 32-bit OR of ``saturated_count`` and the decode of word 0x4, ORed into the read data of bit 6 ahead of
-``rsp_rdata[6]``. From the spares that is eight ``NOR4`` and two ``NAND4`` for the OR, a ``NOR4`` and an inverter for
-the decode, and two ``NOR2`` and an inverter to combine them, about 15 gates and four clusters' worth of wide gates.
-In the grade's layout the counter and the response register stand some 15 um apart near the south edge, so the cone
-has the whole 666.6 ps period less the counter's clock to output, and hold at FF is the counter's own path through
-five gates or more.
+The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit
+needs the polarity of the netlist. Every register is a scan flop that gives its value out only on ``QN``, so the 32
+nets that leave ``saturated_count`` carry the complement of the count, and the OR of the count is eight 4-input NANDs
+on those nets, two 4-input NORs and a 2-input NAND. The decode of word 0x4 is one 4-input NOR on the address
+inverters that the read mux already has and on ``req_addr[2]``'s ``QN``. The term cannot go in at
+``rsp_rdata[6]``'s data pin, where a single ``OAI21`` holds both the read data and the hold, because there it would
+bypass the read enable. It goes in at that gate's read input instead, the complement of bit 6's read word: an
+inverter of that net and an ``AOI22`` of it with the count and decode terms feed the ``OAI21``, 14 gates in all. In
+the grade's layout the counter stands 21.7 um from ``rsp_rdata[6]`` near the south edge, with register clusters
+beside both, so the cone has the whole 666.6 ps period less the counter's clock to output (the counter's own worst
+setup slack is 171.6 ps), and hold at FF is the counter's own path through four gates or more.
