@@ -323,32 +323,57 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each gate goes to the free spare nearest to the centroid of its inputs and the cut, in the order of the
-# gates, whose inputs come before them.
+# Each gate goes to the free spare nearest to the centroid of its inputs and the cut. Of the gates whose inputs
+# are placed, the one with the nearest spare goes first, so that a gate beside its cluster is not crowded out by
+# one that stands between two.
 proc place_of {input} {
     if {[dict exists $::chosen $input]} {
         return [center [dict get $::chosen $input]]
     }
     return [center [driver_cell $input]]
 }
+set roles [dict create]
+foreach gate $gates {
+    dict set roles [lindex $gate 0] 1
+}
+proc is_ready {inputs} {
+    foreach input $inputs {
+        if {[dict exists $::roles $input] && ![dict exists $::chosen $input]} {
+            return 0
+        }
+    }
+    return 1
+}
 set sink [centroid [lmap iterm $cut_pins {center [$iterm getInst]}]]
 set chosen [dict create]
-set report {}
-foreach gate $gates {
-    lassign $gate role type inputs
-    set target [centroid [concat [lmap input $inputs {place_of $input}] [list $sink]]]
-    set candidates [lmap spare [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
-        list [distance $target [center $spare]] $spare
-    }]
-    if {[llength $candidates] == 0} {
-        fail "no free $type spare for $role"
+set placed {}
+while {[llength $placed] < [llength $gates]} {
+    set best ""
+    foreach gate $gates {
+        lassign $gate role type inputs
+        if {[dict exists $chosen $role] || ![is_ready $inputs]} continue
+        if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
+            fail "no free $type spare for $role"
+        }
+        set target [centroid [concat [lmap input $inputs {place_of $input}] [list $sink]]]
+        foreach spare [dict get $free $type] {
+            set gap [distance $target [center $spare]]
+            if {$best eq "" || $gap < [lindex $best 2]} {
+                set best [list $role $spare $gap]
+            }
+        }
     }
-    lassign [lindex [lsort -integer -index 0 $candidates] 0] best_gap best
-    dict set free $type [lsearch -all -inline -exact -not [dict get $free $type] $best]
-    dict set chosen $role $best
-    lappend report [format "%-20s %-6s %-22s %8s %8s %7s" $role $type [$best getName] [um [lindex [center $best] 0]] \
-        [um [lindex [center $best] 1]] [um $best_gap]]
+    lassign $best role spare gap
+    set type [lindex [lsearch -inline -index 0 $gates $role] 1]
+    dict set free $type [lsearch -all -inline -exact -not [dict get $free $type] $spare]
+    dict set chosen $role $spare
+    lappend placed [list $role $type $spare $gap]
 }
+set report [lmap gate $gates {
+    lassign [lsearch -inline -index 0 $placed [lindex $gate 0]] role type spare gap
+    format "%-20s %-6s %-22s %8s %8s %7s" $role $type [$spare getName] [um [lindex [center $spare] 0]] \
+        [um [lindex [center $spare] 1]] [um $gap]
+}]
 
 # Reconnections: each used input from its tie net to its signal, each output to a new net, the cut pin to the last
 foreach gate $gates {
