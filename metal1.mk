@@ -66,18 +66,25 @@ mask-compare: metal1
 	    || (cat $(METAL1_DIR)/route/mask_compare.rpt; exit 1)
 	tail -2 $(METAL1_DIR)/route/mask_compare.rpt
 
-# The base's GDS with one inverter moved by a site must fail on the base layers and on M1
+# Two bad cases must fail: the base's GDS with one inverter moved by a site, on the base layers and M1, and with one
+# via onto a cell pin moved 9 nm, whose pad then overhangs the pin, on M1 alone
 METAL1_MOVED := $(METAL1_DIR)/moved
+METAL1_PAD := $(METAL1_DIR)/pad
 mask-compare-fails: $(METAL1_BASE)
-	@mkdir -p $(METAL1_MOVED)
+	@mkdir -p $(METAL1_MOVED) $(METAL1_PAD)
 	$(PYTHON) tests/cases/start_moved_cell.py $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_MOVED)/sdb_final.def INVx
-	klayout -zz -r flow/gds.py -rd def_file=$(METAL1_MOVED)/sdb_final.def -rd gds_file=$(METAL1_MOVED)/sdb_final.gds \
-	    > $(METAL1_MOVED)/gds.log 2>&1 || (tail -20 $(METAL1_MOVED)/gds.log; exit 1)
-	! $(KLAYOUT_PYTHON) scripts/mask_compare.py $(METAL1_START_DIR)/route/sdb_final.gds $(METAL1_MOVED)/sdb_final.gds \
-	    --masks $(METAL1_MASKS) > $(METAL1_MOVED)/mask_compare.log
+	$(PYTHON) tests/cases/via_pad_moved.py $(METAL1_START_DIR)/route/sdb_final.def $(METAL1_PAD)/sdb_final.def
+	for case in $(METAL1_MOVED) $(METAL1_PAD); do \
+	  klayout -zz -r flow/gds.py -rd def_file=$$case/sdb_final.def -rd gds_file=$$case/sdb_final.gds > $$case/gds.log 2>&1 \
+	    || { tail -20 $$case/gds.log; exit 1; }; \
+	  ! $(KLAYOUT_PYTHON) scripts/mask_compare.py $(METAL1_START_DIR)/route/sdb_final.gds $$case/sdb_final.gds \
+	    --masks $(METAL1_MASKS) > $$case/mask_compare.log || exit 1; \
+	done
 	grep -xE 'FAIL  base layers differ: well fin GATE GCut Active Nselect Pselect LIG LISD V0 SDT( SLVT| LVT)? BOUNDARY' \
 	    $(METAL1_MOVED)/mask_compare.log
 	grep -x 'FAIL  metal masks outside $(METAL1_MASKS) differ: M1' $(METAL1_MOVED)/mask_compare.log
+	grep -x 'FAIL  metal masks outside $(METAL1_MASKS) differ: M1' $(METAL1_PAD)/mask_compare.log
+	! grep -x 'FAIL  base layers.*' $(METAL1_PAD)/mask_compare.log
 
 # Equivalence of the change's netlist and the patched RTL, by the release's own rule on the change's folder. The
 # RTL names the ID pairs' tie cells, so the reference reads their library too.
