@@ -33,3 +33,40 @@ Target                          What it runs
 ``make metal1-id-pairs``        both tie cells of every ID bit in that netlist, with the read ones giving 0x53444202
 ``make sources-lint``           Verilator's lint of this copy and the base's
 ==============================  ==================================================================================
+
+The change in the layout
+------------------------
+
+``eco/metal1/design.tcl`` writes the change as pin reconnections on the base's database, and ``make metal1`` routes
+them with the machinery of ``eco/metal/``. Each ID bit's read net moves to the pair's other tie cell, and the cell
+that it leaves gets a net of its own, as the unread cell of every pair has in the base.
+
+STATUS bit 6 is built from spares. The registers give their value out on ``QN`` alone, so eight NAND4 of the count's
+``QN`` nets give the OR of four bits each, and two NOR4 tell that no bit of each half is set. A spare inverter on
+``req_addr[2]``'s ``QN`` and a NAND4 give the complement of the decode of word 0x4, and an AO22 of these terms is low
+exactly while the count is non-zero and word 0x4 is read. The term goes into the read data of ``rsp_rdata[6]``
+ahead of its hold logic: the script takes the net nearest to the flop's D that carries bit 6's read data alone
+(``saturated_count[6]`` among its sources, and neither the flop nor ``req_write``), and reads from the cells'
+functions whether D follows that net or its inverse while a read is served. Where it follows, the net's loads on
+the way to D take an inverter and a NAND2 with the AO22's output (the OR of the term), and where D is its inverse
+an AO22 with the term's complement (the AND). The base synthesizes bit 6's read data as a NAND2 that feeds an AO32
+with the hold, so D follows it. Each gate takes the free spare nearest to the centroid of its inputs and the cut,
+the gate with the nearest spare first.
+
+On the base as ``make spare`` rebuilds it from commit 995f5b8 (``make metal1`` at commit af66ad8):
+
+==================================  ===========================================================================
+Figure                              Value
+==================================  ===========================================================================
+spares used                         15: 9 NAND4, 2 NOR4, 2 inverters, an AO22 and a NAND2, in c01, c02, c03
+reconnections                       73, of which 4 for the ID
+nets touched                        61 (17 created, 2 removed); 59 rerouted as the sign-off counts them
+masks that differ from the base's   M2 to M5 and V1 to V4 (``make mask-compare``)
+setup at SS into ``rsp_rdata[6]``   +73.9 ps from ``req_addr`` (one core period), +165.1 ps on ``clk_core``
+hold at FF into ``rsp_rdata[6]``    +52.8 ps
+whole design, flow's report         setup +20.4 ps, hold +20.6 ps, as in the base
+equivalence with the patched RTL    proved in 14 s (``make metal1-equiv``)
+==================================  ===========================================================================
+
+The slacks into ``rsp_rdata[6]`` are the flow's, on its extraction of the change. The count's fourth group of bits
+took a NAND4 of c01, 31.6 um from its target, because c02 and c03 hold eight NAND4 and the decode needs a ninth.
