@@ -131,7 +131,7 @@ HANDOFF ?= build/handoff
 HANDOFF_MODE_SDC := $(foreach mode,func shift bist,$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/sdb_$(mode)_$(corner).sdc))
 
 handoff-layout: $(LAYOUT_ODB) $(LAYOUT_DIR)/route/sdb_final.gds views $(HANDOFF_MODE_SDC)
-	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(LAYOUT_DIR) --database $(LAYOUT_ODB)
+	$(PYTHON) scripts/handoff.py $(HANDOFF) --flow-dir $(LAYOUT_DIR) --database $(LAYOUT_ODB) $(HANDOFF_OPTIONS)
 
 # A folder with one view empty and the rest missing must fail on every file
 handoff-fails:

@@ -19,7 +19,8 @@ four-state-reset-netlist: $(FOUR_STATE_NETLIST)
 # The same run on the routed netlist, whose scan chains are stitched
 four-state-reset-final: $(FLOW_DIR)/finish/sdb.odb
 	$(PYTHON) scripts/four_state_reset.py "$(SIM4_COMMAND) $(SIM4_NETLIST_OPTIONS)" \
-	    --out $(CHECKS_OUT)/four-state-final --netlist $(FLOW_DIR)/route/sdb_final.v --cells $(CELL_MODELS) --stitched
+	    --out $(CHECKS_OUT)/four-state-final --netlist $(FLOW_DIR)/route/sdb_final.v --cells $(CELL_MODELS) --stitched \
+	    $(if $(FOUR_STATE_ID),--id $(FOUR_STATE_ID))
 
 # The drain's active flag without its reset must leave dens_valid unknown
 four-state-reset-fails:

@@ -23,7 +23,7 @@ METAL1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(METAL1_DIR) CORE_PERIOD_PS
     FLOW_SETTINGS=$(METAL1_SETTINGS)
 metal1: metal1-start-check
 	@mkdir -p $(METAL1_DIR)/floorplan
-	cp $(METAL1_START_DIR)/floorplan/plan.json $(METAL1_DIR)/floorplan/
+	cp $(METAL1_START_DIR)/floorplan/plan.json $(METAL1_START_DIR)/floorplan/plan.tcl $(METAL1_DIR)/floorplan/
 	$(METAL1_MAKE) finish
 	cmp $(METAL1_DIR)/change/patched.def $(METAL1_DIR)/route/sdb_final.def
 
@@ -105,3 +105,36 @@ metal-dry-run:
 
 $(METAL_DRY_DIR)/reconnect.txt: $(FAST_DIR)/route/sdb_final.def tests/cases/metal_tie_loads.py
 	$(PYTHON) tests/cases/metal_tie_loads.py $< $@
+
+# The own checks of the sign-off on the change's layout: scan shift through the base's chains and the four-state
+# reset on the change's routed netlist, the clock, floorplan, SLVT and reset checks, and the mask comparison. Every
+# check runs, and the target fails if any failed.
+METAL1_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan-routed slvt-share-routed \
+    power-compare reset-ports mask-compare power-window-check-metal1
+METAL1_CHECKS_OUT ?= $(METAL1_DIR)/checks
+.PHONY: metal1-checks metal1-handoff
+metal1-checks: metal1
+	@mkdir -p $(METAL1_CHECKS_OUT)
+	@rm -f $(METAL1_CHECKS_OUT)/status.txt
+	@for target in $(METAL1_CHECKS); do \
+	  $(METAL1_MAKE) $$target SCAN_CHAINS=$(METAL1_START_DIR)/stitch/chains.rpt CHECKS_OUT=$(METAL1_CHECKS_OUT) \
+	    SIGNOFF_CONFIG=signoff/sdb_metal1.toml POWER_COMPARE_OUT=$(METAL1_DIR)/power-compare FOUR_STATE_ID=$(METAL1_ID) \
+	    > $(METAL1_CHECKS_OUT)/$$target.log 2>&1; \
+	  echo "$$target $$?" >> $(METAL1_CHECKS_OUT)/status.txt; \
+	done
+	$(PYTHON) scripts/step_status.py $(METAL1_CHECKS_OUT)/status.txt --config sdb_metal1
+
+# Hand-off of the change, with the list of the masks that it alters for the mask order
+METAL1_HANDOFF ?= build/handoff-metal1
+metal1-handoff: mask-compare
+	$(METAL1_MAKE) handoff-layout HANDOFF=$(METAL1_HANDOFF) HANDOFF_OPTIONS="--masks $(METAL1_DIR)/route/masks.txt"
+
+# The grade's power windows, which the change's sign-off takes, against the change's own bench at 666.6 ps
+POWER_WINDOW_METAL1_OUT := build/power-window-metal1
+.PHONY: power-window-check-metal1
+power-window-check-metal1: $(POWER_WINDOW_METAL1_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_METAL1_OUT) \
+	    $(FAST_WINDOWS:$(FAST_DIR)/design.json=$(METAL1_DIR)/design.json)
+
+$(POWER_WINDOW_METAL1_OUT)/windows.json: $(METAL1_DIR)/design.json scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_METAL1_OUT) --design $(METAL1_DIR)/design.json

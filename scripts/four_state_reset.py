@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--netlist", help="a synthesized netlist of sdb, run in place of the RTL")
     parser.add_argument("--cells", help="the kit's Verilog cell models, for --netlist")
     parser.add_argument("--stitched", action="store_true", help="the netlist holds the scan chains")
+    parser.add_argument("--id", help="the ID that the design reads, if not release 1.0's (hex)")
     arguments = parser.parse_args()
 
     out = os.path.abspath(arguments.out)
@@ -92,6 +93,8 @@ def main():
     command = shlex.split(arguments.simulator) + ["-f", listing, "--top", BENCH_TOP]
     if arguments.stitched:
         command.append("+stitched")
+    if arguments.id:
+        command.append(f"+id={int(arguments.id, 16):08x}")
     with open(log, "w") as stream:
         try:
             result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=900)

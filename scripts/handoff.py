@@ -108,7 +108,13 @@ def main():
     parser.add_argument("--flow-dir", help="copy the views from this layout folder first")
     parser.add_argument("--database", help="routed database, if not the layout folder's finish/sdb.odb")
     parser.add_argument("--root", default=".", help="repository whose commit the manifest names")
+    parser.add_argument("--masks", help="list of the masks that a metal-only change alters, for the mask order")
     args = parser.parse_args()
+
+    # A metal-only change also hands off its mask list, which its folder holds beside the route files.
+    if args.masks:
+        CONTENTS.append(("masks.txt", os.path.relpath(os.path.abspath(args.masks), os.path.abspath(args.flow_dir or ".")),
+                         "layers whose masks differ from the base's GDS, for the mask order"))
 
     failed = 0
     if args.flow_dir:

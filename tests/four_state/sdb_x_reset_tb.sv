@@ -46,6 +46,7 @@ module sdb_x_reset_tb;
 
   // Failures
 
+  logic [31:0] id_value;
   int unknowns = 0;
   int errors = 0;
   int unknown_count [string];
@@ -217,7 +218,9 @@ module sdb_x_reset_tb;
     else $display("shot_ready rose %0d core cycles after the reset", cycles);
 
     // local and core-backed registers
-    expect_read(12'h000, 32'h5344_4201);
+    // A metal change raises the ID's revision, which the run then names with +id=HEX.
+    if (!$value$plusargs("id=%h", id_value)) id_value = 32'h5344_4201;
+    expect_read(12'h000, id_value);
     expect_read(12'h004, 32'h0);
     expect_read(12'h010, 32'h1);
     apb_access(1'b1, 12'h004, 32'hA5C3_0F96, data, error);
