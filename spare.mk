@@ -54,13 +54,33 @@ spare-check-fails:
 
 # The own checks of the sign-off on the base's layout. Every check runs, and the target fails if any failed.
 SPARE_CHECKS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
-    slvt-share-routed reset-ports spare-check
+    slvt-share-routed power-compare reset-ports spare-check power-window-check-spare
 SPARE_CHECKS_OUT ?= $(SPARE_DIR)/checks
 spare-checks: spare
 	@mkdir -p $(SPARE_CHECKS_OUT)
 	@rm -f $(SPARE_CHECKS_OUT)/status.txt
 	@for target in $(SPARE_CHECKS); do \
-	  $(SPARE_MAKE) $$target CHECKS_OUT=$(SPARE_CHECKS_OUT) > $(SPARE_CHECKS_OUT)/$$target.log 2>&1; \
+	  $(SPARE_MAKE) $$target CHECKS_OUT=$(SPARE_CHECKS_OUT) SIGNOFF_CONFIG=signoff/sdb_spare.toml \
+	    POWER_COMPARE_OUT=$(SPARE_DIR)/power-compare > $(SPARE_CHECKS_OUT)/$$target.log 2>&1; \
 	  echo "$$target $$?" >> $(SPARE_CHECKS_OUT)/status.txt; \
 	done
 	$(PYTHON) scripts/step_status.py $(SPARE_CHECKS_OUT)/status.txt --config sdb_spare
+
+# Constraints and taps of the placed base
+.PHONY: spare-early spare-handoff
+spare-early: spare-place
+	signoff run signoff/sdb_spare.toml --early $(SPARE_DIR)/place/sdb.def --out $(SPARE_DIR)/signoff-early
+
+# Hand-off of the base: database, GDS, DEF, LEF, netlist, Liberty and SPEF of each corner, each mode's SDC
+SPARE_HANDOFF ?= build/handoff-spare
+spare-handoff: spare
+	$(SPARE_MAKE) handoff-layout HANDOFF=$(SPARE_HANDOFF)
+
+# The grade's power windows, which the base's sign-off takes, against the base's own bench at 666.6 ps
+POWER_WINDOW_SPARE_OUT := build/power-window-spare
+.PHONY: power-window-check-spare
+power-window-check-spare: $(POWER_WINDOW_SPARE_OUT)/windows.json
+	$(PYTHON) scripts/power_window.py check --out $(POWER_WINDOW_SPARE_OUT) $(FAST_WINDOWS:$(FAST_DIR)/design.json=$(SPARE_DIR)/design.json)
+
+$(POWER_WINDOW_SPARE_OUT)/windows.json: $(SPARE_DIR)/design.json scripts/power_window.py
+	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_SPARE_OUT) --design $(SPARE_DIR)/design.json
