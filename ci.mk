@@ -1,27 +1,30 @@
-# Checks of every landing, in four parts that run side by side. The README's test command is `make ci`.
+# Checks of every landing, in seven parts that run side by side. The README's test command is `make ci`.
 
 SIGNOFF_JOBS ?= 4
 CI_OUT ?= build/ci
-CI_PARTS := ci-quick ci-function ci-eco-function ci-fast-function ci-layout
+CI_PARTS := ci-quick ci-function ci-eco-function ci-fast-function ci-spare-function ci-metal1-function ci-layout
 
-.PHONY: ci ci-prepare ci-quick ci-model ci-units ci-checks ci-function ci-eco-function ci-fast-function ci-layout \
-    ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout flow-gate flow-gate-fails
+.PHONY: ci ci-prepare ci-quick ci-model ci-units ci-checks ci-function ci-eco-function ci-fast-function \
+    ci-spare-function ci-metal1-function ci-layout ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout \
+    ci-spare-layout ci-metal1-layout flow-gate flow-gate-fails
 
 # Shared inputs are made once, ahead of the parts, so that no two parts build the same file.
 ci: ci-prepare
 	@mkdir -p $(CI_OUT)
-	$(MAKE) -j 5 --output-sync=recurse $(CI_PARTS)
+	$(MAKE) -j 7 --output-sync=recurse $(CI_PARTS)
 	@echo "ci: $(words $(CI_PARTS)) parts passed"
 
-ci-prepare: register-file-views eco-src fast-src
+ci-prepare: register-file-views eco-src fast-src spare-src metal1-src
 
 # Model, unit benches and the bad cases that need no layout
 ci-quick: ci-model ci-units ci-checks
 
-# Reference model against its hand-worked cases and the closed form, for both releases
+# Reference model against its hand-worked cases and the closed form, for every copy of the sources, and the copies
+# of release 1.3 in lint
 ci-model:
 	$(PYTHON) -m pytest -q -c model/pytest.ini model
-	$(MAKE) eco-model
+	$(MAKE) eco-model spare-model metal1-model
+	$(MAKE) sources-lint
 
 # Register crossing bench, the marker barrier run and the committed power windows, each with its bad case
 ci-units:
@@ -37,6 +40,7 @@ ci-checks:
 	$(MAKE) slvt-share-fails power-compare-fails handoff-fails port-figures-fails virus-scope-fails \
 	    ir-map-fails step-status-fails
 	$(MAKE) bench-eco-fails eco-chains-fails
+	$(MAKE) id-pairs-fails spare-check-fails
 
 # Lock, design, bench, mutants and coverage by the sign-off command, for release 1.0, the ECO's copy and the grade.
 # The ECO's part first runs the lag check's bad cases.
@@ -53,12 +57,23 @@ ci-fast-function:
 	signoff run signoff/sdb_fast.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CI_OUT)/signoff-fast-function -j $(SIGNOFF_JOBS)
 
+# The same for release 1.3's base and its metal change. The metal change's part first runs its bench's bad copies.
+ci-spare-function:
+	signoff run signoff/sdb_spare.toml --only lock,design,bench,mutants,coverage \
+	    --out $(CI_OUT)/signoff-spare-function -j $(SIGNOFF_JOBS)
+
+ci-metal1-function:
+	$(MAKE) bench-metal1-fails
+	signoff run signoff/sdb_metal1.toml --only lock,design,bench,mutants,coverage \
+	    --out $(CI_OUT)/signoff-metal1-function -j $(SIGNOFF_JOBS)
+
 # Flow at full size through detailed routing and the GDS, then side by side: its exit bars and own checks, the
-# equivalence proof and its bad case, the ECO on the rebuilt release layout with its own checks, and the 1.5 GHz
-# grade's layout with its exit bars, own checks, early sign-off and equivalence
+# equivalence proof and its bad case, the ECO on the rebuilt release layout with its own checks, the 1.5 GHz
+# grade's layout with its exit bars, own checks, early sign-off and equivalence, and release 1.3's base with the same
+# and its metal change on it with its start check, mask comparison, own checks and equivalence
 ci-layout:
 	$(MAKE) finish
-	$(MAKE) -j 4 --output-sync=recurse ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout
+	$(MAKE) -j 5 --output-sync=recurse ci-layout-checks ci-equiv ci-eco-layout ci-fast-layout ci-spare-layout
 
 ci-layout-checks:
 	$(MAKE) flow-gate flow-gate-fails
@@ -86,6 +101,21 @@ ci-fast-layout:
 	$(FAST_MAKE) scan-shift clock-check check-floorplan-routed slvt-share-routed reset-ports
 	$(MAKE) fast-early
 	$(MAKE) fast-equiv
+
+ci-spare-layout:
+	$(MAKE) spare
+	$(SPARE_MAKE) flow-gate
+	$(MAKE) spare-checks SPARE_CHECKS="scan-shift-final four-state-reset-final clock-check check-floorplan-routed \
+	    slvt-share-routed reset-ports spare-check"
+	$(MAKE) spare-early
+	$(MAKE) spare-equiv
+	$(MAKE) ci-metal1-layout
+
+ci-metal1-layout:
+	$(MAKE) metal1
+	$(MAKE) metal1-checks
+	$(MAKE) mask-compare mask-compare-fails
+	$(MAKE) metal1-equiv
 
 # Router markers, slack and unrouted nets of the last flow run, against signoff/pending
 flow-gate: $(FLOW_DIR)/route/sdb_final.png

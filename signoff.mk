@@ -1,29 +1,40 @@
-# Sign-off of the three configurations: release 1.0's layout rebuilt to the GDS and views, release 1.1's ECO on it,
-# the 1.5 GHz grade's own layout, the sign-off command on each configuration, and the own scripts on each layout.
+# Sign-off of the five configurations: release 1.0's layout rebuilt to the GDS and views, release 1.1's ECO on it,
+# the 1.5 GHz grade's own layout, release 1.3's spare-cell base and its metal-only change, the sign-off command on
+# each configuration, and the own scripts on each layout.
 # Every step runs, and the target fails if any of them failed, but for a step that signoff/pending lists under
 # STEP-CONFIG. SIGNOFF_RECORD=--record keeps the figures, --release applies the release bars.
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ECO_OUT ?= build/signoff-eco
 SIGNOFF_FAST_OUT ?= build/signoff-fast
+SIGNOFF_SPARE_OUT ?= build/signoff-spare
+SIGNOFF_METAL1_OUT ?= build/signoff-metal1
 SIGNOFF_LOGS ?= build/signoff-logs
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_SCRIPTS := scan-shift-final four-state-reset-final clock-check check-floorplan check-floorplan-routed \
     slvt-share-routed power-compare reset-ports
 
-.PHONY: signoff signoff-release-run signoff-eco-run signoff-fast-run signoff-release-scripts signoff-eco-scripts \
-    signoff-fast-scripts scan-shift-final slvt-share-routed step-status-fails
+.PHONY: signoff signoff-release-run signoff-eco-run signoff-fast-run signoff-spare-run signoff-metal1-run \
+    signoff-release-scripts signoff-eco-scripts signoff-fast-scripts signoff-spare-scripts signoff-metal1-scripts \
+    scan-shift-final slvt-share-routed step-status-fails
 
-# The three sign-off runs go side by side, and then the own scripts of the three layouts.
+# Three sign-off runs take some 29 GB together, so they go in two waves: releases 1.0 to 1.2 first, then release
+# 1.3's two configurations beside the own scripts of the first three layouts, then the last two layouts' scripts.
 signoff:
 	$(MAKE) finish views
 	$(MAKE) eco
 	$(MAKE) fast
+	$(MAKE) spare
+	$(MAKE) metal1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/status.txt
+	@date +%s > $(SIGNOFF_LOGS)/start.txt
 	$(MAKE) -j 3 --output-sync=target signoff-release-run signoff-eco-run signoff-fast-run
-	$(MAKE) -j 3 --output-sync=target signoff-release-scripts signoff-eco-scripts signoff-fast-scripts
+	$(MAKE) -j 5 --output-sync=target signoff-spare-run signoff-metal1-run signoff-release-scripts signoff-eco-scripts \
+	    signoff-fast-scripts
+	$(MAKE) -j 2 --output-sync=target signoff-spare-scripts signoff-metal1-scripts
+	@echo "signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start.txt)) / 60 )) minutes after the layouts"
 	$(PYTHON) scripts/step_status.py $(SIGNOFF_LOGS)/status.txt --config all
 
 # One configuration's run: its verdict line must be SIGNOFF PASS. $(call signoff_run,NAME,OUT)
@@ -42,6 +53,12 @@ signoff-eco-run:
 
 signoff-fast-run:
 	$(call signoff_run,sdb_fast,$(SIGNOFF_FAST_OUT))
+
+signoff-spare-run:
+	$(call signoff_run,sdb_spare,$(SIGNOFF_SPARE_OUT))
+
+signoff-metal1-run:
+	$(call signoff_run,sdb_metal1,$(SIGNOFF_METAL1_OUT))
 
 # Each layout's own steps with their verdict by step_status.py, which leaves a step that pending lists open
 signoff-release-scripts:
@@ -64,6 +81,16 @@ signoff-fast-scripts:
 	$(MAKE) --no-print-directory fast-checks FAST_CHECKS_OUT=$(SIGNOFF_LOGS)/fast-checks > $(SIGNOFF_LOGS)/fast-checks.log 2>&1; \
 	    echo "fast-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
 	cat $(SIGNOFF_LOGS)/fast-checks.log
+
+signoff-spare-scripts:
+	$(MAKE) --no-print-directory spare-checks SPARE_CHECKS_OUT=$(SIGNOFF_LOGS)/spare-checks \
+	    > $(SIGNOFF_LOGS)/spare-checks.log 2>&1; echo "spare-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
+	cat $(SIGNOFF_LOGS)/spare-checks.log
+
+signoff-metal1-scripts:
+	$(MAKE) --no-print-directory metal1-checks METAL1_CHECKS_OUT=$(SIGNOFF_LOGS)/metal1-checks \
+	    > $(SIGNOFF_LOGS)/metal1-checks.log 2>&1; echo "metal1-checks $$?" >> $(SIGNOFF_LOGS)/status.txt
+	cat $(SIGNOFF_LOGS)/metal1-checks.log
 
 # A failed step that pending lists is open, and one that it does not list fails
 step-status-fails:
