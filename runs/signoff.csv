@@ -53,3 +53,21 @@ sdb_fast,setup_slack_ns,0.023847
 sdb_fast,synth_cells,60949
 sdb_fast,timed_endpoints,75359
 sdb_fast,wire_length_um,455403
+sdb_spare,bench_cycles,2970
+sdb_spare,bench_pipe_rate_permille,902
+sdb_spare,bench_power_window_end_ns,1213.79
+sdb_spare,bench_power_window_start_ns,361.971
+sdb_spare,bench_tile_latency_cycles,14
+sdb_spare,cell_area_um2,10844.7
+sdb_spare,core_area_um2,23129.2
+sdb_spare,die_area_um2,23129.2
+sdb_spare,excepted_endpoints,1798
+sdb_spare,exceptions,11
+sdb_spare,hold_slack_ns,0.018337
+sdb_spare,max_delays_ns,0.6666
+sdb_spare,period_ns,0.6666
+sdb_spare,power_mw,104.041
+sdb_spare,setup_slack_ns,0.024836
+sdb_spare,synth_cells,61154
+sdb_spare,timed_endpoints,75599
+sdb_spare,wire_length_um,461257
