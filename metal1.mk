@@ -138,3 +138,9 @@ power-window-check-metal1: $(POWER_WINDOW_METAL1_OUT)/windows.json
 
 $(POWER_WINDOW_METAL1_OUT)/windows.json: $(METAL1_DIR)/design.json scripts/power_window.py
 	$(PYTHON) scripts/power_window.py measure --out $(POWER_WINDOW_METAL1_OUT) --design $(METAL1_DIR)/design.json
+
+# The change's floorplan: its rerouted wires and the spare and tie cells that it reconnects
+.PHONY: metal1-floorplan-picture
+metal1-floorplan-picture: metal1
+	$(PYTHON) flow/floorplan_picture.py $(METAL1_DIR)/route/sdb_final.def $(METAL1_START_DIR)/floorplan/plan.json \
+	    $(METAL1_DIR)/route/sdb_floorplan.png --change $(METAL1_DIR)/change

@@ -4,6 +4,7 @@ On an ECO's layout it also marks the ECO's cells and draws the routed wires betw
 the spare-cell base it marks the spares by kind."""
 
 import argparse
+import os
 import collections
 import fnmatch
 import json
@@ -38,6 +39,7 @@ def macro_label(role):
 ECO_KINDS = (("new flops", 0xffd400, 1.8), ("gates", 0xff7f00, 1.0), ("placement repair buffers", 0x00b3b3, 1.0),
              ("post-route repair buffers", 0x8e44ad, 1.0))
 WIRE_COLOUR = 0xd7191c
+WIRE_WIDTH = 0.6
 
 # Spare cells by kind, from the type in their names (spare_cNN_TYPE_K), each with its colour, and the ID bits' tie
 # pairs with their marker size in um. A cluster is drawn magnified about its centre, so that its cells show.
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--wire-from", help="registers whose routed wires to the --wire-to registers are drawn")
     parser.add_argument("--wire-to")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells and the ID tie pairs by kind")
+    parser.add_argument("--change", help="a metal change's folder, whose used spares and rerouted wires are drawn")
     args = parser.parse_args()
     if bool(args.wire_from) != bool(args.wire_to):
         parser.error("--wire-from and --wire-to go together")
@@ -106,6 +109,9 @@ def main():
     if args.spares:
         spare_layers = {kind: canvas.layer(colour) for kind, types, colour in SPARE_KINDS}
         spare_outline = canvas.layer(0x000000, filled=False, width=1)
+    if args.change:
+        change_wire_layer = canvas.layer(WIRE_COLOUR)
+        used_layer = canvas.layer(0x1a9641, filled=False, width=2)
     if args.new_flops or args.wire_from:
         wire_layer = canvas.layer(WIRE_COLOUR)
         kind_layers = {kind: canvas.layer(colour) for kind, colour, size in reversed(ECO_KINDS)}
@@ -206,6 +212,34 @@ def main():
         legend += [(spare_layers[kind], 1.0, f"{kind} ({counts[kind]})", False) for kind, types, colour in SPARE_KINDS]
         legend.append((spare_outline, 1.0, f"clusters at {CLUSTER_SCALE:g} times their size ({len(clusters)})", False))
 
+    # Metal change: the wires of every rerouted net, and a ring round each spare or tie cell that it reconnected
+    if args.change:
+        with open(os.path.join(args.change, "touched.txt")) as stream:
+            touched = [line.split()[1] for line in stream if line.startswith("touched ")]
+        with open(os.path.join(args.change, "reconnect.txt")) as stream:
+            used = {line.split()[0].replace("\\", "") for line in stream if line.strip() and not line.startswith("#")}
+        nets = read_nets(args.def_file)
+        missing = [net for net in touched if net in nets and len(nets[net][0]) > 1 and not nets[net][1]]
+        if missing:
+            raise SystemExit(f"{len(missing)} rerouted nets have no wires in {args.def_file}, such as {missing[0]}")
+        length = 0.0
+        for net in touched:
+            for layer, x0, y0, x1, y1 in nets.get(net, (None, []))[1]:
+                half = WIRE_WIDTH / 2
+                canvas.box(change_wire_layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half,
+                           max(y0, y1) + half)
+                length += abs(x1 - x0) + abs(y1 - y0)
+        rings = 0
+        for name, master, x, y, orientation in components:
+            if name in used and (name.startswith("spare") or ".u_bit." in name):
+                cell_width, cell_height = sizes[master]
+                middle_x, middle_y = x + cell_width / 2, y + cell_height / 2
+                canvas.box(used_layer, middle_x - 1.5, middle_y - 1.5, middle_x + 1.5, middle_y + 1.5)
+                rings += 1
+        print(f"change: {len(touched)} nets rerouted, {length:.1f} um of wire, {rings} spare and tie cells reconnected")
+        legend.append((used_layer, 1.0, f"spare and ID tie cells that the change reconnects ({rings})", True))
+        legend.append((change_wire_layer, 1.0, f"rerouted wires ({len(touched)} nets, {length:.0f} um)", True))
+
     # Units at the mean place of their named cells, which are mostly registers, kept inside the die and clear of
     # the register files
     for prefix, unit in UNITS.items():
@@ -247,9 +281,16 @@ def main():
 
     # Legend of the ECO's marks, two to a line, and the wires on a line of their own
     bottom = -23
-    for index, (layer, size, label, own_line) in enumerate(legend):
-        x = 0 if own_line else (index % 2) * width / 2
-        y = -26.5 - 5.5 * (index // 2)
+    line, column = 0, 0
+    for layer, size, label, own_line in legend:
+        if own_line and column:
+            line, column = line + 1, 0
+        x = column * width / 2
+        y = -26.5 - 5.5 * line
+        if own_line or column:
+            line, column = line + 1, 0
+        else:
+            column = 1
         canvas.box(layer, x + 1.0 - size / 2, y + 1.4 - size / 2, x + 1.0 + size / 2, y + 1.4 + size / 2)
         canvas.text(text_layer, label, x + 3.0, y, 3.6)
         bottom = y - 3.0
