@@ -1051,14 +1051,18 @@ The first metal change
 reset clears SATURATED and so the bit, and the bit is read like the other STATUS bits. Both hold for this build only
 (see the interface).
 
-The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell. The STATUS bit
-needs the polarity of the netlist. Every register is a scan flop that gives its value out only on ``QN``, so the 32
-nets that leave ``saturated_count`` carry the complement of the count, and the OR of the count is eight 4-input NANDs
-on those nets, two 4-input NORs and a 2-input NAND. The decode of word 0x4 is one 4-input NOR on the address
-inverters that the read mux already has and on ``req_addr[2]``'s ``QN``. The term cannot go in at
-``rsp_rdata[6]``'s data pin, where a single ``OAI21`` holds both the read data and the hold, because there it would
-bypass the read enable. It goes in at that gate's read input instead, the complement of bit 6's read word: an
-inverter of that net and an ``AOI22`` of it with the count and decode terms feed the ``OAI21``, 14 gates in all. In
-the grade's layout the counter stands 21.7 um from ``rsp_rdata[6]`` near the south edge, with register clusters
-beside both, so the cone has the whole 666.6 ps period less the counter's clock to output (the counter's own worst
-setup slack is 171.6 ps), and hold at FF is the counter's own path through four gates or more.
+The ID takes two reconnections: bit 0 moves to its tie-low cell and bit 1 to its tie-high cell, and the cell that
+each bit leaves gets a net of its own, as the unread cell of every pair has in the base. The STATUS bit needs the
+polarity of the netlist. Every register is a scan flop that gives its value out only on ``QN``, so the 32 nets that
+leave ``saturated_count`` carry the complement of the count. Eight 4-input NANDs on those nets give the OR of four
+bits each, and two 4-input NORs tell that no bit of each half is set. An inverter on ``req_addr[2]``'s ``QN`` and a
+4-input NAND with the other address bits give the complement of the decode of word 0x4, and an ``AO22`` of these
+terms is low exactly while the count is non-zero and word 0x4 is read. The term cannot go in at ``rsp_rdata[6]``'s
+data pin, where one gate holds both the read data and the hold, because there it would bypass the read enable. It
+goes in at the net nearest to that pin that carries bit 6's read data alone, through an inverter and a 2-input NAND,
+15 spares in all. The polarity at the cut is read from the cells' functions, since synthesis may build the hold as an
+``OAI21`` (as in the grade) or an ``AO32`` (as in the base). The counter stands 21.7 um from ``rsp_rdata[6]`` near the
+south edge with the register clusters beside both, so the cone has the whole 666.6 ps period less the counter's clock
+to output (the counter's own worst setup slack is 171.6 ps), and hold at FF is the counter's own path through four
+gates or more. The three register clusters nearest to the counter hold eight 4-input NANDs within reach of its bits
+and the decode needs a ninth, so one group of four bits takes a NAND of the next cluster, 31.6 um away.
