@@ -31,3 +31,5 @@ fast-base,finish (make fast FAST_SETTINGS=),+0.4 (flow),0,+20.5 (flow),0,0,not m
 fast-grade-1,finish and signoff --only slack clocks electrical exceptions constrained sdc,+24.8 (func SS),0,+19.9 (FF),0,0,not measured,commit 45844de: SLVT for repair and 10 ps setup margin and the built reset path; 14.42% SLVT; dens_valid 303.1 ps; chain nets named like their cells (design review R22); flow design area 15750 um2 with the register files and taps; see fast-closure.rst
 fast-record,signoff sdb_fast --record,+23.8 (func SS),0,+19.6 (FF every mode),0,0,10621.6,commit 4bf7570: SIGNOFF PASS sdb_fast (29 checks; frozen 4 of 4); 103.62 mW (sustained 86.38); VDD 1.62% and VSS 1.60%; clk_core skew 25.5 ps; 14.75% SLVT; reset to dens_valid 305.5 ps and shot_ready 264.0 ps; 9 own steps pass; see fast-signoff.rst
 release-1.2,make signoff --release (clean clone; three configurations),+23.8 (sdb_fast func SS; sdb +18.1; sdb_eco1 +16.3),0,+19.6 (sdb_fast FF; sdb +19.2; sdb_eco1 +17.0),0,0,10621.6 (sdb_fast; sdb 10412.8; sdb_eco1 10482.7),clean checkout of commit f4cf27a: start DEF equal to release 1.0's and grade DEF equal to its record run's; SIGNOFF PASS sdb (29) and sdb_eco1 (30) and sdb_fast (30) with record 20 of 20 each; own steps 7+1 open and 7+1 open (reset-ports listed) and 9; 63 minutes; cell areas as runs/signoff.csv records them from final-signoff and eco-1 and fast-record (this run's record check passed and its sdb and sdb_fast DEFs equal theirs); see release-1.2.rst
+spare-record,signoff sdb_spare --record,+24.8 (func SS),0,+18.3 (FF every mode),0,0,10844.7,commit 995f5b8 (DEF 077efc44): SIGNOFF PASS sdb_spare (29 checks; frozen 4 of 4); 104.04 mW; VDD 1.56% and VSS 1.68%; clk_core skew 25.3 ps; 10.77% SLVT; 780 spares in 40 clusters at most 22.7 um from any logic cell; reset to dens_valid 305.7 ps; see spare-plan.rst
+metal1-record,signoff sdb_metal1 --record,+24.8 (func SS),0,+18.3 (FF every mode),0,0,10844.7,commit d928370: SIGNOFF PASS sdb_metal1 (29 checks; frozen 19 of 19 against the base's DEF; goals 8 of 8); 15 spares and 4 ID tie cells reconnected by 73 pins; 0 cells added removed resized or moved; 59 nets rerouted; masks M2 to M5 and V1 to V4; 104.04 mW; 9 own steps pass; see metal1.rst

@@ -53,6 +53,24 @@ sdb_fast,setup_slack_ns,0.023847
 sdb_fast,synth_cells,60949
 sdb_fast,timed_endpoints,75359
 sdb_fast,wire_length_um,455403
+sdb_metal1,bench_cycles,2970
+sdb_metal1,bench_pipe_rate_permille,902
+sdb_metal1,bench_power_window_end_ns,1213.79
+sdb_metal1,bench_power_window_start_ns,361.971
+sdb_metal1,bench_tile_latency_cycles,14
+sdb_metal1,cell_area_um2,10844.7
+sdb_metal1,core_area_um2,23129.2
+sdb_metal1,die_area_um2,23129.2
+sdb_metal1,excepted_endpoints,1798
+sdb_metal1,exceptions,11
+sdb_metal1,hold_slack_ns,0.018337
+sdb_metal1,max_delays_ns,0.6666
+sdb_metal1,period_ns,0.6666
+sdb_metal1,power_mw,104.044
+sdb_metal1,setup_slack_ns,0.024836
+sdb_metal1,synth_cells,61276
+sdb_metal1,timed_endpoints,75599
+sdb_metal1,wire_length_um,461666
 sdb_spare,bench_cycles,2970
 sdb_spare,bench_pipe_rate_permille,902
 sdb_spare,bench_power_window_end_ns,1213.79

@@ -34,6 +34,15 @@ signoff/sdb_fast.toml --record` gave `SIGNOFF PASS sdb_fast: 29 passed` with `fr
 routed DEF, and its nine own steps passed (`runs/fast-signoff.rst`; the closure in `runs/fast-closure.rst`).
 Release 1.2 (commit f4cf27a) is **signed off** at all three configurations by its release run (see Release 1.2).
 
+Release 1.3 adds a spare-cell base `sdb_spare`, the 1.5 GHz grade with 40 clusters of spare cells and an ID register
+whose bits come from tie pairs that a metal change can swap (`make spare`, `build/spare`), and a first metal-only
+change on its routed database, `sdb_metal1`, which raises the ID to 0x5344_4202 and adds STATUS bit 6 (`saturated`)
+from 15 spares, by 73 pin reconnections and 59 rerouted nets on M2 to M5 alone (`make metal1`, `build/metal1`). On
+the base's layout (commit 995f5b8), `signoff run signoff/sdb_spare.toml --record` gave `SIGNOFF PASS sdb_spare: 29
+passed` (`runs/spare-plan.rst`), and on the change's layout (commit d928370) `signoff run signoff/sdb_metal1.toml
+--record` gave `SIGNOFF PASS sdb_metal1: 29 passed` with `frozen` judged against the base's routed DEF
+(`runs/metal1.rst`).
+
 `signoff/pending` lists two misses of an own step, the core reset's path to `dens_valid` on the layouts of
 releases 1.0 and 1.1 (see Open items). `make signoff` reports them as open, not as passed.
 
@@ -92,6 +101,22 @@ Its figures, from the grade's record run (fast-record, commit 4bf7570) and its o
 | router DRC, equivalence | 0; proved | 0; sign-off equiv and rtl pass, `make fast-equiv` proves it | 0; proved |
 | coverage and mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 (3 more proved equivalent) and 20 of 20 | 100%; 27 of 30, 19 of 20 |
 
+Release 1.3 keeps every target of the 1.5 GHz grade in both of its configurations (`signoff/sdb_spare.limits.toml`,
+`signoff/sdb_metal1.limits.toml`). Figures from the record runs (base: commit 995f5b8, DEF 077efc44; change: commit d928370) and the
+own steps:
+
+| target (specification) | limit | 1.5 GHz grade | spare-cell base | metal change |
+|---|---|---|---|---|
+| core clock at SS, 5% OCV, 22 ps uncertainty | 666.6 ps | +23.8 ps | +24.8 ps | +24.8 ps |
+| hold at SS, TT and FF | 0 ps | +19.6 ps at FF | +18.3 ps at FF | +18.3 ps at FF |
+| static IR at the virus power | 2.4% per rail | 1.62% / 1.60% at 103.62 mW | 1.56% / 1.68% at 104.04 mW | 1.56% / 1.68% at 104.04 mW |
+| clock skew (`make clock-check`) | 30 ps | 25.5 ps | 25.3 ps | 25.3 ps (tree unchanged) |
+| SLVT share | at most 28% | 14.75% | 10.77% | 10.77% |
+| reset to `shot_ready` / `dens_valid` | 366.6 / 336.6 ps | 264.0 / 305.5 ps | 259.4 / 305.7 ps | 259.4 / 305.7 ps |
+| spares | about 1%, every logic cell within 25 um | none | 780 (1.06% of placed logic cells), at most 22.7 um | 765 left |
+| frozen against the start | outline, ports, pins; for the change base layers, clock tree, M1, M6 to M9 | release 1.0's, kept | release 1.0's, kept | the base's, kept; 0 cells added, removed, resized or moved; 59 nets rerouted |
+| masks of a metal change | M2 to M5 and V1 to V4 | | | exactly those eight (`make mask-compare`) |
+
 Every figure that touches the register files rests on their abstract, typical-only views and is an estimate.
 At 1.5 GHz this includes the bank's read into `s2_sum`, within a few ps of the grade's worst path (design review
 R26).
@@ -142,25 +167,30 @@ fast-floorplan-picture`: release 1.0's floorplan, macro slots and pins, with the
 
 ## Building and testing
 
-The test command is `make ci`. After a short preparation it runs five parts side by side: the model tests of both
-releases, the register crossing bench, the marker barrier case, the committed power windows and the own checks' bad
-cases; the sign-off command's lock, design, bench, mutant and coverage checks on `signoff/sdb.toml`; the same on
-`signoff/sdb_eco1.toml`, after the lag check's bad cases; the same on the 1.5 GHz grade's `signoff/sdb_fast.toml`;
-and the flow at full size through detailed routing and the GDS, followed side by side by its exit bars (router
-markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks, the reset-to-port check's bad case and
-the early sign-off, by the equivalence proof and its bad case, by the ECO on the rebuilt layout with its start
-check, its equivalence proof and its own checks, and by the grade's layout with its exit bars, scan shift, clock,
-floorplan, SLVT and reset checks, its early sign-off and its equivalence proof. Each own check also runs once on a
-bad input and must fail there. A clean-clone run of commit 53949b9, alone on 15 cores under `env -i`, passed in
-16.2 minutes (973 s) (`runs/release-1.2.rst`).
+The test command is `make ci`. After a short preparation it runs seven parts side by side: the model tests of every
+copy of the sources with the lint of release 1.3's copies, the register crossing bench, the marker barrier case, the
+committed power windows and the own checks' bad cases; the sign-off command's lock, design, bench, mutant and
+coverage checks on `signoff/sdb.toml`; the same on `signoff/sdb_eco1.toml`, after the lag check's bad cases; the
+same on `signoff/sdb_fast.toml`; the same on `signoff/sdb_spare.toml`; the same on `signoff/sdb_metal1.toml`, after
+the metal change's bench bad copies; and the flow at full size through detailed routing and the GDS, followed side
+by side by its exit bars (router markers, slack, unrouted nets), scan shift, clock, floorplan and SLVT checks, the
+reset-to-port and synchronizer query bad cases and the early sign-off, by the equivalence proof and its bad case, by
+the ECO on the rebuilt layout with its start check, its equivalence proof and its own checks, by the grade's layout
+with its exit bars, own checks, early sign-off and equivalence proof, and by the spare-cell base's layout with the
+same and its spare check, followed by the metal change with its start check, own checks, mask comparison and its two
+bad cases and its equivalence proof. Each own check also runs once on a bad input and must fail there.
+The seven parts had not yet been timed together alone at the commit of this README; five parts at commit 53949b9
+passed in 16.2 minutes (973 s) (`runs/release-1.2.rst`).
 
 `make signoff` rebuilds release 1.0's layout from a clean checkout to the GDS and views, applies the ECO of
-release 1.1 on it, builds the 1.5 GHz grade's layout, runs the whole sign-off of `signoff/sdb.toml`,
-`signoff/sdb_eco1.toml` and `signoff/sdb_fast.toml` side by side (`SIGNOFF_RECORD=--record` keeps their figures,
-`SIGNOFF_RECORD=--release` applies the release bars), then each layout's own steps: scan shift and four-state
-reset on the routed netlist, the clock check, the floorplan checks, the SLVT share, virus against sustained power,
-the reset to the port flags, on the ECO layout the new flops' chains and clocks, and on the grade its power
-windows. `scripts/step_status.py` gives each step's verdict: a failed step that `signoff/pending` lists under
+release 1.1 on it, builds the 1.5 GHz grade's layout, the spare-cell base and the metal change, runs the whole
+sign-off of `signoff/sdb.toml`, `signoff/sdb_eco1.toml` and `signoff/sdb_fast.toml` side by side, then those of
+`signoff/sdb_spare.toml` and `signoff/sdb_metal1.toml` beside the first three layouts' own steps, since three
+sign-offs together take some 29 GB (`SIGNOFF_RECORD=--record` keeps their figures, `SIGNOFF_RECORD=--release`
+applies the release bars), then the last two layouts' own steps. The own steps are scan shift and four-state reset
+on the routed netlist, the clock check, the floorplan checks, the SLVT share, virus against sustained power, the
+reset to the port flags, on the ECO layout the new flops' chains and clocks, on the grade and the base their power
+windows, on the base the spare check, and on the metal change the mask comparison. `scripts/step_status.py` gives each step's verdict: a failed step that `signoff/pending` lists under
 STEP-CONFIG is open, any other failure fails the target.
 
 | target | what it does |
@@ -181,7 +211,17 @@ STEP-CONFIG is open, any other failure fails the target.
 | `make virus-vectors` | the virus's port stimulus and the activity of its power window on the final netlist, for hand-off (`doc/integration.rst`) |
 | `make ir-map` | drop map of each rail and its 20 worst instances, from a sign-off run with the power and ir checks in `build/so-ir` |
 | `make floorplan-picture` | a picture of the routed floorplan: cell density, register files by unit, pins by edge, and with `FLOW_DIR=build/eco` the ECO's cells by kind and the routed wires from the counter to `rsp_rdata` |
-| `make signoff` | the sign-off of the three configurations, as above |
+| `make signoff` | the sign-off of the five configurations, as above |
+| `make spare`, `make spare-place` (any stage) | release 1.3's spare-cell base under `build/spare/`: the base's sources (`make spare-src`, `eco/spare/`) at 666.6 ps with `flow/settings/spare.tcl`, in release 1.0's plan |
+| `make spare-check`, `make spare-check-fails` | spares by cluster and type, their reach from every logic cell, the counters' first level within reach, their chains and the layers of the nets that a metal change may touch, and its bad case |
+| `make spare-checks`, `make spare-equiv`, `make spare-early`, `make spare-handoff`, `make spare-floorplan-picture` | the base's own steps, its final netlist against release 1.1's RTL, early sign-off, hand-off folder `build/handoff-spare/` and picture with the spares by type |
+| `make spare-src`, `make metal1-src`, `make spare-model`, `make metal1-model`, `make sources-lint`, `make spare-id-pairs`, `make id-pairs-fails` | release 1.3's patched copies, their model tests and lint, and the ID tie pairs in the synthesized netlist with their bad case |
+| `make metal1` | the metal change on the base's routed database in `build/metal1/`, after its start check against the base's DEF hash (`eco/metal/`, `eco/metal1/`) |
+| `make metal1-checks`, `make metal1-equiv`, `make metal1-handoff`, `make metal1-floorplan-picture` | the change's own steps, its netlist against the patched RTL, its hand-off folder `build/handoff-metal1/` with the mask list, and its picture with the used spares and rerouted wires |
+| `make mask-compare`, `make mask-compare-fails` | the base's and the change's GDS layer by layer, with the list of masks that differ, and its two bad cases (one cell moved, one via pad off its pin) |
+| `make bench-metal1`, `make bench-metal1-four-state`, `make bench-metal1-fails` | the metal change's bench, and its three bad copies (bit 6 always low, bit 6 without the count's lowest bit, ID still revision 1) |
+| `make register-file-margin`, `make fast-register-file-margin`, `make register-file-margin-fails` | setup at SS with the register files' clock-to-output and setup scaled in steps, on the sign-off's extraction (`SIGNOFF_CONFIG`), and its bad case |
+| `make sync-stages-fails` | the port synchronizers' query on an instance with four flops, which must stop |
 | `make fast`, `make fast-place` (any stage) | the 1.5 GHz grade's layout under `build/fast/`: release 1.1's sources at 666.6 ps in release 1.0's plan, with `flow/settings/fast.tcl` |
 | `make fast-bench`, `make fast-equiv`, `make fast-early` | the patched bench at the grade's period, the grade's final netlist against the RTL, and its early sign-off |
 | `make fast-checks`, `make fast-reset-ports`, `make fast-path-classes` | the own steps on the grade's layout, its reset to the port flags, and the worst slack by path class (`PATH_STAGE`) |
@@ -247,9 +287,16 @@ Open at the commit of this README:
 - In the ECO layout the sum registers and the counter stand together beside the bank field, so the wire to the
   core registers lies in the cycle from the counter to `rsp_rdata`, not between two registers as planned. It
   meets timing.
-- At 1.5 GHz the bank's read from a register file into `s2_sum` sits within a few ps of the grade's worst path,
-  and its slack rests on the register file's typical-only view (design review R26). A register file whose access
-  at SS scaled like a flop's clock to output would miss by about 50 ps; the grade keeps no margin for it.
+- Both grades' worst setup paths at SS include a bank read from a register file whose only view is typical.
+  `make register-file-margin` and `make fast-register-file-margin` (commit 6ea3d89, on the sign-off's extraction of
+  each layout, whose base slack of +18.0 and +23.8 ps matches the sign-off's +18.1 and +23.8 ps) scale the register
+  files' late clock-to-output on top of the SDC's 10%. Setup at SS holds up to a step of 1.05 at 1.35 GHz and 1.10 at
+  1.5 GHz, on bank reads into `s2_sum` (-2.7 and -10.5 ps at the next step), and the register files' setup may grow to
+  2.25 and 2.30 times. With the cells' 5% derate, a real SS model may give about 249 and 253 ps of clock-to-output
+  (1.14 and 1.16 times the typical 218 ps) and about 113 and 117 ps of setup. An access that scaled like a flop's
+  clock-to-output (1.46 times, design review R26) would miss by about 70 ps at both grades. This stays open until
+  real SS views replace the typical ones (`doc/integration.rst`, section Register file margin;
+  `runs/register-file-margin.rst`).
 - The grade's reset to `dens_valid` keeps 31.1 ps against its bound, but only 9.1 ps against a reading that also
   takes the 22 ps of uncertainty from it (design review R24).
 - Mutants 16 and 30 survive in all three configurations and change no port under the interface's stimulus
@@ -261,3 +308,16 @@ Open at the commit of this README:
   the mutant check see the ports alone, which bound the lag only to within about 12 cycles, and at a release the
   extra bench does not count.
 - The ECO stage buys little: 1,270 hold buffers for a few ps of fast-corner hold, most of them on scan links.
+- The sign-off's `frozen` check counts a via onto a cell pin as M1 wiring, so the metal change's 251 new or removed
+  pin vias on 56 nets read as M1 changes, although their M1 pads lie inside the pins and the merged M1 mask is the
+  base's (`make mask-compare` finds M2 to M5 and V1 to V4 alone, and fails on a pad moved 9 nm off its pin).
+  `signoff/sdb_metal1.toml` therefore names the rerouted nets under `except`, with that reason, which also takes
+  them out of the check's M6 to M9 comparison; the mask comparison covers those layers for every net. The names
+  follow the change's routing and must be taken again from `build/metal1/change/pin_vias.txt` after a new route.
+- The metal change takes one NAND4 of a cluster 31.6 um from its count bits, beyond the plan's 25 um reach, because
+  the three register clusters nearest to the counter hold eight NAND4 and the decode needs a ninth. Its paths meet
+  timing (`runs/metal1.rst`).
+- The metal change's bench checks STATUS bit 6 in quiet reads only: it never reads the bit while traffic runs, and
+  does not check cycle by cycle that the bit adds no lag to SATURATED's.
+- The spare check's 1% counts the layout's placed logic cells, hold and tree buffers included (780 spares, 1.06% of
+  73,815); against the 61,154 synthesized cells the spares are 1.28%.
