@@ -670,6 +670,22 @@ from the same bumps (``runs/fast-signoff.rst``). Its clock insertion at SS is 35
 close to release 1.0's. The reset reaches ``dens_valid`` in 305.5 ps and ``shot_ready`` in 264.0 ps at SS, within one
 period less each port's output budget, so a receiver that samples the flags one cycle after the reset sees them low.
 
+Spare cells and metal changes
+-----------------------------
+
+The spare-cell base of release 1.3 (``sdb_spare``) takes the 1.5 GHz grade's place, outline, pins and budgets, and
+draws 104.04 mW on the virus with a static drop of 1.56% on VDD and 1.68% on VSS (``runs/spare-plan.rst``). ``make
+spare-handoff`` writes its hand-off folder ``build/handoff-spare/`` with the same files as the grade's. Its ID reads
+0x5344_4201, and bits 7:0 are a metal revision, which the chip's software can read to tell metal changes apart.
+
+A metal change keeps every cell and the base layers, so the chip's masks change on M2 to M5 and V1 to V4 alone, and
+the block's outline, pins, LEF and clock tree stay as they are. The first one, ``sdb_metal1``, reads ID 0x5344_4202
+and adds STATUS bit 6 (``saturated``, see the interface). ``make metal1-handoff`` writes ``build/handoff-metal1/``
+with the same files from the change's layout and ``masks.txt``, the list of masks that differ from the base's GDS
+(``make mask-compare``), for the mask order. Its timing views were read with ``scripts/port_figures.py`` beside the base's: the
+setup of ``apb_pwrite`` at SS grows from 221.1 to 243.4 ps (148.8 to 154.8 ps at TT), because the ID's read gates
+took new inputs, and the other port figures move by 0.5 ps or less, all far within the APB's 5 ns.
+
 Sign-off record
 ---------------
 
