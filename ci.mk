@@ -113,8 +113,9 @@ ci-spare-layout:
 
 ci-metal1-layout:
 	$(MAKE) metal1
-	$(MAKE) metal1-checks
-	$(MAKE) mask-compare mask-compare-fails
+	$(MAKE) metal1-checks METAL1_CHECKS="scan-shift-final four-state-reset-final clock-check check-floorplan-routed \
+	    slvt-share-routed reset-ports mask-compare"
+	$(MAKE) mask-compare-fails
 	$(MAKE) metal1-equiv
 
 # Router markers, slack and unrouted nets of the last flow run, against signoff/pending
