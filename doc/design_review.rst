@@ -445,8 +445,12 @@ timing from a one-corner session at SS on its database and SPEF.
        ``signoff/sdb_spare.toml``
 
 The plan took these rows as follows (commit 0db56e4). R30: the specification's section on the first metal change
-lists the gates by the netlist's polarity, with the term at the ``OAI21``'s read input. R31: two register clusters
-with four 4-input NANDs and four 4-input NORs each stand at the middle of the core and APB registers' logic. R32: the
+lists the gates by the netlist's polarity, with the term at the net nearest ``rsp_rdata[6]`` that carries bit 6's
+read data alone, and the change reads the polarity there from the cells' functions (the base builds the hold as an
+``AO32``, not the grade's ``OAI21``). R31: the clusters nearest to
+any core or APB register hold four 4-input NANDs and four 4-input NORs (five on the base), and ``make spare-check``
+shows that every counter's bits find their first level within 25 um; the first change still takes one NAND4 from
+31.6 um, which the README lists. R32: the
 spare flops stay free-running in the first trial, which gives the skew, with the region's gated leaf as the fallback.
 R33: the mask comparison judges merged geometry per layer, and a moved pad that the sign-off counts as M1 wiring is
 listed as a ninth mask. R34: the counts are corrected and the distance bound rests on ``scripts/spare_check.py``.
