@@ -26,7 +26,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) fast
 	$(MAKE) spare
-	$(MAKE) metal1
+	$(MAKE) metal1 metal1-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/status.txt
 	@date +%s > $(SIGNOFF_LOGS)/start.txt
