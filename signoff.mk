@@ -20,7 +20,8 @@ SIGNOFF_SCRIPTS := scan-shift-final four-state-reset-final clock-check check-flo
     scan-shift-final slvt-share-routed step-status-fails
 
 # Three sign-off runs take some 29 GB together, so they go in two waves: releases 1.0 to 1.2 first, then release
-# 1.3's two configurations beside the own scripts of the first three layouts, then the last two layouts' scripts.
+# 1.3's two configurations beside the own scripts of the first three layouts, then the last two layouts' scripts one
+# after the other, since the metal change's steps remake the base's copy of the sources.
 signoff:
 	$(MAKE) finish views
 	$(MAKE) eco
@@ -33,7 +34,8 @@ signoff:
 	$(MAKE) -j 3 --output-sync=target signoff-release-run signoff-eco-run signoff-fast-run
 	$(MAKE) -j 5 --output-sync=target signoff-spare-run signoff-metal1-run signoff-release-scripts signoff-eco-scripts \
 	    signoff-fast-scripts
-	$(MAKE) -j 2 --output-sync=target signoff-spare-scripts signoff-metal1-scripts
+	$(MAKE) signoff-spare-scripts
+	$(MAKE) signoff-metal1-scripts
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start.txt)) / 60 )) minutes after the layouts"
 	$(PYTHON) scripts/step_status.py $(SIGNOFF_LOGS)/status.txt --config all
 
