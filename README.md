@@ -165,6 +165,25 @@ for the reset to `dens_valid`, which is open and listed (`runs/release-1.2.rst`)
 The grade's routed layout of commit 4bf7570 (the layout of the record and release runs), drawn by `make
 fast-floorplan-picture`: release 1.0's floorplan, macro slots and pins, with the grade's own placement.
 
+## Release 1.3
+
+Release 1.3 adds the spare-cell base `sdb_spare` and the first metal-only change `sdb_metal1` to releases 1.0 to 1.2,
+which keep their layouts. Its candidate is commit a01d1e4. On a clean checkout of it, `make signoff
+SIGNOFF_RECORD=--release` rebuilt release 1.0's, the grade's and the base's routed DEFs byte for byte (149d35c1,
+3e47cb70, 077efc44), built the change (DEF b1acb7e8, equal to the record run's), and gave `SIGNOFF PASS sdb: 28
+passed`, `SIGNOFF PASS sdb_eco1: 29 passed`, `SIGNOFF PASS sdb_fast: 29 passed` and `SIGNOFF PASS sdb_spare: 29
+passed` under the release bars, with the own steps of releases 1.0, 1.1 and 1.2 and the base's ten passing or open as
+listed, in 108 minutes. The run of `sdb_metal1` stopped at once, because `make signoff` did not make the change's
+patched sources, and its own steps stopped on a source stamp that the base's steps remade beside them. Commits
+af91157 and 1ee0baf mend both. The change is signed off by its record run (`runs/metal1.rst`), but its release run on
+a clean checkout has not been made, so release 1.3 is not yet recorded.
+
+![Floorplan of the spare-cell base](runs/spare-floorplan.png)
+
+The base's routed layout (DEF 077efc44) with its 40 spare clusters drawn at three times their size by type, and the
+ID tie pairs (`make spare-floorplan-picture`). The metal change's rerouted wires and reconnected cells are in
+`runs/metal1-floorplan.png` (`make metal1-floorplan-picture`).
+
 ## Building and testing
 
 The test command is `make ci`. After a short preparation it runs seven parts side by side: the model tests of every
@@ -321,3 +340,7 @@ Open at the commit of this README:
   does not check cycle by cycle that the bit adds no lag to SATURATED's.
 - The spare check's 1% counts the layout's placed logic cells, hold and tree buffers included (780 spares, 1.06% of
   73,815); against the 61,154 synthesized cells the spares are 1.28%.
+- Release 1.3's release run on a clean checkout is not complete: at commit a01d1e4 it passed `sdb`, `sdb_eco1`,
+  `sdb_fast` and `sdb_spare` with their own steps, and `sdb_metal1` stopped on the make faults that commits af91157
+  and 1ee0baf mend. The seven CI parts have not been timed alone; a run beside the release run was stopped after 25
+  minutes to keep the machine's memory for the release run.
