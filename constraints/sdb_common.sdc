@@ -122,9 +122,10 @@ set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
 # Asynchronous inputs
 # The resets assert asynchronously into the reset synchronizers. Neither has a clock, so we bound each by
-# one core period into the registers, clock gates and register files, without a hold check. The same pins
-# reach apb_pready and apb_pslverr through the reset gating alone. The 5 ns APB budget leaves those port
-# paths no room under that bound, and the APB master takes them as asynchronous, so they stay open.
+# one core period into the registers, clock gates and register files, without a hold check. rst_apb_n
+# also reaches apb_pready through the reset gating after its flop, while apb_pslverr is a plain flop that the
+# synchronous reset clears. The 5 ns APB budget leaves the apb_pready path no room under that bound, and the
+# APB master takes it as asynchronous, so it stays open.
 set async_inputs [get_ports {rst_core_n rst_apb_n}]
 set async_ends [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input"] {

@@ -105,8 +105,7 @@ and on the south edge the pins run west to east in the order of the table.
      -
      -
 
-Note that the pin table in the specification, section Floorplan, puts bit 0 at the north end of the west and east
-edges. The layout follows the pin script, and the DEF and LEF are what the chip must match.
+The DEF and LEF are what the chip must match.
 
 Clocks
 ------
@@ -143,7 +142,8 @@ Resets
 ``rst_core_n`` and ``rst_apb_n`` are active low. Each asserts asynchronously in its own domain and is released
 through a two-flop reset synchronizer there (``sdb_reset_sync``). The other domain samples it through a two-flop
 synchronizer (``sdb_sync``) and clears its end of the register access toggle pair, including the two delay flops of
-each ``sdb_toggle_sync``. The slowest thing a reset must clear is that APB end, which takes four ``clk_apb`` edges.
+each ``sdb_toggle_sync``. Clearing that end takes four edges of the other domain's clock: four ``clk_apb`` edges for a
+core reset, four ``clk_core`` edges for an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -153,19 +153,19 @@ each ``sdb_toggle_sync``. The slowest thing a reset must clear is that APB end, 
      - minimum
      - a reset of this domain alone
    * - ``rst_core_n``
-     - 40 ns
+     - 40 ns and 4 ``clk_core`` periods
      - ``shot_ready`` and ``dens_valid`` fall at once. The open tile, the FIFO, the pipes and any drain are lost,
        the counters, STATUS and BIST_FAIL are cleared and a running BIST is abandoned. After the release the core
        clears both tile buffers for 128 core cycles (95 ns) before ``shot_ready`` rises. SCRATCH keeps its value. A
        core-backed APB access pending at the reset completes with ``apb_pslverr``.
    * - ``rst_apb_n``
-     - 40 ns
+     - 40 ns and 4 ``clk_core`` periods
      - ``apb_pready`` falls at once and an access in progress is abandoned. SCRATCH returns to 0. The core keeps
        running, and shots, tiles, counters and BIST go on.
 
-The 40 ns are four ``clk_apb`` periods with both clocks running, and hold for either reset alone or both together,
-in any order. In ``test_mode`` each reset pin drives its own domain's resets directly, without the synchronizer.
-The reset pins are timed as asynchronous inputs, bounded by one core period (740 ps) to every register, clock gate and
+The minimum is the interface's: at least 40 ns (four ``clk_apb`` periods) and at least four ``clk_core`` periods,
+with both clocks running, for either reset alone or both together, in any order. In ``test_mode`` each reset pin
+drives its own domain's resets directly, without the synchronizer. The reset pins are timed as asynchronous inputs, bounded by one core period (740 ps) to every register, clock gate and
 register file, so the chip needs no timed relation between a reset pin and a clock.
 
 Port budgets
@@ -489,7 +489,8 @@ show BIST working from APB.
        start while busy and a start during the post-reset clear
    * - ``+test=bist_fault +ram_fault_64=5:7``
      - with bit 7 of word 5 stuck in each FIFO register file model, BIST ends with bist_fail and BIST_FAIL at
-       0x0003_0000
+       0x0003_0000. The bank models take ``+ram_fault_128=A:B`` in the same way and plant bit B of word A in every
+       128x64 model, which gives bist_fail and BIST_FAIL at 0x0000_ffff (a case that neither run checks)
 
 The sign-off's gatesim check runs every bench run, both BIST runs among them, on the synthesized netlist and on the
 final routed netlist, from three random start states and from all ones. The sign-off run that ran them is named in

@@ -306,8 +306,8 @@ Latency and throughput
      - 14 cycles, at most 22
      - no shots ahead of the marker, previous drain finished
    * - the same, with updates of the tile still in the banks
-     - 16 cycles, at most 22
-     - shots to the same words just ahead of the marker
+     - 15 or 16 cycles, at most 22
+     - one or two shots to the same words in the beat just ahead of the marker
    * - beats taken at ``shot_data``
      - 1 a cycle
      - while ``shot_ready`` is high
@@ -321,11 +321,14 @@ Latency and throughput
      - 1 a cycle, 256 a tile
      - while ``dens_ready`` is high
 
-At ``PIPES=1`` the ports, registers and latency are the same, and at most one shot retires a cycle.
+At ``PIPES=1`` the ports, registers and latency are the same, and the one pipe takes one slot a cycle, an empty one
+included, so at most one shot retires a cycle.
 
 Latency counts rising edges of ``clk_core``. Cycle 0 is the edge at which the marker beat is taken, and the count ends at
 the edge after which ``dens_valid`` is first high with beat 0. The convolver schedules on this offset. When the previous
-tile has not finished draining, the swap and therefore the first beat wait for it.
+tile has not finished draining, the swap and therefore the first beat wait for it. Shots ahead of the marker that wait
+for a pipe or a bank (a backlog in the shot FIFO, or shots that share a bank) delay it by that wait. This is
+contention, as a busy drain is, and the 22 cycles hold when the marker waits for neither.
 
 APB registers
 -------------
@@ -384,25 +387,30 @@ The slave is APB with a 12-bit byte address and 32-bit data on ``clk_apb``. Only
 
 STATUS bits: core_ready is high once the core is out of reset and its post-reset clear is done. bist_busy is high from
 the start write until BIST ends. bist_done is set when BIST ends and cleared at the next start. bist_fail is the OR of
-BIST_FAIL. tile_lost is set when BIST began with an open tile (a shot accepted since the last marker) and is cleared at
-the next BIST. draining is high while a tile is being sent. saturated is high while SATURATED is non-zero. It exists
-in the ``sdb_metal1`` build alone, and bit 6 reads 0 in every other build. The core reset clears SATURATED and so the
+BIST_FAIL. tile_lost is set or cleared when the test begins (BIST, step 3). draining is high from two cycles before
+beat 0 is valid at ``dens_data`` until beat 255 is taken. saturated is high while SATURATED is non-zero. It exists in
+the ``sdb_metal1`` build alone, and bit 6 reads 0 in every other build. The core reset clears SATURATED and so the
 bit. The bit adds no lag of its own: a STATUS read that the core serves in a cycle shows bit 6 high exactly when a
 SATURATED read served in that cycle would return a non-zero count.
 
 The core serves a core-backed read in the cycle that ends at the fifth rising edge of ``clk_core`` after the
 ``clk_apb`` edge that samples the read's first access cycle (its access edge). A shot whose beat is taken at core edge
-a while the pipes and banks are otherwise idle writes its lanes in cycle a + 13 (the specification, Pipeline and
-latency), so if it is the first to clip, SATURATED leaves zero at edge a + 16. A STATUS read whose access edge comes
-after edge a + 12 then returns bit 6 = 1, and one whose access edge comes before edge a + 11 returns 0. A read whose
-access edge falls between those two edges returns 0 in simulation, where each synchronizer takes its input at the
-first edge, and either value in the chip, where the request synchronizer can take it one core edge later. After a core
-reset the bit reads 0 once more until the next first clip, which it follows in the same way.
+a while the pipes and banks are otherwise idle writes its lanes in cycle a + 13 (a + 14 for a shot in slot 1 at
+``PIPES=1``, which makes every edge below one later; the specification, Pipeline and latency), so if it is the first
+to clip, SATURATED leaves zero at edge a + 16. A STATUS read whose access edge comes after edge a + 12 then returns
+bit 6 = 1, and one whose access edge comes before edge a + 11 returns 0. A read whose access edge falls between those
+two edges returns 0 in simulation, where each synchronizer takes its input at the first edge, and either value in the
+chip, where the request synchronizer can take it one core edge later. After a core reset the bit reads 0 once more
+until the next first clip, which it follows in the same way.
 
 ID bits 7:0 are the metal revision, which a change made in metal alone raises. The ``sdb_metal1`` build is the first
 such change and reads revision 2.
 
-The counters are 32 bits wide, wrap, and are cleared by the core reset alone.
+The counters are 32 bits wide, wrap, and are cleared by the core reset alone. A read that the core serves in cycle m
+includes, and includes only, every beat taken at edge m - 4 or earlier in SHOTS_IN and SHOTS_DROPPED, every tile whose
+beat 255 was taken at edge m - 3 or earlier in TILES_DONE, and every shot issued to the banks in cycle m - 3 or earlier
+in CLIPPED_SHOTS, which for a beat taken at edge a with the pipes and banks otherwise idle is cycle a + 10 (a + 11 for
+slot 1 at ``PIPES=1``), so that the read counts it from m = a + 13 (a + 14).
 
 SATURATED is present in release 1.1, the ECO build, and nowhere else. Every bank update adds its four 16-bit lanes to
 the stored word, and each lane whose true sum (stored value plus update) exceeds 65535 adds one to SATURATED, while the
@@ -428,8 +436,10 @@ Access rules:
   state. An unmapped address completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
 - A write to a read-only register is ignored and completes without error. A read of BIST_CTRL returns 0.
 - STATUS, BIST_CTRL, BIST_FAIL and the counters live in the core domain (core-backed). Such an access crosses to the
-  core and back, and completes within six wait states while the core is out of reset.
-- ``apb_prdata`` is 0 for every write and every error. ``apb_pslverr`` is only high with ``apb_pready``.
+  core and back, and completes within six wait states while the core is out of reset and six ``clk_core`` periods fit
+  in one ``clk_apb`` period, as at the rated clocks. A core-backed access completes only while ``clk_core`` runs.
+- ``apb_prdata`` is 0 for every write and every error. Outside the APB reset, ``apb_pslverr`` is only high with
+  ``apb_pready``.
 
 Clock-domain crossing
 ---------------------
@@ -446,8 +456,8 @@ Resets
 
 Both resets are active low. Each asserts asynchronously in its own domain and is released through a synchronizer
 there. The other domain samples it on both edges through a two-flop synchronizer.
-Each reset must be held low for at least 40 ns (four ``clk_apb`` periods) with both clocks running. The resets may be
-asserted alone or together, in any order and in any cycle.
+Each reset must be held low for at least 40 ns (four ``clk_apb`` periods) and at least four ``clk_core`` periods,
+with both clocks running. The resets may be asserted alone or together, in any order and in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +490,15 @@ BIST
 
 A write of 1 to BIST_CTRL bit 0 starts a March C- test of all 18 memory macros in parallel. The sequence is:
 
-#. bist_busy is set, bist_done is cleared and BIST_FAIL is cleared, and ``shot_ready`` falls.
+#. bist_busy is set, bist_done is cleared and BIST_FAIL is cleared, and ``shot_ready`` falls. For a start that the core
+   serves in cycle m, ``shot_ready`` is low from the second core edge after cycle m, so the block can still take one
+   beat at the first (edge m + 1). That beat goes through like any beat taken before the start: a shot joins the open
+   tile and is lost with it, and a marker closes its tile, which drains.
 #. Beats already taken go through the FIFO, the pipes and the banks. A tile whose marker was taken closes and drains as
    usual, which needs ``dens_ready``.
-#. When every unit is empty (and the post-reset clear has finished) the test runs, about 800 core cycles (estimate from
-   the March sequence: six passes over 128 words).
-#. tile_lost is set if a shot was accepted since the last marker. That tile's cells are lost.
+#. When every unit is empty (and the post-reset clear has finished) the test begins: tile_lost is set if a shot was
+   accepted since the last marker (that open tile's cells are lost) and cleared otherwise. The test runs about 800
+   core cycles (estimate from the March sequence: six passes over 128 words).
 #. Every macro is left at zero, BIST_FAIL holds one bit a failing macro, bist_busy falls, bist_done is set and
    ``shot_ready`` rises. The next tile starts empty.
 

@@ -31,7 +31,7 @@ they are.
    * - outline
      - 191.214 x 120.96 um (23,129 um2, 1.58 : 1), 62% starting utilization
    * - marker to first output beat
-     - 16 cycles planned, 22 allowed
+     - 22 cycles allowed (figures in the interface, Latency and throughput)
    * - sustained rate
      - at least 0.75 shots a cycle per pipe
 
@@ -293,12 +293,13 @@ Pipeline and latency
    * - 16
      - output register, ``dens_valid``
 
-The table is the path of a marker that follows updates still in the banks' read-modify-write, and the first
-beat is then in the output register at cycle 16. A marker with no update of its tile in flight finds every bank
-closed as its tokens reach the queues, so the swap comes at cycle 11 and the first beat at cycle 14, which the
-bench's latency run measures. With a bound of 22, six cycles remain for registers that timing
-closure may ask for, for example a second squarer stage, a crossbar repeater or a drain collection stage. Any added stage updates this
-table, the bench's latency check, and for the credit loop the queue depth.
+The table is the path of a marker just behind two shots of one beat that update the same words, which a bank serves
+one after the other, and the first beat is then in the output register at cycle 16 (at cycle 15 behind one such shot
+at ``PIPES=2``). A marker with no update of its tile in flight finds every bank closed as its tokens reach the queues,
+so the swap comes at cycle 11 and the first beat at cycle 14, which the bench's latency run measures. With a bound of
+22, six cycles remain for registers that timing closure may ask for, for example a second squarer stage, a crossbar
+repeater or a drain collection stage. Any added stage updates this table, the bench's latency check, and for the
+credit loop the queue depth.
 
 Post-reset clear
 ----------------
@@ -340,7 +341,7 @@ A core reset alone loses the open tile, the FIFO contents, the pipes and any dra
 runs the clear and raises ``shot_ready``. An APB reset alone clears SCRATCH and abandons an access in progress, and the
 core runs on.
 
-.. list-table:: Minimum reset length, 40 ns (four clk_apb periods) for either reset
+.. list-table:: Minimum reset length for either reset: 40 ns (four clk_apb periods) and four clk_core periods
    :header-rows: 1
    :widths: 40 30 30
 
@@ -355,14 +356,18 @@ core runs on.
      - 40 ns
    * - core end of the toggle pair, same steps
      - 4 ``clk_core``
-     - 3.0 ns
+     - 3.0 ns at the rated clock
 
-The APB side is the slowest thing a reset must clear. A core reset must be sampled low by at least one ``clk_apb``
-edge, which a pulse longer than one period assures, and the APB side then holds its end of the pair clear from two
-edges later until two edges after the release. The other side's cleared toggle passes its synchronizer within that
-time, so a 40 ns pulse leaves no stale toggle in flight. In ``test_mode`` each domain's own reset synchronizer is
-bypassed and the pin drives its resets directly, while the other domain still samples it through its two flops, so the
-pulse itself must contain four ``clk_apb`` edges, which 40 ns holds in any phase. Both clocks must run during a reset.
+At the rated clocks the APB side is the slowest thing a reset must clear. A core reset must be sampled low by at least
+one ``clk_apb`` edge, which a pulse longer than one period assures, and the APB side then holds its end of the pair
+clear from two edges later until two edges after the release. The other side's cleared toggle passes its synchronizer
+within that time. An APB reset reaches the core end in the same way on ``clk_core`` edges, so it must also last four
+``clk_core`` periods: with a core period above 10 ns a 40 ns APB reset can end before the core clears its end, and a
+toggle still in flight then completes a later core-backed access that the core never served, with the held return
+word of an earlier read. A pulse that meets both minimums leaves no stale toggle in flight. In ``test_mode`` each
+domain's own reset synchronizer is bypassed and the pin drives its resets directly, while the other domain still
+samples it through its two flops, so the pulse itself must contain four edges of the other domain's clock, which the
+two minimums hold in any phase. Both clocks must run during a reset.
 
 Reset to the port flags
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,7 +511,7 @@ Floorplan
    y  34 |        |                   | B4 pair  | B5 pair  | B6 pair  | B7 pair      |  south macro row
    y   0 +--------+-------------------+----------------------------------------------+
          x 0     x 10                x 84                                         x 191
-                  APB, clocks, resets and test pins on the south edge, x 20 to 110
+                  APB, clocks, resets and test pins on the south edge
 
 Outline
 ~~~~~~~
@@ -627,22 +632,23 @@ strip between the pins and the macros, within the 418 ps input budget.
    * - west
      - ``shot_data[127:0]``, ``shot_valid``, ``shot_ready``
      - 130
-     - y 20 to 111, bit 0 at the south end and ascending northwards, so slot 0 faces its FIFO half
+     - bit 0 at the south end and ascending northwards, so slot 0 faces its FIFO half
    * - east
      - ``dens_data[255:0]``, ``dens_valid``, ``dens_last``, ``dens_ready``
      - 259
-     - y 34 to 97 (the middle band), bit 0 at the south end and ascending northwards
+     - the middle band, bit 0 at the south end and ascending northwards
    * - south
      - APB (81), ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - 119
-     - x 20 to 110
+     - the western part of the edge
    * - north
      - none
      - 0
      -
 
-Along each edge the pins are in bit order. The east pin span offers 1,312 M4 tracks for 259 pins.
+Along each edge the pins are in bit order. The spans, layers and pitches as laid out are in the integration notes,
+Outline and pins.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -784,7 +790,7 @@ Budgets
      - 2.4% per rail at virus power, aim 2.2%
      - limit
    * - latency
-     - 14 cycles measured, 16 with updates in flight, limit 22
+     - 14 cycles measured, 15 or 16 with updates in flight (interface, Latency and throughput), limit 22
      - bench
    * - rate
      - 0.90 shots a cycle per pipe, limit 0.75
@@ -976,10 +982,6 @@ of two, so that the first level of an OR of a whole 32-bit counter stands within
 the core lies within 24 um of a grid point along the wires, give or take the moved points and the top row (12.96 um
 from the core's edge), so the bound that counts is the one that ``scripts/spare_check.py`` measures on the layout,
 from each logic cell's centre to the nearest spare, Manhattan, failing at 25 um. Each cluster holds:
-
-Each cluster holds:
-
-Each cluster holds:
 
 .. list-table::
    :header-rows: 1
